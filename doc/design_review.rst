@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements
+and the plan. Each finding below was worked through as a concrete case, and the plan now carries its fix. A second
+reading of the plan found six more cases (S1 to S6), entered the same way.
+
+Bench runs are named by their plusargs (``test=align`` and so on, see tb/README.rst). Runs of the flow and of
+sign-off are named by their make target or sign-off check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - The first clock structure (buffers, an H-tree to 8 taps, three-level local trees of about 1,000 flops,
+       gates at the taps) comes to about 6.7 ns of core_clk insertion at ss with the 5% derate, against 3.8 ns.
+     - high
+     - Inverter trunk of three clkinv_16, a five-level clkinv_16 H-tree to 32 taps, one clkbuf_16 per tap, clock
+       gates or buffers at leaf level for about 16 flops, NAND-NAND scan clock multiplexer: 3.63 ns. Built as an
+       early clock after the floorplan and timed at ss before placement is judged.
+     - early-clock insertion report at ss on the first floorplan; routed insertion and skew per corner from the
+       clock script
+   * - R2
+     - The skew budget gave 0.7 ns to nominal mismatch alone, but launch and capture below the shared trunk differ
+       by 5% each way, 0.22 ns more on 2.25 ns, so skew reaches about 0.9 ns.
+     - high
+     - OCV takes 0.22 ns first; 0.10 ns between taps, 0.23 ns within tap trees and 0.15 ns between gated and free
+       leaves.
+     - skew per corner with derates from the clock script on the routed database
+   * - R3
+     - Tracked and queued bursts stay above the threshold and are flagged in every block: 128 extra searches a
+       symbol at full load, 126% of the symbol at P = 2.
+     - high
+     - 512-bit occupied-bin mask in the engine over the current bins of all contexts and the job in progress,
+       and a pending mask in the detector over its queue; the detector drops masked bins and counts them.
+     - ``test=workload``: 64 tracked bursts, only the 64 new ones queued, suppressed count equal to the model's
+   * - R4
+     - A lane reset or a stalled lane stopped all four lanes, so the others overflowed and the buffer lost its time
+       base.
+     - high
+     - An absent lane is zero-filled while the others keep their rate; it rejoins alone at its first marker; an
+       overflow realigns only that lane.
+     - ``test=lane_reset``
+   * - R5
+     - At the legal 6-word skew, lane phase and synchronizer quantization make the core see 7 or 8 words, and a
+       6-word limit never aligns.
+     - high
+     - Markers up to 8 words apart are accepted; the 16-entry buffer then holds about 14.
+     - ``test=skew6`` and ``test=align`` on several seeds
+   * - R6
+     - 16-bit I and Q leave no room for the power byte, and 12-bit data without scaling overflows over 512 points.
+     - medium
+     - 12-bit I and Q in bytes 0 to 2, halving at five stages with saturation, power code in byte 3; the model
+       scales alike.
+     - ``test=detector`` with a full-scale tone on both antennas, bit-exact
+   * - R7
+     - After a core reset a window could reach words never written, and a job admitted just before its oldest word
+       is overwritten mixes data 30 ms apart.
+     - medium
+     - Windows start at the flagged block and are held until written (S2); admission needs slack of
+       ceil(job cycles / 813.8) + 1 words; others are dropped and counted.
+     - ``test=admission``; four-state simulation with no unknown control output after reset
+   * - R8
+     - Shifting a 0 through a reset synchronizer's flop resets its domain in mid-shift.
+     - medium
+     - In scan mode every domain's reset comes from the core_rst_n pin and the lane reset pins are masked; the
+       synchronizer flops stay on their chains.
+     - scan shift simulation through every chain with 0 and 1 through every reset_sync flop
+   * - R9
+     - A lane reset's copy asserted asynchronously in the running core domain can leave the alignment state
+       illegal.
+     - medium
+     - A reset that covers part of a running domain is synchronized and clears synchronously.
+     - ``test=lane_reset`` with random phases; sign-off crossings check
+   * - R10
+     - SOFT turned R90 cannot reach the grid: its met4 stripes would run parallel to the met5 straps.
+     - medium
+     - SOFT is MX at the band's east end under CTX; every macro is R0 or MX.
+     - grid check on the placed database (the flow fails on an unconnected supply); floorplan check script
+   * - R11
+     - The unit estimates added to 39,600 cells at P = 2, so the sizing rule would have picked P = 1 against a
+       floorplan for 37,000.
+     - medium
+     - Estimates corrected to about 37,900 at P = 2; the first synthesis counts cells per unit, sets P and resizes
+       the core.
+     - first-synthesis cell count per unit at P = 1, 2 and 4 (runs/)
+   * - R12
+     - P = 3 cannot divide the eight hypotheses into full passes.
+     - low
+     - P is 1, 2 or 4, checked at elaboration.
+     - elaboration with HYPOTHESES = 3 stops (make target in the Makefile)
+   * - S1
+     - A burst midway between two bins flags both in one scan, so it is searched twice and sent twice; bursts two
+       bins apart shared a mask bit that the first to end cleared; a dropped job left its bins masked.
+     - high
+     - Only a local maximum is flagged; masks are rebuilt from the live contexts and the queue, never cleared bit
+       by bit; the engine checks the mask again when it takes a queue entry.
+     - ``test=workload`` (bins two apart), ``test=frames``
+   * - S2
+     - With the written-words count saturated, a search window could start with the burst and run past the newest
+       word, or hold three quarters of older data.
+     - high
+     - Each job carries an absolute start sample, the flagged block's first sample; a search waits until its last
+       word is written, and tracking goes on from the symbol after the preamble.
+     - ``test=admission``, ``test=frames``
+   * - S3
+     - An 8-bit power sum saturates at 255, so with 64 strong tracked bursts the threshold exceeds every bin and
+       new bursts go undetected.
+     - high
+     - Antenna 0's power is kept as an 8-bit float (5-bit exponent, 3-bit mantissa) and the sum, mean and
+       comparison are made at full width.
+     - ``test=detector``, ``test=workload``
+   * - S4
+     - A lane that returns later than the others can never align, because the others' matching markers have
+       already left their buffers.
+     - high
+     - While a lane returns, the present lanes stop at their next marker for at most 8 words; the backlog drains
+       at the conditioner's rate.
+     - ``test=lane_reset`` (lane returning 6 words late)
+   * - S5
+     - Nothing tied a frame's three copies, or an unsent frame, to its soft-bit storage.
+     - high
+     - The burst header carries the copy index and a 6-bit tag; the tag selects one of 64 SOFT slots, freed only
+       when the frame's last beat is accepted; repeated copies and copies to a busy slot are dropped and counted;
+       a timeout sends incomplete frames.
+     - ``test=frames``
+   * - S6
+     - Capture with scan_mode low resets the loaded pattern through the synchronizers, and capture with scan_clk
+       clocks all domains together so lane-to-core paths fail hold.
+     - medium
+     - scan_clk is selected only with scan_mode and scan_en high; capture pulses one functional clock at a time
+       with scan_mode high, so resets stay on the pin.
+     - scan shift simulation; capture timing is open (see the README)

@@ -1,0 +1,694 @@
+import math
+from dataclasses import dataclass
+
+import numpy as np
+
+BLOCK = 512
+SYMBOL = 1024
+BUFFER_WORDS = 3072
+BURST_SYMBOLS = 42
+CONTEXTS = 64
+QUEUE_ENTRIES = 64
+SLOTS = 64
+WORDS_PER_CYCLE = 813.8
+
+
+# ARITHMETIC
+
+def wrap(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def round_half_away(value):
+    magnitude = math.floor(abs(value) + 0.5)
+    return int(magnitude) if value >= 0 else -int(magnitude)
+
+
+def signed_byte(value):
+    value &= 0xFF
+    return value - 256 if value & 0x80 else value
+
+
+def pack_word(ant0_i, ant0_q, ant1_i, ant1_q):
+    return (ant0_i & 0xFF) | (ant0_q & 0xFF) << 8 | (ant1_i & 0xFF) << 16 | (ant1_q & 0xFF) << 24
+
+
+def unpack_words(words):
+    words = np.asarray(words, dtype=np.int64)
+    parts = []
+    for byte in range(4):
+        value = (words >> (8 * byte)) & 0xFF
+        parts.append(np.where(value >= 128, value - 256, value))
+    return parts
+
+
+# CONDITIONER
+
+FIR_TAPS = (-35, -68, -77, -32, 82, 244, 405, 505, 505, 405, 244, 82, -32, -77, -68, -35)
+
+
+class ConditionerChannel:
+    def __init__(self):
+        self.integrators = [0, 0, 0, 0]
+        self.comb_delays = [0, 0, 0, 0]
+        self.cic_history = [0] * len(FIR_TAPS)
+        self.dc_state = 0
+
+    def integrate(self, sample):
+        value = sample
+        for stage in range(4):
+            self.integrators[stage] = wrap(self.integrators[stage] + value, 40)
+            value = self.integrators[stage]
+
+    def decimate_cic(self):
+        value = self.integrators[3]
+        for stage in range(4):
+            previous = self.comb_delays[stage]
+            self.comb_delays[stage] = value
+            value = wrap(value - previous, 40)
+        cic = wrap(value >> 22, 18)
+        self.cic_history = [cic] + self.cic_history[:-1]
+        return cic
+
+    def filter_block(self, dc_enable, shift):
+        total = sum(tap * value for tap, value in zip(FIR_TAPS, self.cic_history))
+        fir = saturate(total >> 11, 18)
+        if dc_enable:
+            error = fir - (self.dc_state >> 10)
+            self.dc_state = wrap(self.dc_state + error, 28)
+        else:
+            error = fir
+        error = wrap(error, 20)
+        rounding = (1 << (shift - 1)) if shift > 0 else 0
+        return saturate((error + rounding) >> shift, 8)
+
+
+class Conditioner:
+    def __init__(self, dc_enable=True, shift=10):
+        self.channels = [ConditionerChannel() for _ in range(4)]
+        self.dc_enable = dc_enable
+        self.shift = shift
+        self.index = 0
+        self.cic_outputs = [[] for _ in range(4)]
+
+    def push(self, lanes, block_start=False):
+        if block_start:
+            self.index = 0
+        position = self.index
+        self.index = (self.index + 1) % 256
+        for channel, sample in zip(self.channels, lanes):
+            channel.integrate(sample)
+        if position % 64 != 63:
+            return None
+        for number, channel in enumerate(self.channels):
+            self.cic_outputs[number].append(channel.decimate_cic())
+        if position != 255:
+            return None
+        values = [channel.filter_block(self.dc_enable, self.shift) for channel in self.channels]
+        return pack_word(*values)
+
+    def run(self, samples):
+        words = []
+        for number, lanes in enumerate(samples):
+            word = self.push(lanes, block_start=(number % 256 == 0))
+            if word is not None:
+                words.append(word)
+        return words
+
+
+# DETECTOR
+
+def bit_reverse9(value):
+    result = 0
+    for _ in range(9):
+        result = (result << 1) | (value & 1)
+        value >>= 1
+    return result
+
+
+TWIDDLE_REAL = np.array([round_half_away(2047 * math.cos(2 * math.pi * k / 512)) for k in range(256)],
+                        dtype=np.int64)
+TWIDDLE_IMAG = np.array([round_half_away(-2047 * math.sin(2 * math.pi * k / 512)) for k in range(256)],
+                        dtype=np.int64)
+BIT_REVERSE = np.array([bit_reverse9(n) for n in range(512)], dtype=np.int64)
+
+
+def butterfly_indices(stage):
+    span = 1 << stage
+    upper = []
+    twiddle = []
+    for group in range(0, 512, 2 * span):
+        for j in range(span):
+            upper.append(group + j)
+            twiddle.append(j << (8 - stage))
+    upper = np.array(upper, dtype=np.int64)
+    return upper, upper + span, np.array(twiddle, dtype=np.int64)
+
+
+STAGES = [butterfly_indices(stage) for stage in range(9)]
+
+
+def fft_transform(real, imag):
+    real = np.array(real, dtype=np.int64)
+    imag = np.array(imag, dtype=np.int64)
+    for stage, (upper, lower, twiddle) in enumerate(STAGES):
+        twiddle_real = TWIDDLE_REAL[twiddle]
+        twiddle_imag = TWIDDLE_IMAG[twiddle]
+        lower_real = real[lower]
+        lower_imag = imag[lower]
+        product_real = (twiddle_real * lower_real - twiddle_imag * lower_imag + 1024) >> 11
+        product_imag = (twiddle_real * lower_imag + twiddle_imag * lower_real + 1024) >> 11
+        upper_real = real[upper]
+        upper_imag = imag[upper]
+        sums = [upper_real + product_real, upper_imag + product_imag,
+                upper_real - product_real, upper_imag - product_imag]
+        if stage >= 4:
+            sums = [value >> 1 for value in sums]
+        sums = [np.clip(value, -2048, 2047) for value in sums]
+        real[upper], imag[upper], real[lower], imag[lower] = sums
+    return real, imag
+
+
+def fft_block(samples_real, samples_imag):
+    real = np.zeros(512, dtype=np.int64)
+    imag = np.zeros(512, dtype=np.int64)
+    real[BIT_REVERSE] = samples_real
+    imag[BIT_REVERSE] = samples_imag
+    return fft_transform(real, imag)
+
+
+def power_code(power):
+    if power < 8:
+        return power
+    exponent = power.bit_length() - 1
+    return (exponent - 2) << 3 | ((power >> (exponent - 3)) & 7)
+
+
+def power_decode(code):
+    exponent = code >> 3
+    if exponent == 0:
+        return code
+    return (8 + (code & 7)) << (exponent - 1)
+
+
+def flag_bins(power, factor, floor):
+    mean = sum(power) >> 9
+    flags = []
+    for k in range(512):
+        value = power[k]
+        if (value > factor * mean and value > floor
+                and value >= power[(k - 1) % 512] and value > power[(k + 1) % 512]):
+            flags.append(k)
+    return flags, mean
+
+
+@dataclass
+class BlockAnalysis:
+    fft_words: list
+    power: list
+    mean: int
+    flags: list
+
+
+def analyse_block(words, factor=16, floor=256):
+    ant0_i, ant0_q, ant1_i, ant1_q = unpack_words(words)
+    real0, imag0 = fft_block(ant0_i, ant0_q)
+    codes = [power_code(int(r * r + i * i)) for r, i in zip(real0, imag0)]
+    real1, imag1 = fft_block(ant1_i, ant1_q)
+    power = [power_decode(code) + int(r * r + i * i) for code, r, i in zip(codes, real1, imag1)]
+    fft_words = [code << 24 | (int(i) & 0xFFF) << 12 | (int(r) & 0xFFF)
+                 for code, r, i in zip(codes, real1, imag1)]
+    flags, mean = flag_bins(power, factor, floor)
+    return BlockAnalysis(fft_words, power, mean, flags)
+
+
+def neighbours(bin_number):
+    return {(bin_number - 1) % 512, bin_number, (bin_number + 1) % 512}
+
+
+# ENGINE
+
+COS_TABLE = np.array([round_half_away(511 * math.cos(2 * math.pi * i / 256)) for i in range(256)], dtype=np.int64)
+SIN_TABLE = np.array([round_half_away(511 * math.sin(2 * math.pi * i / 256)) for i in range(256)], dtype=np.int64)
+
+
+def drift(hypothesis, drift_step):
+    return (2 * hypothesis - 7) * drift_step
+
+
+def nco_phases(phase, frequency, drift_value, length):
+    step = np.arange(length, dtype=np.int64)
+    phases = (phase + step * frequency + drift_value * (step * (step - 1) // 2)) % (1 << 24)
+    end_phase = (phase + length * frequency + drift_value * (length * (length - 1) // 2)) % (1 << 24)
+    end_frequency = (frequency + length * drift_value) % (1 << 24)
+    return phases, end_phase, end_frequency
+
+
+def integrate(words, phase, frequency, drift_value):
+    """Symbol values (re0, im0, re1, im1) for each 1,024-sample symbol of words."""
+    length = len(words)
+    phases, end_phase, end_frequency = nco_phases(phase, frequency, drift_value, length)
+    cosine = COS_TABLE[phases >> 16]
+    sine = SIN_TABLE[phases >> 16]
+    ant0_i, ant0_q, ant1_i, ant1_q = unpack_words(words)
+    products = [ant0_i * cosine + ant0_q * sine, ant0_q * cosine - ant0_i * sine,
+                ant1_i * cosine + ant1_q * sine, ant1_q * cosine - ant1_i * sine]
+    symbols = []
+    for start in range(0, length, SYMBOL):
+        values = tuple(wrap(int(part[start:start + SYMBOL].sum()), 30) >> 12 for part in products)
+        symbols.append(values)
+    return symbols, int(end_phase), int(end_frequency)
+
+
+def energy(symbols):
+    return sum(value * value for symbol in symbols for value in symbol)
+
+
+@dataclass
+class SearchResult:
+    energies: list
+    best: int
+    symbols: list
+    phase: int
+    frequency: int
+
+
+def search(words, bin_number, drift_step):
+    energies = []
+    outcomes = []
+    for hypothesis in range(8):
+        outcome = integrate(words, 0, bin_number << 15, drift(hypothesis, drift_step))
+        outcomes.append(outcome)
+        energies.append(energy(outcome[0]))
+    best = energies.index(max(energies))
+    symbols, phase, frequency = outcomes[best]
+    return SearchResult(energies, best, symbols, phase, frequency)
+
+
+def preamble_reference(symbols):
+    first, second = symbols
+    return tuple(saturate((a + b) >> 9, 8) for a, b in zip(first, second))
+
+
+def current_bin(frequency):
+    return ((frequency + (1 << 14)) >> 15) % 512
+
+
+def admission_slack(job_cycles):
+    return math.ceil(job_cycles / WORDS_PER_CYCLE) + 1
+
+
+def admitted(first_sample, written, slack):
+    return first_sample + BUFFER_WORDS - written >= slack
+
+
+@dataclass
+class Context:
+    valid: bool = False
+    bin: int = 0
+    hypothesis: int = 0
+    next_symbol: int = 0
+    start_block: int = 0
+    frequency: int = 0
+    header: int = 0
+    phase: int = 0
+    previous_decision: int = 0
+    reference: tuple = (0, 0, 0, 0)
+
+    def to_words(self):
+        if not self.valid:
+            return [0, 0, 0, 0]
+        re0, im0, re1, im1 = self.reference
+        return [1 << 31 | self.bin << 21 | self.hypothesis << 18 | self.next_symbol << 12 | (self.start_block & 0xFFF),
+                self.frequency << 8 | self.header,
+                self.previous_decision << 24 | self.phase,
+                (re0 & 0xFF) | (im0 & 0xFF) << 8 | (re1 & 0xFF) << 16 | (im1 & 0xFF) << 24]
+
+    @classmethod
+    def from_words(cls, words):
+        first, second, third, fourth = words
+        if not first >> 31:
+            return cls()
+        return cls(True, (first >> 21) & 0x1FF, (first >> 18) & 7, (first >> 12) & 0x3F, first & 0xFFF,
+                   second >> 8, second & 0xFF, third & 0xFFFFFF, (third >> 24) & 1,
+                   tuple(signed_byte(fourth >> (8 * byte)) for byte in range(4)))
+
+
+# DEMODULATOR
+
+def demodulate(symbol, reference, previous_decision, soft_shift):
+    re0, im0, re1, im1 = symbol
+    z = re0 * reference[0] + im0 * reference[1] + re1 * reference[2] + im1 * reference[3]
+    decision = 1 if z < 0 else 0
+    soft = saturate(z >> soft_shift, 8)
+    if previous_decision:
+        soft = saturate(-soft, 8)
+    target = [saturate((-value if decision else value) >> 8, 8) for value in symbol]
+    new_reference = tuple(r + ((t - r) >> 2) for r, t in zip(reference, target))
+    return soft, decision, new_reference
+
+
+@dataclass
+class Slot:
+    open: bool = False
+    waiting: bool = False
+    copies: int = 0
+    in_payload: int = 0
+    opened_block: int = 0
+
+
+class Demodulator:
+    def __init__(self, soft_shift=8, timeout=512):
+        self.soft_shift = soft_shift
+        self.timeout = timeout
+        self.soft = [0] * 512
+        self.slots = [Slot() for _ in range(SLOTS)]
+        self.frames = []
+        self.repeated_drops = 0
+        self.header_drops = 0
+        self.copy_slot = {}
+
+    def add_soft(self, tag, payload_index, value):
+        address = 8 * tag + payload_index // 4
+        shift = 8 * (payload_index % 4)
+        old = signed_byte(self.soft[address] >> shift)
+        new = saturate(old + value, 8)
+        self.soft[address] = (self.soft[address] & ~(0xFF << shift)) | (new & 0xFF) << shift
+        return old + value
+
+    def symbol(self, context_number, context, symbol, block_count):
+        """Demodulate symbol context.next_symbol, update the context and return (soft value, release)."""
+        n = context.next_symbol
+        soft, decision, reference = demodulate(symbol, context.reference, context.previous_decision,
+                                               self.soft_shift)
+        context.reference = reference
+        context.previous_decision = decision
+        release = False
+        if 2 <= n <= 9:
+            context.header = ((context.header << 1) | (1 if soft < 0 else 0)) & 0xFF
+            if n == 9:
+                release = not self.open_copy(context_number, context.header, block_count)
+        elif 10 <= n < BURST_SYMBOLS:
+            self.add_soft(context.header & 0x3F, n - 10, soft)
+            if n == BURST_SYMBOLS - 1:
+                self.end_copy(context_number)
+                release = True
+        return soft, release
+
+    def open_copy(self, context_number, header, block_count):
+        copy = header >> 6
+        tag = header & 0x3F
+        slot = self.slots[tag]
+        if copy == 0:
+            self.header_drops += 1
+            return False
+        if slot.waiting or (slot.open and slot.copies >> (copy - 1) & 1):
+            self.repeated_drops += 1
+            return False
+        if not slot.open:
+            slot.open = True
+            slot.copies = 0
+            slot.opened_block = block_count
+            for word in range(8):
+                self.soft[8 * tag + word] = 0
+        slot.copies |= 1 << (copy - 1)
+        slot.in_payload += 1
+        self.copy_slot[context_number] = tag
+        return True
+
+    def end_copy(self, context_number):
+        tag = self.copy_slot.pop(context_number, None)
+        if tag is not None:
+            self.slots[tag].in_payload -= 1
+
+    def check_slots(self, block_count):
+        for tag, slot in enumerate(self.slots):
+            if not slot.open or slot.waiting or slot.in_payload:
+                continue
+            if slot.copies == 7 or block_count - slot.opened_block >= self.timeout:
+                slot.waiting = True
+        for tag, slot in enumerate(self.slots):
+            if slot.waiting:
+                beats = [tag << 26 | slot.copies << 23] + self.soft[8 * tag:8 * tag + 8]
+                self.frames.append(beats)
+                self.slots[tag] = Slot()
+
+
+# BURST SYNTHESIS
+
+@dataclass
+class Burst:
+    start_block: int
+    bin: int
+    hypothesis: int
+    copy: int
+    tag: int
+    payload: list
+    amplitude: float
+    antenna_gain: float = 1.0
+    antenna_phase: float = 0.0
+    carrier_phase: float = 0.0
+
+    @property
+    def header(self):
+        return self.copy << 6 | self.tag
+
+    def bits(self):
+        header_bits = [(self.header >> (7 - position)) & 1 for position in range(8)]
+        return [0, 0] + header_bits + list(self.payload)
+
+    def polarities(self):
+        polarity = []
+        current = 0
+        for bit in self.bits():
+            current ^= bit
+            polarity.append(current)
+        return polarity
+
+    def waveform(self, drift_step):
+        length = BURST_SYMBOLS * SYMBOL
+        phases, _, _ = nco_phases(0, self.bin << 15, drift(self.hypothesis, drift_step), length)
+        angle = 2 * math.pi * phases / float(1 << 24) + self.carrier_phase
+        signs = np.repeat(1.0 - 2.0 * np.array(self.polarities()), SYMBOL)
+        antenna0 = self.amplitude * signs * np.exp(1j * angle)
+        antenna1 = self.antenna_gain * np.exp(1j * self.antenna_phase) * antenna0
+        return antenna0, antenna1
+
+
+class NoiseSource:
+    """Gaussian noise from random.Random, whose sequence is fixed across Python versions."""
+
+    def __init__(self, generator):
+        self.generator = generator
+
+    def normal(self, count, sigma):
+        values = np.empty(count)
+        for index in range(0, count, 2):
+            radius = math.sqrt(-2.0 * math.log(1.0 - self.generator.random()))
+            angle = 2.0 * math.pi * self.generator.random()
+            values[index] = radius * math.cos(angle)
+            if index + 1 < count:
+                values[index + 1] = radius * math.sin(angle)
+        return sigma * values
+
+
+def quantize(values):
+    return np.clip(np.floor(values + 0.5), -128, 127).astype(np.int64)
+
+
+def compose(bursts, length, drift_step, noise, noise_sigma):
+    antenna0 = np.zeros(length, dtype=complex)
+    antenna1 = np.zeros(length, dtype=complex)
+    for burst in bursts:
+        wave0, wave1 = burst.waveform(drift_step)
+        start = burst.start_block * BLOCK
+        stop = min(length, start + len(wave0))
+        antenna0[start:stop] += wave0[:stop - start]
+        antenna1[start:stop] += wave1[:stop - start]
+    parts = [antenna0.real, antenna0.imag, antenna1.real, antenna1.imag]
+    if noise_sigma > 0:
+        parts = [part + noise.normal(length, noise_sigma) for part in parts]
+    peak = max(float(np.max(np.abs(part))) for part in parts)
+    ant0_i, ant0_q, ant1_i, ant1_q = [quantize(part) for part in parts]
+    words = (ant0_i & 0xFF) | (ant0_q & 0xFF) << 8 | (ant1_i & 0xFF) << 16 | (ant1_q & 0xFF) << 24
+    return [int(word) for word in words], peak
+
+
+# BURST CHAIN
+
+@dataclass
+class Settings:
+    factor: int = 16
+    floor: int = 256
+    drift_step: int = 4
+    search_threshold: int = 64
+    soft_shift: int = 8
+    frame_timeout: int = 512
+    detector_enable: bool = True
+    engine_enable: bool = True
+    hypotheses: int = 2
+
+
+@dataclass
+class Counters:
+    blocks: int = 0
+    queued: int = 0
+    suppressed: int = 0
+    lost: int = 0
+    admission_drops: int = 0
+    context_refusals: int = 0
+    searches: int = 0
+    searches_failed: int = 0
+    searches_succeeded: int = 0
+    symbols: int = 0
+
+
+class Receiver:
+    """Burst chain at block level, with the detector and engine keeping up with the appends.
+
+    order sets what happens at a block end: T runs the ready tracking jobs, D the detector on the
+    block, S the ready queue entries. The chain is only well defined for a case whose results agree
+    over the orders that the hardware can take.
+    """
+
+    def __init__(self, settings, order="TDS", contexts=None):
+        self.settings = settings
+        self.order = order
+        self.words = []
+        self.queue = []
+        self.contexts = contexts if contexts is not None else [Context() for _ in range(CONTEXTS)]
+        self.demodulator = Demodulator(settings.soft_shift, settings.frame_timeout)
+        self.counters = Counters()
+        self.log = []
+        self.flag_log = {}
+        self.search_slack = admission_slack(2048 * 8 // settings.hypotheses)
+        self.track_slack = admission_slack(SYMBOL)
+
+    @property
+    def written(self):
+        return len(self.words)
+
+    def window(self, first, length):
+        assert self.written - first <= BUFFER_WORDS
+        return self.words[first:first + length]
+
+    def engine_mask(self):
+        mask = set()
+        for context in self.contexts:
+            if context.valid:
+                mask |= neighbours(current_bin(context.frequency))
+        return mask
+
+    def pending_mask(self):
+        mask = set()
+        for bin_number, _ in self.queue:
+            mask |= neighbours(bin_number)
+        return mask
+
+    def append(self, words):
+        for start in range(0, len(words), BLOCK):
+            self.words.extend(words[start:start + BLOCK])
+            assert self.written % BLOCK == 0
+            self.block_end()
+
+    def block_end(self):
+        block = self.written // BLOCK - 1
+        for step in self.order:
+            if step == "T":
+                self.run_tracking()
+            elif step == "D":
+                self.detect(block)
+            elif step == "S":
+                self.run_queue()
+        self.run_tracking()
+        self.demodulator.check_slots(self.written // BLOCK)
+
+    def detect(self, block):
+        if not self.settings.detector_enable:
+            return
+        analysis = analyse_block(self.words[block * BLOCK:(block + 1) * BLOCK],
+                                 self.settings.factor, self.settings.floor)
+        self.counters.blocks += 1
+        self.flag_log[block] = analysis.flags
+        for bin_number in analysis.flags:
+            if bin_number in self.engine_mask() or bin_number in self.pending_mask():
+                self.counters.suppressed += 1
+                self.log.append(("suppressed", block, bin_number))
+            elif len(self.queue) >= QUEUE_ENTRIES:
+                self.counters.lost += 1
+            else:
+                self.queue.append((bin_number, block))
+                self.counters.queued += 1
+                self.log.append(("queued", block, bin_number))
+
+    def run_tracking(self):
+        if not self.settings.engine_enable:
+            return
+        for number, context in enumerate(self.contexts):
+            if not context.valid:
+                continue
+            first = context.start_block * BLOCK + context.next_symbol * SYMBOL
+            if self.written < first + SYMBOL:
+                continue
+            if not admitted(first, self.written, self.track_slack):
+                self.counters.admission_drops += 1
+                self.demodulator.end_copy(number)
+                self.contexts[number] = Context()
+                continue
+            self.track(number, context, first)
+
+    def track(self, number, context, first):
+        symbols, phase, frequency = integrate(self.window(first, SYMBOL), context.phase, context.frequency,
+                                              drift(context.hypothesis, self.settings.drift_step))
+        soft, release = self.demodulator.symbol(number, context, symbols[0], self.written // BLOCK)
+        self.counters.symbols += 1
+        self.log.append(("symbol", number, context.next_symbol, soft))
+        if context.next_symbol == 9:
+            self.log.append(("header", number, context.header))
+        if release:
+            self.contexts[number] = Context()
+        else:
+            context.phase = phase
+            context.frequency = frequency
+            context.next_symbol += 1
+
+    def run_queue(self):
+        if not self.settings.engine_enable:
+            return
+        while self.queue:
+            bin_number, block = self.queue[0]
+            first = block * BLOCK
+            if self.written < first + 2 * SYMBOL:
+                return
+            self.queue.pop(0)
+            if not admitted(first, self.written, self.search_slack):
+                self.counters.admission_drops += 1
+                continue
+            if bin_number in self.engine_mask():
+                self.counters.suppressed += 1
+                continue
+            self.run_search(bin_number, block)
+
+    def run_search(self, bin_number, block):
+        result = search(self.window(block * BLOCK, 2 * SYMBOL), bin_number, self.settings.drift_step)
+        self.counters.searches += 1
+        best_energy = result.energies[result.best]
+        free = [number for number, context in enumerate(self.contexts) if not context.valid]
+        if best_energy < self.settings.search_threshold * 65536:
+            self.counters.searches_failed += 1
+            outcome = "failed"
+        elif not free:
+            self.counters.context_refusals += 1
+            outcome = "refused"
+        else:
+            self.counters.searches_succeeded += 1
+            self.contexts[free[0]] = Context(True, bin_number, result.best, 2, block, result.frequency, 0,
+                                             result.phase, 0, preamble_reference(result.symbols))
+            outcome = "context %d" % free[0]
+        self.log.append(("search", block, bin_number, result.best, best_energy, outcome))
