@@ -1,0 +1,12 @@
+# SYNTHESIS
+SYNTH_TOOL := gatesyn
+SYNTH_COMMAND = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
+
+# PLACE AND ROUTE
+# The layout tool takes OpenROAD's commands, so the flow runs it in OpenROAD's place.
+PNR_TOOL := laypnr
+PNR_EXE := $(shell command -v $(PNR_TOOL))
+PNR_COMMAND = $(PNR_EXE) -no_init -threads $(THREADS) -exit
+PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null | head -1)
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
