@@ -133,7 +133,13 @@ sample every two core cycles. A returning lane whose marker does not arrive with
 sets its skew error, and the present lanes go on.
 
 A lane buffer that overflows drops the incoming word, sets the lane's sticky overflow error and realigns that lane
-alone: it becomes absent and rejoins at its next marker. A marker that arrives more than 8 words after the others
+alone: it becomes absent and rejoins at its next marker. The lane side flags each dropped word to the core through
+a synchronizer of its own, because the fill level that the core sees can stay below 16 while the core pops.
+
+A present lane whose word at a block start is not a marker has slipped. It leaves the aligned samples with a skew
+error and rejoins at a later marker. A lane whose first word after reset comes just after its own marker cannot be
+told from a late lane, so it is waited for and may set its skew error. Software clears LANE_STATUS once the lanes
+are aligned. A marker that arrives more than 8 words after the others
 sets the lane's sticky skew error.
 
 Frame stream
@@ -469,13 +475,16 @@ Resets
 Each clock domain has its own reset. A reset is asserted asynchronously and released on the domain's clock
 through a two-stage synchronizer.
 
+- core_rst_n must stay low for at least 160 ns (four lane cycles) with the lane clocks running, so that every
+  lane's write side is cleared before the core's read side leaves reset.
 - core_rst_n resets the whole core domain: lane read sides, deskew, conditioner, sample buffer pointers and counts,
   detector, engine, demodulator and registers. Memory contents are kept. Every lane's write side is held empty
   from the moment the reset reaches it (two lane cycles) until two lane cycles after the core is out of reset.
   reg_ack and frame_valid stay low during the reset.
 - lane_rst_nN resets lane N's input register and write side. Its copy reaches the core two core cycles later and
   clears the lane's read side there, and the lane becomes absent. The other lanes and the core go on. The lane
-  accepts words again two core cycles and two lane cycles after both sides are out of reset.
+  accepts words again two core cycles and two lane cycles after both sides are out of reset, and after a core reset
+  likewise two core and two lane cycles after core_rst_n rises.
 - No port accepts a transfer while the logic behind it is in reset: lane words are dropped while either side of
   the lane is in reset, reg_req is not answered and frame_valid stays low during a core reset. A request that is
   high in the first cycle after the core reset ends is answered normally.

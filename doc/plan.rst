@@ -102,9 +102,17 @@ One buffer word is written per block, ``{ch3, ch2, ch1, ch0}`` as bytes (antenna
 antenna 0 I), at the block's last sample. The conditioner accepts one aligned sample every two core cycles at
 most, because each of its two integrator chains serves two channels.
 
+The filters run whenever aligned samples arrive; CONTROL bit 0 gates only the buffer writes, so the filter
+state stays continuous. A block start resets j, and a block cut short by an early block start gives no word,
+although its CIC outputs stay in the FIR history. A block's word is written about 100 to 135 core cycles after its
+last sample. DC removal and the shift are taken per channel while the word is formed, so they are changed only
+between words.
+
 Raw capture, once armed, writes aligned samples whole from the next block start on: sample m goes to buffer
 addresses 2m (``{lane1, lane0}``) and 2m+1 (``{lane3, lane2}``), for the programmed number of samples. It does not
-move the write pointer, and the conditioner's own writes are held off while it runs.
+move the write pointer. A conditioner word that completes while raw capture runs is dropped, so the write pointer
+does not move for those blocks. An arm while a capture runs is ignored, and arming clears the done flag and the
+word count.
 
 Sample buffer
 ~~~~~~~~~~~~~

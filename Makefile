@@ -1,0 +1,110 @@
+TOP := unbrx
+THREADS := 4
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+
+include tools/tools.mk
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+
+# INPUTS
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+RTL_PARAMETERS ?=
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+# The hooks source further scripts of flow/, so every layout script counts for both stages, but for the
+# reports, which run on the stage's result.
+REPORT_SCRIPTS := flow/report.tcl flow/image.tcl flow/check_floorplan.tcl
+LAYOUT_SCRIPTS := flow/config.mk $(filter-out $(REPORT_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
+
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SRAM_HOME := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LIBS := $(SRAMS:%=$(BUILD)/macros/%.lib)
+MACRO_LEFS := $(SRAMS:%=$(BUILD)/macros/%.lef)
+DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
+  sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkdlybuf*
+
+ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/$(TOP)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT) $(FLOW_TOOL_ARGS)
+
+.PHONY: all synth floorplan place report clean FORCE
+all: place
+
+# STAMPS
+# A stage reruns only when the content of its inputs changes: each stamp is rewritten only when the hash of
+# its files and settings differs from the last one.
+define stamp
+$(STAMPS)/$(1).hash: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo '$(3)'; cat $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# MACRO VIEWS
+# Run-time copies only. The Liberty loses the 0.04 ns slew limit on address and mask pins, which no cell
+# meets, and every LEF input pin gets an antenna gate area, which the kit's LEF lacks.
+$(BUILD)/macros/%.lib: $(SRAM_HOME)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	grep -v 'max_transition *: *0.04 *;' $< > $@
+
+$(BUILD)/macros/%.lef: $(SRAM_HOME)/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# SYNTHESIS
+$(eval $(call stamp,synth,$(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(MACRO_LIBS) $(MACRO_LEFS),$(SYNTH_VERSION) $(RTL_SOURCES) $(RTL_PARAMETERS) $(DONT_USE)))
+
+synth: $(BUILD)/synth/$(TOP).v
+$(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.hash
+	@mkdir -p $(@D) $(BUILD)/reports
+	TOP=$(TOP) SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	MACRO_LEFS="$(MACRO_LEFS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS) RTL_SOURCES="$(RTL_SOURCES)" \
+	RTL_PARAMETERS="$(RTL_PARAMETERS)" SDC=constraints/$(TOP)_flow.sdc REPORT_DIR=$(BUILD)/reports NETLIST=$@.new \
+	$(SYNTH_COMMAND) > $(BUILD)/reports/synth.log 2>&1 || { tail -20 $(BUILD)/reports/synth.log; exit 1; }
+	mv $@.new $@
+	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/reports/synth_results.txt
+
+# FLOORPLAN
+# Die, macros, pins, taps and grid. The netlist and the flow SDC enter the flow as its synthesis results.
+$(eval $(call stamp,floorplan,$(BUILD)/synth/$(TOP).v $(CONSTRAINTS) $(LAYOUT_SCRIPTS),$(PNR_VERSION)))
+
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+$(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD)/synth/$(TOP).v $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/$(TOP)_flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# PLACEMENT
+$(eval $(call stamp,place,$(ORFS_RESULTS)/2_floorplan.odb $(LAYOUT_SCRIPTS),$(PNR_VERSION)))
+
+place: $(BUILD)/reports/place_timing.txt
+$(ORFS_RESULTS)/3_place.odb: $(STAMPS)/place.hash
+	$(ORFS) do-place
+
+# PLACED TIMING AND PICTURE
+# Setup and hold at ss_100C_1v60 in functional mode, from placement parasitics. The picture comes from
+# OpenROAD, which reads the layout as DEF.
+$(BUILD)/reports/place_timing.txt: $(ORFS_RESULTS)/3_place.odb flow/report.tcl constraints/$(TOP)_func.sdc
+	@mkdir -p $(@D)
+	rm -f $@
+	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$< SDC=constraints/$(TOP)_func.sdc LIBS="$(SLOW_LIB) $(MACRO_LIBS)" DEF=$(BUILD)/$(TOP)_place.def \
+	REPORT_DIR=$(@D) $(PNR_COMMAND) flow/report.tcl > $(BUILD)/reports/place_report.log 2>&1 || { tail -20 $(BUILD)/reports/place_report.log; exit 1; }
+	@cat $@
+
+report: $(BUILD)/reports/place_timing.txt
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" DEF=$(BUILD)/$(TOP)_place.def IMAGE=runs/$(TOP)_place.png \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl
+
+clean:
+	rm -rf $(BUILD)
+
+include tools/checks.mk

@@ -1,0 +1,4 @@
+# CORE CLOCK TAPS AND SCAN CHAINS
+set flow_dir [file dirname [info script]]
+source $flow_dir/clock_taps.tcl
+source $flow_dir/scan_stitch.tcl

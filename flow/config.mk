@@ -1,0 +1,44 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR := $(PROJECT_DIR)/build/flow
+
+export DESIGN_NAME = unbrx
+export DESIGN_NICKNAME = unbrx
+export PLATFORM = sky130hd
+
+# NETLIST AND CONSTRAINTS
+# scan_en and scan_mode stay free in this SDC, so that repair covers both modes.
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/unbrx.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/unbrx_flow.sdc
+
+# MACROS
+# Run-time copies: the Liberty without the 0.04 ns pin slew limit, the LEF with antenna gate area on inputs.
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_HOME = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export ADDITIONAL_LEFS = $(SRAMS:%=$(BUILD_DIR)/macros/%.lef)
+export ADDITIONAL_LIBS = $(SRAMS:%=$(BUILD_DIR)/macros/%.lib)
+export ADDITIONAL_GDS = $(SRAMS:%=$(SRAM_HOME)/gds/%.gds)
+
+# CORNERS
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+
+# HOOKS
+# Scan flop swap and the core_clk trunk and H-tree go in once the grid stands (after_floorplan.tcl), and the
+# chains are stitched by location after global placement (after_global_place.tcl).
+export POST_PDN_TCL = $(wildcard $(FLOW_DIR)/after_floorplan.tcl)
+export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/after_global_place.tcl)

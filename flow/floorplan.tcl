@@ -1,0 +1,182 @@
+# MACRO GRID RULES
+# SRAM top edges sit 0.8 um above a multiple of 6.9 um, where the router reaches their top pins without
+# overflow. Channels between macros and the gap to the core edge leave room for the pins on all four sides.
+set channel 60.0
+set edge_gap 30.0
+set top_pitch 6.9
+set top_offset 0.8
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+proc grid_top {limit direction pitch offset} {
+  set steps [expr {($limit - $offset) / $pitch}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
+  expr {$steps * $pitch + $offset}
+}
+
+proc site_x {x} {
+  expr {round($x / 0.46) * 0.46}
+}
+
+# MACROS BY ROLE
+proc macro_name {pattern} {
+  get_full_name [get_cells $pattern]
+}
+set sample_banks [lsort -dictionary [lmap cell [get_cells u_sample_buffer.u_bank*.u_macro] { get_full_name $cell }]]
+set fft_memory [macro_name u_detector.u_fft_memory.u_macro]
+set context_memory [macro_name u_engine.u_context_memory.u_macro]
+set soft_memory [macro_name u_demodulator.u_soft_memory.u_macro]
+
+# SOUTH ROW
+# R0, so that the read ports (north pins) face the logic band.
+set south_row [list {*}[lrange $sample_banks 0 2] $fft_memory]
+lassign [macro_size [lindex $south_row 0]] width height
+set south_top [grid_top [expr {$core_ly + $edge_gap + $height}] up $top_pitch $top_offset]
+set x [expr {$core_lx + $edge_gap}]
+foreach name $south_row {
+  lassign [macro_size $name] width height
+  place_macro -macro_name $name -location [list [site_x $x] [expr {$south_top - $height}]] -orientation R0 -exact
+  set x [expr {$x + $width + $channel}]
+}
+
+# NORTH ROW
+# MX, so that the read ports face south into the band. The north-east corner stays empty.
+set north_row [list {*}[lrange $sample_banks 3 5] $context_memory]
+set north_top [grid_top [expr {$core_uy - $edge_gap}] down $top_pitch $top_offset]
+set x [expr {$core_lx + $edge_gap}]
+foreach name $north_row {
+  lassign [macro_size $name] width height
+  place_macro -macro_name $name -location [list [site_x $x] [expr {$north_top - $height}]] -orientation MX -exact
+  set x [expr {$x + $width + $channel}]
+}
+
+# SOFT MEMORY
+# MX at the east end of the band, one channel below the context memory.
+lassign [macro_size $context_memory] width height
+set soft_limit [expr {$north_top - $height - $channel}]
+lassign [macro_size $soft_memory] width height
+set soft_top [grid_top $soft_limit down $top_pitch $top_offset]
+set soft_x [site_x [expr {$core_ux - $edge_gap - $width}]]
+place_macro -macro_name $soft_memory -location [list $soft_x [expr {$soft_top - $height}]] -orientation MX -exact
+
+foreach name [list {*}$south_row {*}$north_row $soft_memory] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# CHANNEL BLOCKAGES
+# The placer would fill the channels between macros with logic, whose wires then crowd the channel mouths.
+# Soft blockages keep global placement out, and still let repair buffers in.
+proc block_channels {names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach left [lrange $names 0 end-1] right [lrange $names 1 end] {
+    set left_box [[$block findInst $left] getBBox]
+    set right_box [[$block findInst $right] getBBox]
+    set x1 [expr {double([$left_box xMax]) / $dbu}]
+    set x2 [expr {double([$right_box xMin]) / $dbu}]
+    set y1 [expr {double(max([$left_box yMin], [$right_box yMin])) / $dbu}]
+    set y2 [expr {double(min([$left_box yMax], [$right_box yMax])) / $dbu}]
+    create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+  }
+}
+block_channels $south_row
+block_channels $north_row
+
+set context_box [[$block findInst $context_memory] getBBox]
+set soft_box [[$block findInst $soft_memory] getBBox]
+create_blockage -soft -region [list [expr {double([$soft_box xMin]) / $dbu}] [expr {double([$soft_box yMax]) / $dbu}] \
+  [expr {double([$context_box xMax]) / $dbu}] [expr {double([$context_box yMin]) / $dbu}]]
+
+source [file join [file dirname [info script]] pins.tcl]
+
+# RESET SYNCHRONIZERS
+# The placer pulls each synchronizer to its reset pin, since its output net spans the whole domain anyway.
+# They are fixed where both sides of the reset stay short instead. The core one sits a quarter of the way
+# east, in the middle of the band, which leaves about 2 mm from core_rst_n (6 ns bound) and 3 mm to the
+# farthest core register (one cycle of recovery). Each lane one sits beside its lane's pins. The two flops of a
+# synchronizer stand 20 um apart, which leaves room for the wider scan flops and their padding.
+proc place_register {pattern x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height 2.72
+  set site_width 0.46
+  set core [$block getCoreArea]
+  set row_y [expr {double([$core yMin]) / $dbu + round(($y - double([$core yMin]) / $dbu) / $row_height) * $row_height}]
+  foreach cell [get_cells $pattern] {
+    set inst [$block findInst [get_full_name $cell]]
+    set site_x [expr {round($x / $site_width) * $site_width}]
+    $inst setOrient [expr {round(($row_y - double([$core yMin]) / $dbu) / $row_height) % 2 ? "MX" : "R0"}]
+    $inst setLocation [expr {round($site_x * $dbu)}] [expr {round($row_y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + 20.0}]
+  }
+}
+
+place_register u_clock_reset.u_core_reset_sync.stage* [expr {$core_lx + ($core_ux - $core_lx) / 4}] [expr {($band_ly + $band_uy) / 2}]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set clock_pin [lindex [[$block findBTerm lane_clk$lane] getBPins] 0]
+  set pin_y [expr {double([[$clock_pin getBBox] yMin]) / $dbu}]
+  place_register u_clock_reset.u_lane_reset_sync$lane.stage* [expr {$core_lx + 40.0}] $pin_y
+}
+
+# LANE REGIONS
+# Both sides of each elastic buffer and its synchronizers stay in one region beside the lane's pins, so that
+# the Gray buses and reset copies stay short. Only the lane's own registers belong to the region, and other
+# cells may still enter it.
+for {set lane 0} {$lane < 4} {incr lane} {
+  set clock_pin [lindex [[$block findBTerm lane_clk$lane] getBPins] 0]
+  set pin_y [expr {double([[$clock_pin getBBox] yMin]) / $dbu}]
+  set half_height [expr {($band_uy - $band_ly) / 8 - 5.0}]
+  set region [odb::dbRegion_create $block lane_region$lane]
+  odb::dbBox_create $region [expr {round(($core_lx + 20.0) * $dbu)}] [expr {round(($pin_y - $half_height) * $dbu)}] \
+    [expr {round(($core_lx + 320.0) * $dbu)}] [expr {round(($pin_y + $half_height) * $dbu)}]
+  set group [odb::dbGroup_create $region lane_group$lane]
+  foreach cell [get_cells u_lane_rx$lane.*] {
+    $group addInst [$block findInst [get_full_name $cell]]
+  }
+}
+
+# DESKEW REGION
+# The deskew reads every lane's storage array in the core domain under the 6 ns crossing bound, so its
+# registers stay in a strip just east of the lane regions, over the height of the band.
+set region [odb::dbRegion_create $block deskew_region]
+odb::dbBox_create $region [expr {round(($core_lx + 330.0) * $dbu)}] [expr {round(($band_ly + 20.0) * $dbu)}] \
+  [expr {round(($core_lx + 730.0) * $dbu)}] [expr {round(($band_uy - 20.0) * $dbu)}]
+set group [odb::dbGroup_create $region deskew_group]
+foreach cell [get_cells u_deskew.*] {
+  $group addInst [$block findInst [get_full_name $cell]]
+}
+
+# CAPTURE REGIONS
+# Read data leaves a macro after the falling edge, so each read port ends in a capture register that must
+# sit beside the macro's read pins (north edge in R0, south edge in MX), just past the cut rows.
+foreach name [list {*}$south_row {*}$north_row $soft_memory] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set y1 [expr {[$box yMax] + round(10.0 * $dbu)}]
+    set y2 [expr {[$box yMax] + round(40.0 * $dbu)}]
+  } else {
+    set y1 [expr {[$box yMin] - round(40.0 * $dbu)}]
+    set y2 [expr {[$box yMin] - round(10.0 * $dbu)}]
+  }
+  set wrapper [string range $name 0 end-[string length .u_macro]]
+  set region [odb::dbRegion_create $block capture_region_[string map {. _} $wrapper]]
+  odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
+  set group [odb::dbGroup_create $region capture_group_[string map {. _} $wrapper]]
+  foreach cell [get_cells $wrapper.read_data*] {
+    $group addInst [$block findInst [get_full_name $cell]]
+  }
+}

@@ -1,0 +1,14 @@
+run,netlist,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,cells,note
+r01,scratch,place,-0.545,-3.069,0.524,n/a,n/a,653512,68104,first floorplan and placement; reset synchronizers pulled into the south-west corner
+r02,scratch,place,-1.200,-10.030,0.013,n/a,n/a,657348,68629,reset synchronizers fixed where their resets fan out; worst recovery 11.29 to 8.05 ns
+r03,rtl,place,0.601,0.000,0.556,n/a,n/a,572393,48406,first placement of the RTL at P=2; core reset synchronizer in the middle of the band
+r04,rtl,place,0.009,0.000,0.547,n/a,n/a,582143,50102,trial at placement density 0.35; rejected
+r05,rtl,place,-0.386,-0.563,0.557,n/a,n/a,574250,48428,trial with lane regions; core_rst_n to its synchronizer 6.82 ns against 6.0
+r06,rtl,place,0.340,0.000,0.555,n/a,n/a,577399,48424,lane regions kept; core reset synchronizer a quarter of the way east
+r07,rtl,place,0.231,0.000,0.563,n/a,n/a,572269,48286,newer RTL; SRAM read pins over their load limit on the west banks
+r08,rtl,place,0.125,0.000,0.387,n/a,n/a,579132,48271,capture regions beside the read pins; storage array to deskew at 5.33 ns of 6.0
+r09,rtl,place,-9.206,-56.469,0.485,n/a,n/a,669588,49980,deskew region; scan swap and stitching hooks in; lane chains timed against core_clk at scan_out
+r10,rtl,place,0.760,0.000,0.485,n/a,n/a,669588,49980,scan ports budgeted on their chain's clock
+r11,rtl,place,0.806,0.000,0.590,n/a,n/a,668401,50296,newer RTL through the same flow
+r12,rtl,place,0.322,0.000,0.491,n/a,n/a,664711,50744,clean rebuild by make; synchronizer flops 20 um apart for the wider scan flops
+r13,rtl,place,-0.937,-1.235,0.563,n/a,n/a,670061,50680,trial with capture regions cut to the read pins' span; rejected

@@ -1,0 +1,34 @@
+include = "signoff/unbrx.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/unbrx.v"
+def = "build/flow/final/unbrx.def"
+gds = "build/flow/final/unbrx.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/unbrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/unbrx_shift.sdc"]
+
+# MACROS
+# The flow's run-time LEF copies carry an antenna gate area on every input pin, which the kit's LEF lacks.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
