@@ -301,3 +301,672 @@ The macros register address and control on the rising edge and give read data af
 read port ends in a capture register beside the macro's output pins. The sample buffer read pipeline is: address
 register (cycle 0), macro read (1), bank capture register (2), 6:1 select (3) and copies at the detector and engine
 inputs (4).
+
+Clocks, resets and modes
+------------------------
+
+The block has five clock domains, core_clk and one for each lane, and a scan clock that replaces all five in
+shift. Every clock is asynchronous to the others.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - source and pin
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - core_clk
+     - chip PLL, south edge at the south-west corner
+     - 12.0 ns (83.3 MHz)
+     - 0.36 ns
+     - 0.05 ns
+   * - lane_clk0 to lane_clk3
+     - the lane's PHY, west edge between the lane's data pins
+     - 38.14 ns (26.2144 MHz + 100 ppm)
+     - 1.0 ns
+     - 0.05 ns
+   * - scan_clk
+     - tester, south edge beside core_clk
+     - 50.0 ns (20 MHz), shift only
+     - 0.36 ns
+     - 0.05 ns
+
+The lane clocks are timed at the fast end of their range. Budgets below that count lane cycles use the slow end,
+38.15 ns. Timing is checked at ss_100C_1v60 with 5% OCV on cells and nets, and hold also at ff_n40C_1v95. The SRAM
+macros have a typical view only (1.8 V, 25 C), so they carry a 10% derate each way, and every figure that rests on
+that view is marked as an estimate.
+
+Each domain root is a ``clock_mux``, a NAND-NAND multiplexer of kit cells (nand2_4 on each input, nand2_8 at the
+output). Its select is scan_mode and scan_en together, so scan_clk reaches the domains only in shift. The
+multiplexer can pulse while its select changes, so scan_mode and scan_en must change only while the clocks are
+stopped.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - scan_mode
+     - scan_en
+     - clocks at the domain roots
+     - resets
+     - constraints
+   * - func
+     - 0
+     - 0
+     - core_clk, lane_clk0 to lane_clk3
+     - each domain from its own pin
+     - constraints/unbrx_func.sdc
+   * - shift
+     - 1
+     - 1
+     - scan_clk in all five domains
+     - all from core_rst_n
+     - constraints/unbrx_shift.sdc
+   * - capture
+     - 1
+     - 0
+     - one functional clock pulsed at a time
+     - all from core_rst_n
+     - none yet
+
+The two mode files fix scan_mode and scan_en by case analysis. The flow reads a third file
+(constraints/unbrx_flow.sdc) that leaves both pins free and makes scan_clk logically exclusive with the functional
+clocks, so that one repair pass sees the functional and the shift paths.
+
+In capture scan_mode stays high, so the resets still come from core_rst_n and the captured pattern is not cleared
+through the reset synchronizers. The tester pulses one functional clock at a time, because paths between domains
+are bounded only as crossings and would fail hold if two domains captured on one edge. Capture has no constraints
+of its own yet, and its timing is unchecked.
+
+Each domain has its own active-low reset pin (core_rst_n, lane_rst_n0 to lane_rst_n3). A ``reset_sync`` asserts
+the domain's reset asynchronously and releases it on the second rising edge of the domain clock after the pin
+rises. In scan_mode every ``reset_sync`` passes core_rst_n straight through and the lane reset pins are masked.
+Shifting through a synchronizer's flops then cannot reset its domain, so those flops stay on their chains.
+
+A reset that covers only part of a running domain passes through a ``sync_cell`` and acts as a synchronous clear.
+Asynchronous assertion is kept for whole domains. Each ``lane_rx`` has two such copies:
+
+- ``u_lane_reset_copy`` carries the lane reset into the core domain. Its output (lane_ready) holds the read
+  pointer at zero, and the deskew sees the lane as absent.
+- ``u_core_reset_copy`` carries lane_ready back into the lane domain, where it holds the write pointer at zero.
+  lane_ready is low while either side is in reset, so the pointers are cleared as a pair, and the write side
+  accepts words only once both sides are out of reset.
+
+core_rst_n must stay low until every write side is clear. lane_ready falls with the core reset at once. The lane
+then needs two edges of its clock through ``u_core_reset_copy`` and a third to clear the write pointer, and up to
+one cycle passes before the first of them. Four cycles of the slowest lane clock take 152.6 ns, so the minimum
+pulse is 160 ns. What each reset does at the ports is described in the interface note, section Resets.
+
+Crossings
+---------
+
+The four elastic buffers are the only data crossings. Each ``lane_rx`` writes a 16-entry storage array
+(``entries``, 16 data bits and the marker) on its lane clock, and the core reads it. A 5-bit Gray write pointer
+(``write_gray``) goes into the core and a 5-bit Gray read pointer (``read_gray``) comes back, eight Gray buses in
+all.
+
+.. list-table:: Crossings of one lane
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - bits
+     - receiver
+   * - write_gray
+     - lane to core
+     - 5
+     - u_write_gray_sync
+   * - read_gray
+     - core to lane
+     - 5
+     - u_read_gray_sync
+   * - lane reset copy
+     - lane to core
+     - 1
+     - u_lane_reset_copy
+   * - lane_ready, the core's view of both resets
+     - core to lane
+     - 1
+     - u_core_reset_copy
+   * - word_dropped
+     - lane to core
+     - 1
+     - u_drop_sync
+   * - entries
+     - lane to core
+     - 16 x 17
+     - deskew, behind the synchronized write pointer
+
+Every receiver but the last is a two-flop ``sync_cell``. A word that finds the buffer full is dropped, and the drop
+flag stays high for one lane cycle, which the core samples at least three times. The core cannot infer the drop
+from its own fill level, because its pops during the read pointer's synchronizer delay can keep that level below
+16.
+
+Every crossing is bounded by ``set_max_delay 6.0 -ignore_clock_latency`` from its source to the first stage, with
+its hold check removed (constraints/unbrx_crossings.tcl). Clock groups are not used, because they would drop the
+bound as well. The reset pins get the same bound into their synchronizers.
+
+The bound is half a core period. The first stage then samples a new pointer value at most 18 ns after it was
+launched, and the second stage one core cycle later, which the budgets below count on. The storage array needs
+less. The deskew registers a word two core cycles after the first stage has sampled its pointer at the
+earliest, so the array's path has more than 17 ns to spare under the same bound.
+
+The bits of each Gray bus must also arrive within 1.5 ns of each other. Only one bit changes per step, and steps
+are at least 24 ns apart (the write side advances at most once a lane cycle, the read side at most every second
+core cycle), so a spread of 1.5 ns keeps every change clear of the next. Our own script reports the delay and
+spread of each bus per corner from the routed database.
+
+The read pointer breaks the one-bit rule in one case. A flush after an overflow moves it to the synchronized write
+pointer in one step, and the lane may then sample a mixed value for one cycle. That can only make the write side
+misjudge full for one cycle while the lane is absent and realigning, and no aligned sample depends on those words.
+
+.. list-table:: Crossings in r12, placed, at ss with ideal clocks
+   :header-rows: 1
+
+   * - figure
+     - r12
+     - limit
+   * - latest Gray bit at its first stage (lane 1 write pointer)
+     - 1.55 ns
+     - 6.0 ns
+   * - widest spread of a Gray bus (lane 1 write pointer)
+     - 0.64 ns
+     - 1.5 ns
+   * - storage array to the deskew
+     - 4.72 ns
+     - 5.04 ns (6.0 ns less the flop's setup)
+   * - core_rst_n to its synchronizer
+     - 4.44 ns
+     - 6.0 ns
+
+These come from placement parasitics. The spread takes the latest bit with the late derate and the earliest with
+the early one, so it is pessimistic. The storage array read moved between 3.1 and 6.0 ns over runs r08 to r13 and
+is the path to watch after the clock tree. The per-corner check on the routed database has not run, because
+nothing is routed yet.
+
+Lane alignment and buffer depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes may arrive up to 6 words apart at the pins. Seen from the core, the phase of each lane clock against the
+word adds up to one word, and the write pointer's synchronizer quantizes the arrival by up to one more. The deskew
+therefore accepts markers up to 8 words apart.
+
+When the latest lane's marker is seen, the earliest lane's buffer holds at most:
+
+- 9 words, its marker and the 8 words that the deskew allows behind it
+- 1 word written but still in the write pointer's synchronizer
+- 1 word arriving during the deskew's view and decision cycles
+- 3 words arriving before the first pop reaches the write side through the read pointer's synchronizer (two lane
+  cycles and the lane clock's phase)
+
+That is about 14 of its 16 entries. The count takes the 8-word allowance whole, so it is pessimistic by up to a
+word. After alignment all lanes are popped together, so the earliest lane keeps this fill for as long as the skew
+lasts, and two entries stay spare.
+
+Two lane clocks at opposite ends of their range slip by 256 x 200 ppm = 0.05 words per 256-word block. The slip
+cannot accumulate. Every lane carries the same sample stream, and a lane whose clock runs faster than the sample
+rate drops valid for a cycle now and then, so each lane's phase stays within the word already counted. The core
+side never limits the rate, because the deskew can emit one aligned sample every two core cycles (24 ns) against
+one word every 38.14 ns at the fastest.
+
+Marker latency
+~~~~~~~~~~~~~~
+
+From the lane clock edge that registers the latest lane's marker in its input register to the core edge that
+registers the aligned sample, the path takes:
+
+- 1 lane cycle, to the edge that writes the storage array and advances write_gray
+- the pointer's wire to the synchronizer (at most 6.0 ns, 1.55 ns in r12), then 2 core cycles at most through
+  the synchronizer, whose first stage samples the new value up to a cycle after it arrives
+- 2 core cycles through the deskew's lane view register and its aligned sample register
+- 1 core cycle more when the view is stale after the previous sample's pop, since the deskew decides only on a
+  fresh view
+
+With the conditioner taking a sample every second cycle this is 1 lane and 5 core cycles and the wire, 98.2 ns at
+the slowest lane clock plus at most 6.0 ns, against the 3 lane and 5 core cycles (174.5 ns) allowed. Each cycle in
+which the consumer holds sample_ready low adds a core cycle. The lane unit testbench (tests/unit/lane_tb.sv), which
+drops sample_ready at random, measured 106.7 ns at worst over seeds 1 to 16.
+
+Sample buffer windows
+---------------------
+
+The conditioner writes one buffer word for every 256 lane words, 102.4 kS/s per antenna, which is one word every
+813.8 core cycles. The 3,072 words of the buffer therefore hold 30 ms, which is a search window of two 10 ms symbols
+and one more symbol of slack.
+
+A word is overwritten 3,072 words after it was written. A job reads its window while the conditioner goes on
+writing, so its first word must stay intact until the job has read it for the last time. A job of c read cycles
+sees ceil(c / 813.8) words written while it runs, and one more word can be in flight when it is admitted. That is
+the slack S of the engine's admission rule (section Engine).
+
+.. list-table:: Admission slack
+   :header-rows: 1
+
+   * - job
+     - read cycles
+     - words written meanwhile
+     - slack S
+     - longest wait once ready
+   * - search, P = 1
+     - 16,384
+     - 20.1
+     - 22 words
+     - 9.79 ms
+   * - search, P = 2
+     - 8,192
+     - 10.1
+     - 12 words
+     - 9.88 ms
+   * - search, P = 4
+     - 4,096
+     - 5.0
+     - 7 words
+     - 9.93 ms
+   * - tracking
+     - 1,024
+     - 1.3
+     - 3 words
+     - 19.97 ms
+
+A search becomes ready when the last word of its 2,048-word window is written, and its first word then has
+1,024 words left before it is overwritten. It stays admissible for 1,024 - S words, the last column. A tracking job
+has 2,048 - S words.
+
+The job's reads lose arbitration to the register port and the detector. The slack covers that as well, because a
+job reads its first word for the last time at the start of its last pass, not at its end. At P = 2 that is 6,144
+cycles in. The detector's loads add at most 1,024 cycles (its two 512-word loads of one 5 ms block), so the first
+word is read for the last time by cycle 7,168. Twelve words of slack, less the word in flight, keep it intact for
+8,952 cycles. The margin is 1,730, 1,784 and 1,811 cycles for a search at P = 1, 2 and 4, and 604 cycles for
+tracking, which also covers the register port's occasional reads.
+
+Floorplan
+---------
+
+The core holds the cells, the well taps and the macros at 46% utilization, and its width is 1.6 times its height.
+The floorplan script (flow/die.tcl) measures the synthesized netlist before anything is placed. In r12 that was:
+
+- cells, 522,673 um2
+- macros, 2,467,020 um2 (eight 512x32 macros of 683.10 x 416.54 um and one 256x32 macro of 479.78 x 397.50 um)
+- taps, one 0.46 um tap cell every 28 um of each row, 1.64% of the row area outside the macros
+
+The core area is then (522,673 + 2,467,020 x 0.9836) / (0.46 - 0.0164) = 6.649 mm2. Its width, the square root
+of 1.6 times the area rounded up to a site, is 3,261.86 um, and its height, rounded up to whole rows, 2,040.00 um
+(750 rows). A 10 um margin on each side makes the die 3,281.86 x 2,060.00 um. The flow then snaps the core's
+lower-left corner to the site and row grid at (10.12, 10.88) um, which leaves 749 rows of 7,090 sites, a core of
+3,261.40 x 2,037.28 um.
+
+In r12 the tap cells took 66,783 um2 and utilization at the floorplan was 46.0%. The scan swap and placement
+repair then raised the cell area to 664,711 um2 and utilization to 48.1%, because the core is sized before the scan
+flops go in. The macros alone take 37% of the core, and the logic only 17.5% of the area left to it.
+
+Macros
+~~~~~~
+
+.. list-table:: Macro placement in r12 (um)
+   :header-rows: 1
+
+   * - macro
+     - instance
+     - orientation
+     - x
+     - y
+   * - SB0
+     - u_sample_buffer.u_bank0.u_macro
+     - R0
+     - 40.02 to 723.12
+     - 46.56 to 463.10
+   * - SB1
+     - u_sample_buffer.u_bank1.u_macro
+     - R0
+     - 783.38 to 1,466.48
+     - 46.56 to 463.10
+   * - SB2
+     - u_sample_buffer.u_bank2.u_macro
+     - R0
+     - 1,526.28 to 2,209.38
+     - 46.56 to 463.10
+   * - FFT
+     - u_detector.u_fft_memory.u_macro
+     - R0
+     - 2,269.64 to 2,952.74
+     - 46.56 to 463.10
+   * - SB3
+     - u_sample_buffer.u_bank3.u_macro
+     - MX
+     - 40.02 to 723.12
+     - 1,599.06 to 2,015.60
+   * - SB4
+     - u_sample_buffer.u_bank4.u_macro
+     - MX
+     - 783.38 to 1,466.48
+     - 1,599.06 to 2,015.60
+   * - SB5
+     - u_sample_buffer.u_bank5.u_macro
+     - MX
+     - 1,526.28 to 2,209.38
+     - 1,599.06 to 2,015.60
+   * - CTX
+     - u_engine.u_context_memory.u_macro
+     - MX
+     - 2,269.64 to 2,749.42
+     - 1,618.10 to 2,015.60
+   * - SOFT
+     - u_demodulator.u_soft_memory.u_macro
+     - MX
+     - 2,558.52 to 3,241.62
+     - 1,136.76 to 1,553.30
+
+- The south row is R0, so its read ports (north pins) face the logic. The north row is MX, so its read ports face
+  south into the same band.
+- Every macro is R0 or MX. Their met4 supply stripes then stay vertical, and the horizontal met5 straps cross them.
+- Macros of a row stand 60 um apart, and 30 um from the core edge, because the OpenRAM macros have pins on all four
+  sides. Soft blockages cover these channels and the gap between SOFT and CTX, so global placement leaves them
+  free while repair buffers may still enter.
+- Each macro's top edge sits 0.8 um above a multiple of 6.9 um (463.10 and 2,015.60 um), where the router reaches
+  the top pins without overflow.
+- SOFT stands at the east end of the band, 30 um from the east core edge and one channel (64.8 um) below CTX.
+- The north-east corner, east of CTX and above SOFT, stays empty, which shortens the clock's longest reach. East of
+  FFT a strip 319 um wide runs from the core's south edge up to SOFT, in front of the east pins.
+
+Logic band
+~~~~~~~~~~
+
+The logic lies in the band between the rows, y 463.10 to 1,599.06 um (1,136 um high). We place the lane
+receivers, the deskew and the conditioner at its west end, the buffer controller and read multiplexer at the
+banks' centre, the engine along the north row towards CTX, the detector above FFT, and the demodulator, frame
+output and register port at the east end below SOFT.
+
+.. list-table:: Register placement in r12, 10th to 90th percentile (um)
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - x
+     - y
+   * - u_lane_rx0 to u_lane_rx3
+     - 337 each
+     - 35 to 310
+     - inside each lane's region
+   * - u_deskew
+     - 199
+     - 595 to 730
+     - 889 to 1,159
+   * - u_conditioner
+     - 3,229
+     - 873 to 1,328
+     - 794 to 1,151
+   * - u_sample_buffer
+     - 411
+     - 647 to 2,195
+     - 481 to 1,580
+   * - u_engine
+     - 2,578
+     - 1,691 to 2,442
+     - 944 to 1,352
+   * - u_detector
+     - 2,899
+     - 2,088 to 2,677
+     - 577 to 998
+   * - u_demodulator
+     - 1,479
+     - 1,586 to 2,275
+     - 778 to 1,428
+   * - u_reg_port
+     - 187
+     - 2,021 to 2,944
+     - 565 to 1,009
+
+The order from west to east holds, but placement at a density of 0.55 packs the logic into the middle of the band.
+The demodulator and the register port sit up to 1 mm west of their pins, and the east strip and the band's west
+third outside the regions stay nearly empty. This is also why the clock taps below are loaded so unevenly.
+
+Pins
+~~~~
+
+Pins follow the data flow. Their coordinates are listed in the integration notes.
+
+- The lanes are on the west edge inside the band, lane 0 southmost, each centred in a quarter of the band height
+  (284 um). A lane has 20 pins on met3, 8 um apart, in the order lane_rst_nN, lane_dataN[0] to [7], lane_validN,
+  lane_clkN, lane_markerN and lane_dataN[8] to [15], so each clock sits in the middle of its lane.
+- The frame stream and the register port (116 pins) are on the east edge on met3, from 30 um above the core's
+  south edge to 30 um below SOFT. Spread over those 1,066 um they stand 8.84 um apart (13 tracks of 0.68 um). The
+  register port is lowest, with reg_ack at the bottom, and the frame stream above it.
+- Clock, reset and scan pins (29) are on the south edge at the south-west corner, on met2, 4.6 um apart from
+  x 25 um. core_clk comes first, in the gap west of SB0 where the clock trunk starts north.
+
+Regions and fixed cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - where (um)
+     - reason
+     - runs
+   * - lane_region0 to lane_region3, the lane's own registers
+     - x 30.12 to 330.12, 137 um above and below the lane clock pin
+     - short Gray buses and reset copies
+     - r05, r06
+   * - deskew_region, the deskew registers
+     - x 340.12 to 740.12, the band less 20 um at each side
+     - storage array read under the 6.0 ns bound
+     - r08, r09
+   * - one capture region per macro, its wrapper's read_data registers
+     - 10 to 40 um beyond the read edge, the macro's width
+     - read data arrive half a cycle before capture, and the macro pins drive little
+     - r07, r08
+   * - core reset synchronizer, fixed
+     - (825.5, 1,031.1), a quarter of the way east in the middle of the band
+     - about 2 mm from core_rst_n and 3 mm to the farthest core register
+     - r01 to r06
+   * - lane reset synchronizers, fixed
+     - x 50.1 at the height of each lane clock pin
+     - beside their lanes
+     - r01, r02
+
+Other cells may still enter a region. The two flops of each fixed synchronizer stand 20 um apart, which leaves room
+for the wider scan flops (r12).
+
+The rows that hold the lane 2 and lane 3 reset synchronizers (y 1,177.76 and 1,460.64 um) are not cut at SOFT. The
+tap step does not cut a row that already holds placed cells, and the synchronizers are fixed before it. Repair
+cells then abut SOFT's west and east edges, where it has pins, and the floorplan check reports the keep-out as
+failed (runs/scan_chains.rst). Fixing the synchronizers after the tap step removes this.
+
+Power grid
+~~~~~~~~~~
+
+- met1 rails, 0.48 um wide, follow the rows.
+- met4 straps run north-south, 1.6 um wide, a VDD and VSS pair every 27.14 um.
+- met5 straps run east-west, 1.6 um wide, a pair every 27.2 um, VSS lowest at y 24.48 um and VDD 13.6 um above
+  each. They are the block's supply pins.
+- The met5 straps run on across every macro and connect to its met4 supply stripes (vccd1, vssd1) at its west and
+  east edges, with a 2 um halo.
+
+Signals route on met1 to met4, and met5 carries only the grid.
+
+Clock structure
+---------------
+
+core_clk enters at the south-west corner, far from most of its sinks, and its insertion may not exceed 3.8 ns at ss,
+which matches the packet processor's. We follow the multi-tap scheme of the reference document "Structured Clocks:
+H-Tree & Multi-Tap" (sections Multi-Tap Clock Flow and Building an Early Clock). A fixed trunk and H-tree carry the
+clock to 32 taps, and a local tree below each tap, rebuilt on every run, reaches the sinks. The trunk and H-tree are
+built by script right after the floorplan (flow/clock_trunk.tcl) and marked do-not-touch.
+
+- The scan clock multiplexer and the first trunk inverter stand at the core_clk pin.
+- Three clkinv_16 form the trunk, 1,012 um north on met4 to the band's centre line and then twice 808 um east on
+  met3 to the centre of the band, (1,640.8, 1,031.1) um.
+- Five levels of clkinv_16 form the H-tree. Its arms are a quarter and an eighth of the core width, a quarter of
+  the band height, a sixteenth of the width and an eighth of the height (815, 408, 284, 204 and 142 um).
+- The 32 taps, one clkbuf_16 each, stand in 8 columns and 4 rows, each in the middle of its share of the band.
+- Below each tap a local tree ends in leaf-level clock gates (sdlclkp_4) or leaf buffers for about 16 flops each,
+  so gated and free branches have the same number of stages.
+- Trunk and H-tree make eight inversions, so the taps see the clock's own polarity. Their nets carry a rule of
+  double width and spacing on met3 and met4.
+
+SOFT covers one level-4 node and its branch. The script moves that node 193 um south, below the memory, and builds
+its branch from there with arms of full length. Two taps that still fall on the memory move 116 and 142 um.
+
+Insertion
+~~~~~~~~~
+
+The planned stage delays come from the ss Liberty. Before the 5% late derate, clkinv_16 takes 0.26 to 0.27 ns
+into 0.2 pF, about 1 mm of wire. A lightly loaded clkbuf_16 takes 0.24 to 0.27 ns, and sdlclkp_4 takes 0.46 to
+0.50 ns into 16 flops and their wire (about 0.05 pF). The floorplan figures are from the early clock report of r12
+(2_early_clock.rpt among the flow's reports), with placement parasitics.
+
+.. list-table:: core_clk insertion at ss (ns)
+   :header-rows: 1
+
+   * - segment
+     - planned
+     - r12 floorplan
+   * - scan clock multiplexer, nand2_4 into nand2_8
+     - 0.33
+     - 0.33
+   * - trunk, three clkinv_16
+     - 1.0
+     - 0.79
+   * - H-tree, five clkinv_16 levels
+     - 1.4
+     - 1.47 to 1.52
+   * - total to the tap inputs
+     - 2.73
+     - 2.60 to 2.65
+   * - tap buffer and local tree
+     - 0.9
+     - 1.10 allowed
+   * - total
+     - 3.63
+     - 3.75
+
+The trunk is faster than planned, because each stage drives only about 0.2 pF. The first two H-tree levels are
+slower, because each drives both of its long arms (0.40 and 0.23 pF).
+
+Skew
+~~~~
+
+Of the 0.7 ns skew budget, OCV takes its share first:
+
+.. list-table:: core_clk skew budget (ns)
+   :header-rows: 1
+
+   * - share
+     - budget
+     - r12 floorplan
+   * - OCV on the paths below the shared point
+     - 0.22
+     -
+   * - between taps
+     - 0.10
+     - 0.053
+   * - within a tap's tree
+     - 0.23
+     - not built
+   * - gated against free leaves
+     - 0.15
+     - not built
+   * - total
+     - 0.70
+     -
+
+Sinks under different taps share the path up to the output of the H-tree's centre inverter, 1.55 ns in r12. Below
+it, launch and capture may differ by 5% each way, so 0.22 ns of OCV holds only while the unshared part is at most
+2.20 ns. The tap buffer and the local tree may therefore take at most 1.10 ns at the latest tap, and the insertion
+comes to 3.75 ns at most.
+
+A trial of the local trees on r12 (not part of the flow) did not fit. Free flops saw 3.13 to 4.15 ns and gated
+flops 5.45 to 6.57 ns, against 3.8 ns. Each clock gate of the RTL serves a whole unit (2,899 flops behind the
+detector's, 2,574 behind the engine's and 1,479 behind the demodulator's), so the tree builder put four or five
+buffer levels behind it. Placement also left seven taps without sinks and gave one tap about 1,250. The open work
+is:
+
+- a copy of each unit's gate for each cluster of about 16 gated flops, at leaf level, before the tree is built
+- placement that spreads the logic over the band, about 130 free sinks a tap
+- a branch of its own for the sample buffer macros' clock pins, which lie up to 690 um from the nearest tap
+- detailed routing of the double-width rule, the fast corner and extracted parasitics, none of them checked yet
+
+Lane clocks
+~~~~~~~~~~~
+
+Each lane clock drives only its own region, 300 x 274 um beside its pins, with about 315 flops. The root
+multiplexer (0.33 ns) and two buffer levels come to about 1.4 ns, against 3.0 ns of insertion and 0.5 ns of skew.
+The tree builder makes these trees, and it has not run yet.
+
+In shift, scan_clk reaches every domain through the same multiplexers and trees. No chain crosses a domain, so the
+five domains need not be balanced against each other.
+
+Scan
+----
+
+Scan is full. After the floorplan every flop is rebuilt as its scan twin with SCE on scan_en and SCD held low
+(flow/scan_swap.tcl), and after global placement the flops are stitched into 12 chains by location
+(flow/scan_stitch.tcl). The clock gates are sdlclkp cells whose test enable is scan_en, so gated flops shift too.
+
+.. list-table:: Chains in r12
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 3
+     - lane_clk0 to lane_clk3
+     - 315
+   * - 4 to 11
+     - core_clk and its gated copies
+     - 1,379 or 1,380
+
+- No chain crosses a domain. The core flops are cut into eight slices of equal count from west to east.
+- Each chain starts at the flop nearest its scan_in pin and runs as a nearest-neighbour tour.
+- No chain ends on a synchronizer's first stage, which would put a metastable flop on scan_out.
+- The reset synchronizers stay on their chains, which the scan_mode bypass of the resets makes safe.
+
+The longest chain takes 1,380 x 50 ns = 69 us to load at 20 MHz.
+
+The shift simulation (make scan-sim) runs the placed netlist of r12 in shift mode with the lane resets asserted. It
+sends a single 1 down every chain to measure its length and then random bits, so every flop, the reset
+synchronizers included, holds a 0 and a 1 in turn. All 12 chains passed, and the test was seen to fail on a copy
+with one SCD tied low. Shift-mode timing and capture are not checked yet.
+
+Power
+-----
+
+Static IR drop must stay within 3% of the supply on each rail, 48 mV at 1.60 V, with each SRAM counted at 4 mW
+(36 mW and 22.5 mA for the nine). In a hierarchy the limit is shared out between the levels, since their drops add.
+UNBRX is flat, so it takes the whole 3%, measured from its own supply pins. The chip top budgets its drop to those
+pins separately.
+
+The met5 straps carry the current across the block. A strap across the core has 0.0285 ohm/sq x 3,261.4 um / 1.6 um
+= 58.1 ohm. Fed at both ends and loaded evenly, it drops I R / 8 at its middle, so 48 mV allows 6.6 mA a strap,
+about 490 mA over the 74 VDD straps. That is a ceiling for the met5 level alone, because met4, the rails and the
+vias take their share of the 48 mV and the load is not even. The logic's power comes from the workload run's
+activity once the design is routed, and the grid check runs at sign-off. Neither has run yet.
+
+Timing-critical paths
+---------------------
+
+Figures below are from r12, placed, at ss with ideal clocks. The clock tree will take its skew from every one of
+them.
+
+- Buffer reads. The macros give read data 0.38 to 0.53 ns after the falling edge (typical view, an estimate), and
+  the bank capture register must take it by the next rising edge, after its own setup of about 1.0 ns and the
+  0.36 ns uncertainty. Each capture register therefore sits in the region beside its macro's read pins, and the
+  macro's read pins may drive at most 0.028 pF (typical view). The worst read path had 2.77 ns to spare (SB3, an
+  estimate). The clock pins of the macros are sinks of the core tree, so their skew against the capture registers
+  also comes out of this half cycle.
+- FFT multiply. Two 12 x 12 multipliers form the real part of the twiddle product in one cycle and the imaginary
+  part in the next. Each forms its product in two stages from 12 x 6 half products. The sum of products with its
+  rounding constant, and then the butterfly add, halving and saturation, each end in a register. The detector's
+  worst path was a status counter with 0.66 ns to spare.
+- Engine mixer. The NCO phase, the sine and cosine look-up, the partial products of the 8-bit by 10-bit complex
+  mix and their sums are pipelined, so the 28-bit symbol integrators hold the only loop. That loop was the worst
+  core path of r12, 0.37 ns to spare.
+- Conditioner. The 40-bit CIC integrators are split in 20-bit halves a cycle apart with a registered carry, so each
+  loop holds a 20-bit add. The conditioner's worst path was its FIR accumulator, 0.65 ns to spare.
+- Register fan-out. The register port sits at the east end, and its configuration registers drive the units
+  directly, up to 1.5 mm away, with no register stage on the way. Configuration reached the conditioner's output
+  stage with 1.16 ns to spare and the detector's threshold with 1.80 ns, and status came back into reg_rdata with
+  1.47 ns. Configuration changes only between jobs or words, but these are timed as single-cycle paths, and no
+  multicycle path is taken on them.
