@@ -1,0 +1,82 @@
+// Detection queue of 64 entries that also tells whether a bin lies next to a queued one.
+module detector_queue (
+  input  logic        clock,
+  input  logic        reset_n,
+  input  logic        push,
+  input  logic [8:0]  push_bin,
+  input  logic [22:0] push_block,
+  input  logic        pop,
+  input  logic [8:0]  probe_bin,
+  output logic        probe_hit,
+  output logic        head_valid,
+  output logic [8:0]  head_bin,
+  output logic [22:0] head_block,
+  output logic [6:0]  count,
+  output logic        full,
+  output logic        occupied_next
+);
+
+  logic [8:0]  entry_bin   [64];
+  logic [22:0] entry_block [64];
+  logic [63:0] entry_valid;
+  logic [63:0] near;
+  logic [5:0]  head;
+  logic [5:0]  tail;
+  logic        accept_push;
+  logic        accept_pop;
+  logic [6:0]  count_next;
+
+  function automatic logic adjacent(input logic [8:0] bin, input logic [8:0] probe);
+    logic [8:0] distance;
+    distance = bin - probe;
+    return distance == 9'd0 || distance == 9'd1 || distance == 9'd511;
+  endfunction
+
+  assign full        = count[6];
+  assign head_valid  = |count;
+  assign accept_push = push && !full;
+  assign accept_pop  = pop && head_valid;
+  assign count_next  = count + 7'(accept_push) - 7'(accept_pop);
+
+  assign occupied_next = |count_next;
+  assign head_bin      = entry_bin[head];
+  assign head_block    = entry_block[head];
+
+  // STORAGE
+  always_ff @(posedge clock) begin
+    if (accept_push) begin
+      entry_bin[tail]   <= push_bin;
+      entry_block[tail] <= push_block;
+    end
+  end
+
+  // POINTERS
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      head        <= '0;
+      tail        <= '0;
+      count       <= '0;
+      entry_valid <= '0;
+    end else begin
+      if (accept_pop) begin
+        head              <= head + 6'd1;
+        entry_valid[head] <= 1'b0;
+      end
+      if (accept_push) begin
+        tail              <= tail + 6'd1;
+        entry_valid[tail] <= 1'b1;
+      end
+      count <= count_next;
+    end
+  end
+
+  // PENDING BINS
+  always_comb begin
+    for (int entry = 0; entry < 64; entry++) begin
+      near[entry] = adjacent(entry_bin[entry], probe_bin);
+    end
+  end
+
+  assign probe_hit = |(near & entry_valid);
+
+endmodule
