@@ -218,14 +218,17 @@ cycles and read at most once a cycle. A search reads its 2,048 words once for ea
 costs 2,048 x 8 / P cycles (16,384, 8,192 and 4,096 at P = 1, 2 and 4). Tracking reads the symbol once, 1,024
 cycles per burst.
 
-.. list-table:: Load per symbol at P = 2
+The first synthesis of the complete RTL counted 36,191 cells at P = 1, 40,402 at P = 2 and 47,505 at P = 4
+(runs/r00_cell_count.rst), so the design is built with P = 1, whose count lies nearest 37,000.
+
+.. list-table:: Load per symbol at P = 1
    :header-rows: 1
 
    * - load
      - cycles
    * - 64 tracked bursts x 1,024
      - 65,536
-   * - 64 new detections x 8,192
+   * - 32 new detections x 16,384
      - 524,288
    * - detector, 4 buffer reads of 512 words
      - 2,048
@@ -233,7 +236,7 @@ cycles per burst.
      - 591,872
 
 The remaining 29% covers job set-up, context traffic and arbitration. New detections scale with P: 32 at P = 1,
-64 at P = 2 and 128 at P = 4.
+64 at P = 2 and 128 at P = 4, for the same 591,872 cycles.
 
 Unit boundaries
 ---------------

@@ -205,14 +205,20 @@ WORKLOAD_SETTINGS = model.Settings(factor=2, floor=256, drift_step=1, search_thr
                                    frame_timeout=512)
 WORKLOAD_ORDERS = ("TDS", "DTS")
 
+# The design is built with one drift hypothesis per buffer read, so a symbol at full load holds 32 new detections.
+HYPOTHESES = 1
+NEW_BURSTS = 32 * HYPOTHESES
+
 
 def workload_case(out, generator):
     noise = model.NoiseSource(generator)
     tracked = []
     new = []
     for index in range(64):
-        for group, start, bin_number, hypothesis in ((tracked, 0, 8 * index + 2, 2 + index % 4),
-                                                     (new, 2, 8 * index + 6, 1 + (index + 3) % 6)):
+        kinds = [(tracked, 0, 8 * index + 2, 2 + index % 4)]
+        if index < NEW_BURSTS:
+            kinds.append((new, 2, 16 * index + 6, 1 + (index + 3) % 6))
+        for group, start, bin_number, hypothesis in kinds:
             payload = [generator.getrandbits(1) for _ in range(32)]
             group.append(model.Burst(start, bin_number, hypothesis, 1 + index % 3, index, payload, 3.5,
                                      0.6 + 0.4 * generator.random(), 2 * math.pi * generator.random(),
@@ -247,10 +253,10 @@ def workload_case(out, generator):
         require(set(flags) == expected_bins, "block %d flags %d bins, not the bursts'" % (block, len(flags)))
     queued = [entry[2] for entry in receiver.log if entry[0] == "queued"]
     require(sorted(queued) == sorted(new_bins), "workload queues other bins than the new bursts")
-    require(counters.symbols == 64 and counters.searches == 64, "workload load is %s" % expected)
-    require(counters.searches_failed == 0 and counters.context_refusals == 64, "new bursts fail their search")
+    require(counters.symbols == 64 and counters.searches == NEW_BURSTS, "workload load is %s" % expected)
+    require(counters.searches_failed == 0 and counters.context_refusals == NEW_BURSTS, "new bursts fail their search")
     require(counters.lost == 0 and counters.admission_drops == 0 and not receiver.queue, "workload loses jobs")
-    require(counters.suppressed == 6 * 64 + 3 * 64, "workload suppresses %d flags" % counters.suppressed)
+    require(counters.suppressed == 6 * 64 + 3 * NEW_BURSTS, "workload suppresses %d flags" % counters.suppressed)
 
     context_words = [word for context in contexts for word in context.to_words()]
     write_hex(os.path.join(out, "workload", "config.hex"), register_writes(WORKLOAD_SETTINGS, contexts), 12)

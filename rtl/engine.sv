@@ -1,6 +1,6 @@
 // Burst engine: job scheduling, search and tracking over the sample buffer, contexts and the occupied-bin mask.
 module engine #(
-  parameter int HYPOTHESES = 2
+  parameter int HYPOTHESES = 1
 ) (
   input  logic         clock,
   input  logic         reset_n,

@@ -1,6 +1,6 @@
 // Register port: request/acknowledge handshake, configuration and status registers, memory windows.
 module reg_port #(
-  parameter int HYPOTHESES = 2
+  parameter int HYPOTHESES = 1
 ) (
   input  logic        clock,
   input  logic        reset_n,

@@ -1,6 +1,6 @@
 // Ultra-narrowband burst receiver: four lanes in, demodulated frames out.
 module unbrx #(
-  parameter int HYPOTHESES = 2
+  parameter int HYPOTHESES = 1
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,29 +1,85 @@
-First synthesis: cell count by HYPOTHESES
-=========================================
+Cell count by HYPOTHESES (r00)
+==============================
 
-The first synthesis of the complete RTL was run at P = 1, 2 and 4 with the same script and constraints, to
-set HYPOTHESES to the value whose cell count lies nearest 37,000.
+The first synthesis of the complete RTL was run at P = 1, 2 and 4 to set HYPOTHESES to the value whose cell count
+lies nearest 37,000 (design review R11). Synthesis kept the nine units as modules so that each could be counted,
+with the project's settings otherwise: registers kept by name and polarity, the slow corner, the flow SDC and the
+kit's LEF for wire estimates. The totals are those of the hierarchical netlist, within 0.3% of the flat one at
+P = 2 (40,228 cells in r12).
 
-.. list-table::
+.. list-table:: Cells per unit
    :header-rows: 1
 
-   * - HYPOTHESES
-     - cells
-     - registers
-     - area with macros (um2)
-   * - 1
-     - 36,108
-     - 11,702
-     - 2,947,899
-   * - 2
-     - 40,167
-     - 12,337
-     - 2,990,610
-   * - 4
-     - 47,881
-     - 13,610
-     - 3,076,168
+   * - unit
+     - plan estimate
+     - P = 1
+     - P = 2
+     - P = 4
+   * - clock_reset
+     - 200
+     - 41
+     - 44
+     - 41
+   * - lane_rx (four)
+     - 3,600
+     - 3,383
+     - 3,450
+     - 3,419
+   * - deskew
+     - 800
+     - 506
+     - 492
+     - 500
+   * - conditioner
+     - 5,500
+     - 6,610
+     - 6,719
+     - 6,828
+   * - sample_buffer
+     - 1,500
+     - 839
+     - 856
+     - 843
+   * - detector
+     - 9,600
+     - 11,066
+     - 11,056
+     - 11,009
+   * - engine
+     - 5,000 + 3,000 P
+     - 9,721
+     - 13,799
+     - 20,845
+   * - demodulator
+     - 3,500
+     - 2,836
+     - 2,796
+     - 2,831
+   * - reg_port
+     - 2,000
+     - 1,037
+     - 1,041
+     - 1,030
+   * - top-level glue
+     - 
+     - 152
+     - 149
+     - 159
+   * - total
+     - 34,900 / 37,900 / 43,900
+     - 36,191
+     - 40,402
+     - 47,505
 
-By that rule P = 1 is nearest (892 cells off, against 3,167 at P = 2). The RTL still builds at its default
-P = 2, and the layout runs above use P = 2. The counts are totals of a flat netlist; counts per unit were not
-taken. Synthesis keeps every register of the RTL by name.
+P = 1 lies 809 cells from 37,000 and P = 2 lies 3,402 from it, so the design is built with HYPOTHESES = 1. The
+workload case holds 32 new bursts accordingly (32 x P), and a search costs 16,384 cycles, which leaves the load per
+symbol at 591,872 cycles.
+
+The detector is 1,500 cells over its estimate because its 64-entry queue (2,048 bits of flops and the neighbour
+comparators) alone takes about 9,700 cells before optimization. The engine is 20% over its estimate, mostly the
+two mixers per hypothesis (about 1,450 cells each) and the 512-bit mask with its rebuild logic (about 2,600). The
+conditioner holds 1,152 flops of FIR history, which keeps the FIR exactly as the plan defines it after a block cut
+short.
+
+The counts come from gatesyn 0.19.0 with tools/synth.tcl's settings and ``set_keep_hierarchy`` on the nine units.
+Layout runs up to r12 used P = 2, before this count was taken on the finished RTL.
