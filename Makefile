@@ -108,3 +108,61 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/checks.mk
+
+# PLACED DESIGN CHECK
+# The flow through placement fails on an unconstrained endpoint, a constraint that matches nothing, a macro out
+# of place or an unconnected supply.
+placed-check: $(ORFS_RESULTS)/3_place.odb flow/check_placed.tcl constraints/$(TOP)_func.sdc
+	@mkdir -p $(BUILD)/checks
+	STAGE_DB=$< SDC=constraints/$(TOP)_func.sdc LIBS="$(SLOW_LIB) $(MACRO_LIBS)" \
+	  $(PNR_COMMAND) flow/check_placed.tcl > $(BUILD)/checks/placed_check.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|placed check)' $(BUILD)/checks/placed_check.log; \
+	  unmatched=$$(grep -ciE 'not found|matches nothing|no objects' $(BUILD)/checks/placed_check.log); \
+	  if [ $$unmatched -gt 0 ]; then grep -iE 'not found|matches nothing|no objects' $(BUILD)/checks/placed_check.log | head; \
+	    echo "FAIL $$unmatched SDC names match nothing"; exit 1; fi; exit $$status
+
+# EARLY SIGN-OFF
+# Constraints, exceptions and taps in every mode and corner on the placed DEF.
+early: $(BUILD)/$(TOP)_place.def
+	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
+
+# BENCH
+# The testbench, the lock and the design description; mutants once every run passes.
+BENCH_CHECKS ?= lock,design,bench,mutants
+bench:
+	signoff run signoff/$(TOP).toml --only $(BENCH_CHECKS) --out build/signoff/bench
+
+# SIZING RULE
+# HYPOTHESES takes 1, 2 or 4 only: elaboration with 3 must stop, with 1 it must pass.
+hypotheses-check:
+	@mkdir -p build/checks
+	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --top-module unbrx -GHYPOTHESES=1 \
+	  -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+	  -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+	  $(SRAM_HOME)/verilog/*_32x512_8.v $(SRAM_HOME)/verilog/*_32x256_8.v $(RTL_SOURCES) > build/checks/hypotheses_1.log 2>&1
+	! verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --top-module unbrx -GHYPOTHESES=3 \
+	  -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+	  -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+	  $(SRAM_HOME)/verilog/*_32x512_8.v $(SRAM_HOME)/verilog/*_32x256_8.v $(RTL_SOURCES) > build/checks/hypotheses_3.log 2>&1
+	@grep -m1 hypotheses_must_be build/checks/hypotheses_3.log
+
+# MODEL
+model-test:
+	python3 -m pytest -q model
+
+# CONTINUOUS INTEGRATION
+# Each check runs in turn with its log in build/ci; the last line counts them.
+CI_CHECKS ?= model-test hypotheses-check bench place placed-check early floorplan-check scan-sim eqcheck
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check > build/ci/$$check.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$check ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$check ($$(( $$(date +%s) - start )) s)"; tail -25 build/ci/$$check.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+.PHONY: placed-check early bench hypotheses-check model-test ci

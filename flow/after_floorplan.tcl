@@ -6,3 +6,7 @@ source $flow_dir/scan_swap.tcl
 source $flow_dir/clock_trunk.tcl
 source $flow_dir/clock_taps.tcl
 source $flow_dir/clock_report.tcl
+
+# SUPPLIES
+# Cells made by these scripts join the supply nets by the rules of the grid script.
+global_connect

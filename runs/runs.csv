@@ -12,3 +12,5 @@ r10,rtl,place,0.760,0.000,0.485,n/a,n/a,669588,49980,scan ports budgeted on thei
 r11,rtl,place,0.806,0.000,0.590,n/a,n/a,668401,50296,newer RTL through the same flow
 r12,rtl,place,0.322,0.000,0.491,n/a,n/a,664711,50744,clean rebuild by make; synchronizer flops 20 um apart for the wider scan flops
 r13,rtl,place,-0.937,-1.235,0.563,n/a,n/a,670061,50680,trial with capture regions cut to the read pins' span; rejected
+r14,rtl,place,-0.224,-0.224,0.515,n/a,n/a,620657,46257,HYPOTHESES = 1; core resized from the measured area; the storage array to deskew bound misses by 0.22 ns
+r15,rtl,place,-0.224,-0.224,0.515,n/a,n/a,620657,46257,cells made by the hooks joined to the supplies; the placed check passes
