@@ -39,6 +39,8 @@ module deskew (
   logic [3:0]        joining;
   logic [3:0]        discard;
   logic [3:0]        waiting;
+  logic [3:0]        silent;             // out of reset, empty while another lane holds nine words
+  logic              any_backlog;
   logic [3:0]        early;
   logic [3:0]        leaving;
   logic [3:0]        emitted_lanes;
@@ -102,12 +104,13 @@ module deskew (
   assign seeking = ~lane_aligned & ~view_reset & ~view_full;
   assign joining = seeking & at_marker;
   assign discard = seeking & view_available & ~at_marker;
-  assign waiting = seeking & lane_present & ~at_marker;
+  assign waiting = seeking & ~silent & ~at_marker;
 
   // EMIT DECISION
   assign block_start = stream_marker | (~(|kept) & (|joining));
   assign complete = &(view_available | ~kept);
   assign window_passed = |((kept | joining) & view_backlog);
+  assign any_backlog = stream_backlog | window_passed;
   assign ready_to_emit = complete & (block_start ? (~(|waiting) | window_passed) : (|kept));
   assign slot_free = ~sample_valid | sample_ready;
   assign emit = view_fresh & slot_free & ready_to_emit;
@@ -130,6 +133,7 @@ module deskew (
       lane_overflow <= 4'h0;
       lane_skew_error <= 4'h0;
       lane_absent_count <= 32'd0;
+      silent <= 4'h0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (view_fresh & leaving[lane]) begin
@@ -144,6 +148,13 @@ module deskew (
           lane_present[lane] <= 1'b1;
         end else if (stream_backlog) begin
           lane_present[lane] <= 1'b0;
+        end
+
+        // A lane just out of reset is waited for at a block start until it is seen to be silent.
+        if (view_reset[lane] | view_available[lane]) begin
+          silent[lane] <= 1'b0;
+        end else if (any_backlog) begin
+          silent[lane] <= 1'b1;
         end
 
         if (flush[lane]) begin
