@@ -99,6 +99,16 @@ set soft_box [[$block findInst $soft_memory] getBBox]
 create_blockage -soft -region [list [expr {double([$soft_box xMin]) / $dbu}] [expr {double([$soft_box yMax]) / $dbu}] \
   [expr {double([$context_box xMax]) / $dbu}] [expr {double([$context_box yMin]) / $dbu}]]
 
+# MACRO KEEP-OUTS
+# Tap insertion cuts the rows beside each macro, but not a row that already holds a fixed cell, so a hard
+# blockage of 10 um around every macro keeps cells off its pins in every row.
+set keep_out 10.0
+foreach name [list {*}$south_row {*}$north_row $soft_memory] {
+  set box [[$block findInst $name] getBBox]
+  create_blockage -region [list [expr {double([$box xMin]) / $dbu - $keep_out}] [expr {double([$box yMin]) / $dbu - $keep_out}] \
+    [expr {double([$box xMax]) / $dbu + $keep_out}] [expr {double([$box yMax]) / $dbu + $keep_out}]]
+}
+
 source [file join [file dirname [info script]] pins.tcl]
 
 # RESET SYNCHRONIZERS
@@ -146,6 +156,14 @@ for {set lane 0} {$lane < 4} {incr lane} {
   foreach cell [get_cells u_lane_rx$lane.*] {
     $group addInst [$block findInst [get_full_name $cell]]
   }
+
+  # The deskew's copy of this lane's head word is the far end of the storage array's 6 ns bound, so it sits
+  # in the lane's region too.
+  for {set bit 0} {$bit < 17} {incr bit} {
+    foreach cell [get_cells "u_deskew.view_head\\\[[expr {17 * $lane + $bit}]\\\]*"] {
+      $group addInst [$block findInst [get_full_name $cell]]
+    }
+  }
 }
 
 # DESKEW REGION
@@ -156,7 +174,10 @@ odb::dbBox_create $region [expr {round(($core_lx + 330.0) * $dbu)}] [expr {round
   [expr {round(($core_lx + 730.0) * $dbu)}] [expr {round(($band_uy - 20.0) * $dbu)}]
 set group [odb::dbGroup_create $region deskew_group]
 foreach cell [get_cells u_deskew.*] {
-  $group addInst [$block findInst [get_full_name $cell]]
+  set inst [$block findInst [get_full_name $cell]]
+  if {[$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+  }
 }
 
 # CAPTURE REGIONS

@@ -352,3 +352,20 @@ def test_committed_cases_are_current(tmp_path):
     assert present == generated
     for name in generated:
         assert filecmp.cmp(os.path.join(tmp_path, name), os.path.join(committed, name), shallow=False), name
+
+
+def test_strong_new_burst_is_flagged_among_tracked_bursts():
+    # Second review case S3: 64 tracked bursts of power 300 and a new one of 3,000, with K = 8. An 8-bit
+    # saturating sum would clip all 65 bins at 255 and flag none; the float code and the full-width sum keep
+    # the new burst above K times the mean.
+    antenna0 = [0] * 512
+    antenna1 = [0] * 512
+    for index in range(64):
+        antenna0[8 * index + 2] = antenna1[8 * index + 2] = 150
+    antenna0[300] = antenna1[300] = 1500
+    power = [model.power_decode(model.power_code(first)) + second for first, second in zip(antenna0, antenna1)]
+    flags, mean = model.flag_bins(power, 8, 0)
+    assert 300 in flags
+    clipped = [min(first + second, 255) for first, second in zip(antenna0, antenna1)]
+    clipped_flags, _ = model.flag_bins(clipped, 8, 0)
+    assert clipped_flags == []

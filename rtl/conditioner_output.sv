@@ -113,8 +113,10 @@ module conditioner_output (
   end
 
   always_ff @(posedge clock) begin
-    if (rounded_valid) begin
-      word[8 * rounded_channel +: 8] <= saturated;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (rounded_valid && rounded_channel == 2'(c)) begin
+        word[8 * c +: 8] <= saturated;
+      end
     end
   end
 
