@@ -15,5 +15,5 @@ r13,rtl,place,-0.937,-1.235,0.563,n/a,n/a,670061,50680,trial with capture region
 r14,rtl,place,-0.224,-0.224,0.515,n/a,n/a,620657,46257,HYPOTHESES = 1; core resized from the measured area; the storage array to deskew bound misses by 0.22 ns
 r15,rtl,place,-0.224,-0.224,0.515,n/a,n/a,620657,46257,cells made by the hooks joined to the supplies; the placed check passes
 r16,rtl,place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,hard 10 um keep-outs round the macros; detailed placement failed on two taps under a keep-out
-r17,rtl,place,-1.060,-2.030,0.450,n/a,n/a,620657,46257,taps under keep-outs removed; floorplan check clean; storage array bound worse as the lane logic moved
-r18,rtl,place,0.477,0.000,0.553,n/a,n/a,620657,46257,deskew head registers in their lane's region; every path met at ss
+r17,rtl,place,-1.060,-2.030,0.450,n/a,n/a,n/a,n/a,taps under keep-outs removed; floorplan check clean; storage array bound worse as the lane logic moved
+r18,rtl,place,0.477,0.000,0.553,n/a,n/a,619976,46084,deskew head registers in their lane's region; every path met at ss
