@@ -103,6 +103,7 @@ $(BUILD)/reports/place_timing.txt: $(ORFS_RESULTS)/3_place.odb flow/report.tcl c
 report: $(BUILD)/reports/place_timing.txt
 	LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" DEF=$(BUILD)/$(TOP)_place.def IMAGE=runs/$(TOP)_place.png \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl
+	convert runs/$(TOP)_place.png -resize 800x -strip runs/$(TOP)_place_small.png
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,111 @@
+# UNBRX
+
+UNBRX is the ultra-narrowband burst receiver of an LPWAN base-station baseband chip. Four lanes carry I and Q of
+two antennas at 26.2144 MS/s on their own recovered clocks. The block aligns them, decimates them by 256 into a
+30 ms sample buffer, searches each 5 ms block with a 512-point FFT per antenna, replays detected bursts through
+an NCO and integrator engine over drift hypotheses, demodulates the 10 ms DBPSK symbols against an averaged
+reference, adds a frame's three copies and sends frames east on a 32-bit valid/ready stream. A request/acknowledge
+register port configures it and gives test access to all nine SRAM macros. It is one flat sky130hd block at
+83.3 MHz with about 36,000 cells.
+
+![Placed layout, run r18](runs/unbrx_place_small.png)
+
+The placed layout of run r18: six sample-buffer banks and the FFT memory in the south row, three banks and the
+context memory in the north row, the soft-bit memory at the east end under the context memory, lanes on the west
+edge and the frame and register ports on the east edge.
+
+## Targets and results
+
+Figures come from commit `34a11a5` and the runs named, at HYPOTHESES = 1. Timing is at ss, 1.60 V, 100 C with
+5% OCV and the specification's uncertainty, from placement parasitics with ideal clocks, because the clock trees
+and routing are not built yet. SRAM timing rests on the kit's typical-only Liberty with a 10% derate and is an
+estimate.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| cells (synthesized) | about 37,000, at most 74,000 | 36,005 | r18 synthesis |
+| macro area | at least 2,467,000 um2 | 2,467,020 um2 | r18 |
+| placed setup slack, all modes' paths at ss | no worse than -0.6 ns at placement | +0.477 ns | r18 |
+| placed hold slack at ss | | +0.553 ns | r18 |
+| starting utilization | 46% | 46% sizing, 48.2% after scan and repair | r18 |
+| aspect ratio | 1.6:1 | 3,257.0 x 2,043.7 um die, 1.59:1 | r18 |
+| symbol at full load | at most 833,000 cycles | 614,140 cycles | bench `test=workload` |
+| tracked bursts per symbol | at least 64 | 64 | bench `test=workload` |
+| new detections per symbol | at least 32 x P = 32 | 32 | bench `test=workload` |
+| hypotheses per read | 1 to 4 | 1 | bench `test=workload` |
+| aligned samples bit-exact | within 50,000 cycles | 3,341 cycles after the first marker | bench `test=align` |
+| marker to aligned sample | at most 3 lane + 5 core cycles (174.4 ns) | 106.7 ns worst | lane unit bench, 16 seeds |
+| core_clk insertion | at most 3.8 ns | 2.64 ns to the 32 tap inputs, leaf trees not built | r18 early clock report |
+| core_clk skew | at most 0.7 ns | 0.054 ns between taps, leaf trees not built | r18 early clock report |
+| lane clock insertion and skew | 3.0 ns, 0.5 ns | not built | |
+| Gray buses per corner, routed | 6.0 ns, 1.5 ns spread | not routed; the bounds are met at placement | r18 |
+| static IR drop | at most 3% per rail | not run | |
+| RTL line and branch coverage | at least 90% | 97.9% and 97.4% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | 70% and 70% | sign-off mutants |
+
+## What is closed and what is open
+
+Closed: the specification (doc/plan.rst, doc/interface.rst) and its review table (doc/design_review.rst), the
+bit-exact reference model, the full RTL at P = 1, the ten-run testbench, which passes on the RTL, constraints for
+the func and shift modes, and the flow through detailed placement with the designed floorplan, grid, early
+clock, scan swap and chain stitching. Placed timing at ss meets every path.
+
+Open:
+
+- The mutant score is 21 of 30 over all modules against 26 needed (sign-off `mutants`); better tests are under
+  way, and the design is not changed for them.
+- Clock trees below the taps, routing, GDS and the full sign-off have not been run, so every routed, per-corner
+  and layout target above is open. The clock gates serve 1,500 to 2,900 flops each and must be cloned to leaf
+  level before the tree is built.
+- The capture state of scan (scan_mode high, scan_en low, one functional clock at a time) has no timing mode yet.
+- A tracking job dropped by window admission during its payload frees its context but does not tell the
+  demodulator, so that frame's slot can only leave by a later copy; this needs an overload of the engine to
+  happen.
+- A burst whose last track ends before the detector has analysed that block can be queued again and cost one
+  failed search.
+
+signoff/pending lists each open sign-off item with its figure.
+
+## Building and testing
+
+The test command is
+
+    make ci
+
+which `.ci/run` calls. It runs the model's tests, the HYPOTHESES elaboration check, the sign-off command's lock,
+design, bench and mutant checks, the flow through placement, the placed-design check, early sign-off on the
+placed DEF, the floorplan and scan targets check, the scan shift simulation and equivalence of the placed
+netlist with the RTL, and ends with a line counting the passed and failed checks.
+
+| target | does |
+|---|---|
+| `make synth` | synthesis into build/flow/synth/unbrx.v |
+| `make floorplan`, `make place` | floorplan, grid, early clock and scan, then placement, with ss timing reports in build/flow/reports |
+| `make report` | the layout picture runs/unbrx_place.png |
+| `make bench` | `signoff run signoff/unbrx.toml --only lock,design,bench,mutants` |
+| `make early` | `signoff run signoff/unbrx.toml --early` on the placed DEF |
+| `make placed-check`, `make floorplan-check`, `make scan-sim`, `make eqcheck` | the placed-design, floorplan, scan and equivalence checks |
+
+Each stage reruns only when the content of its inputs changes. build/ may be a link to a cache folder.
+
+## Tools
+
+The project needs the sign-off command `signoff`, which judges every check, OpenROAD-flow-scripts with the
+sky130 kit (sky130_fd_sc_hd and sky130_sram_macros), Verilator, Python 3 with NumPy and pytest, and the
+synthesis, layout, simulation and equivalence tools described in tools/README.rst, which also gives their
+versions and the step that each runs.
+
+## Layout of the repository
+
+| folder | holds |
+|---|---|
+| rtl/ | the RTL, one module per file |
+| tb/ | the top-level testbench |
+| model/ | the bit-exact reference model and the case generator |
+| tests/ | generated test cases, unit benches, the scan shift bench |
+| constraints/ | the SDC by mode |
+| flow/ | floorplan, grid, clock, scan, placement and check scripts |
+| signoff/ | the sign-off configuration, the locked limits and the open items |
+| runs/ | the run table and a record of each run that decided something |
+| doc/ | the plan, the interface note, the review table and the integration notes |
+| tools/ | tool-specific scripts and settings |
