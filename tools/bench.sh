@@ -1,0 +1,56 @@
+#!/bin/bash
+# Builds the top-level testbench and runs every bench run, or the runs named on the line:
+#   tools/bench.sh                          all runs, in Verilator
+#   tools/bench.sh test=align,seed=3        one run
+#   SIMULATOR=poppy tools/bench.sh          the same runs in the four-state simulator
+set -u
+cd "$(git rev-parse --show-toplevel)"
+out=${BENCH_BUILD:-build/bench}
+mkdir -p "$out/macros" "$out/logs"
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [ $# -gt 0 ]; then
+  runs=()
+  for name in "$@"; do
+    runs+=("+$(echo "$name" | sed 's/,/ +/g')")
+  done
+fi
+
+# The kit's SRAM models print every access, so the run-time copies are quiet.
+pdk=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
+for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
+  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$pdk/sky130_sram_macros/verilog/$macro.v" > "$out/macros/$macro.v"
+done
+cells=$pdk/sky130_fd_sc_hd/verilog
+libraries=(-DFUNCTIONAL -DUNIT_DELAY= -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v")
+mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+sources=("$out"/macros/*.v rtl/*.sv "${bench_files[@]}")
+
+simulator=${SIMULATOR:-verilator}
+if [ "$simulator" = verilator ]; then
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 --top-module unbrx_tb \
+    "${libraries[@]}" -Mdir "$out/obj" -o unbrx_tb "${sources[@]}" > "$out/logs/build.log" 2>&1 \
+    || { tail -30 "$out/logs/build.log"; exit 1; }
+fi
+
+failed=0
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g' | tr '/' '_')
+  log="$out/logs/$name.log"
+  start=$(date +%s.%N)
+  if [ "$simulator" = verilator ]; then
+    "$out/obj/unbrx_tb" $run +period_ns=12.0 > "$log" 2>&1
+  else
+    poppy sim --threads 4 --timescale 1ns/1ps --top unbrx_tb "${libraries[@]}" "${sources[@]}" $run \
+      +period_ns=12.0 > "$log" 2>&1
+  fi
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  if grep -q 'BENCH FAIL' "$log" || ! grep -q '^BENCH PASS$' "$log"; then
+    result=FAIL
+    failed=$((failed + 1))
+  else
+    result=PASS
+  fi
+  printf '%-28s %s %6.1f s\n' "$name" "$result" "$seconds"
+done
+echo "$(( ${#runs[@]} - failed )) passed, $failed failed"
+[ $failed -eq 0 ]
