@@ -167,3 +167,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 .PHONY: placed-check early bench hypotheses-check model-test ci
+
+# TESTBENCH
+# Every run of the bench in Verilator, and again in the four-state simulator, where no control output may be
+# unknown after reset.
+sim:
+	bash tools/bench.sh
+
+sim-four-state:
+	SIMULATOR=poppy BENCH_BUILD=build/bench4 bash tools/bench.sh
+
+.PHONY: sim sim-four-state
