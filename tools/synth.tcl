@@ -18,7 +18,7 @@ set_design_rules -same_polarity
 read_rtl -top $::env(TOP) {*}$::env(RTL_PARAMETERS) {*}$::env(RTL_SOURCES)
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SDC)] $::env(SDC)
 
-synthesize
+synthesize -stages [file join [file dirname $::env(NETLIST)] stages]
 
 report_results > $::env(REPORT_DIR)/synth_results.txt
 report_cell_usage > $::env(REPORT_DIR)/synth_cells.txt
