@@ -109,6 +109,7 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/checks.mk
+include tools/eqcheck.mk
 
 # PLACED DESIGN CHECK
 # The flow through placement fails on an unconstrained endpoint, a constraint that matches nothing, a macro out
@@ -153,7 +154,7 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Each check runs in turn with its log in build/ci; the last line counts them.
-CI_CHECKS ?= model-test hypotheses-check bench place placed-check early floorplan-check scan-sim eqcheck
+CI_CHECKS ?= model-test hypotheses-check sim-four-state bench place placed-check early floorplan-check scan-sim eqcheck
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
