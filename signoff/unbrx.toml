@@ -16,6 +16,11 @@ sdc = ["constraints/unbrx_func.sdc"]
 name = "shift"
 sdc = ["constraints/unbrx_shift.sdc"]
 
+# Scan capture: scan_mode high, scan_en low, one functional clock pulsed at a time.
+[[mode]]
+name = "capture"
+sdc = ["constraints/unbrx_capture.sdc"]
+
 # MACROS
 # The flow's run-time LEF copies carry an antenna gate area on every input pin, which the kit's LEF lacks.
 [[macro]]
