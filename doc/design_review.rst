@@ -101,7 +101,8 @@ sign-off are named by their make target or sign-off check.
      - high
      - Only a local maximum is flagged; masks are rebuilt from the live contexts and the queue, never cleared bit
        by bit; the engine checks the mask again when it takes a queue entry.
-     - ``test=workload`` (bins two apart), ``test=frames``
+     - ``test=workload`` (suppressed count), ``test=frames``; the detector unit bench (equal neighbouring peaks,
+       tones beside queued bins) and the engine unit bench (a monitor that the mask covers every valid context)
    * - S2
      - With the written-words count saturated, a search window could start with the burst and run past the newest
        word, or hold three quarters of older data.
@@ -115,7 +116,8 @@ sign-off are named by their make target or sign-off check.
      - high
      - Antenna 0's power is kept as an 8-bit float (5-bit exponent, 3-bit mantissa) and the sum, mean and
        comparison are made at full width.
-     - ``test=detector``, ``test=workload``
+     - ``test=detector`` (power codes bit-exact); the model test of 64 tracked bursts and one strong new burst at
+       K = 8
    * - S4
      - A lane that returns later than the others can never align, because the others' matching markers have
        already left their buffers.
@@ -136,4 +138,5 @@ sign-off are named by their make target or sign-off check.
      - medium
      - scan_clk is selected only with scan_mode and scan_en high; capture pulses one functional clock at a time
        with scan_mode high, so resets stay on the pin.
-     - scan shift simulation; capture timing is open (see the README)
+     - scan shift simulation; the capture mode (constraints/unbrx_capture.sdc) timed at placement and in every
+       sign-off run

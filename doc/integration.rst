@@ -284,4 +284,5 @@ There are 12 chains. Chains 0 to 3 hold lanes 0 to 3 (315 flops each in r12) and
   their select changes.
 - Capture must pulse one functional clock at a time, because the paths between domains are timed only as
   crossings.
-- Capture has no timing constraints yet, and shift-mode timing has not been checked.
+- Capture is timed as a mode of its own (constraints/unbrx_capture.sdc); shift-mode timing has not been checked
+  at the layout yet.

@@ -370,17 +370,18 @@ stopped.
      - 1
      - 0
      - one functional clock pulsed at a time
-     - all from core_rst_n
-     - none yet
+     - all from core_rst_n, held inactive
+     - constraints/unbrx_capture.sdc
 
-The two mode files fix scan_mode and scan_en by case analysis. The flow reads a third file
+The three mode files fix scan_mode and scan_en by case analysis. The flow reads a third file
 (constraints/unbrx_flow.sdc) that leaves both pins free and makes scan_clk logically exclusive with the functional
 clocks, so that one repair pass sees the functional and the shift paths.
 
 In capture scan_mode stays high, so the resets still come from core_rst_n and the captured pattern is not cleared
 through the reset synchronizers. The tester pulses one functional clock at a time, because paths between domains
-are bounded only as crossings and would fail hold if two domains captured on one edge. Capture has no constraints
-of its own yet, and its timing is unchecked.
+are bounded only as crossings and would fail hold if two domains captured on one edge. The capture mode times each
+domain on its own clock with core_rst_n held inactive; at placement (r18) it meets setup by 0.477 ns and hold by
+0.590 ns at ss.
 
 Each domain has its own active-low reset pin (core_rst_n, lane_rst_n0 to lane_rst_n3). A ``reset_sync`` asserts
 the domain's reset asynchronously and releases it on the second rising edge of the domain clock after the pin
@@ -931,7 +932,7 @@ The longest chain takes 1,380 x 50 ns = 69 us to load at 20 MHz.
 The shift simulation (make scan-sim) runs the placed netlist of r12 in shift mode with the lane resets asserted. It
 sends a single 1 down every chain to measure its length and then random bits, so every flop, the reset
 synchronizers included, holds a 0 and a 1 in turn. All 12 chains passed, and the test was seen to fail on a copy
-with one SCD tied low. Shift-mode timing and capture are not checked yet.
+with one SCD tied low. Shift-mode timing is not checked yet; capture is timed as its own mode.
 
 Power
 -----

@@ -47,7 +47,7 @@ estimate.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst) and its review table (doc/design_review.rst), the
 bit-exact reference model, the full RTL at P = 1, the ten-run testbench, which passes on the RTL, constraints for
-the func and shift modes, and the flow through detailed placement with the designed floorplan, grid, early
+the func, shift and capture modes, and the flow through detailed placement with the designed floorplan, grid, early
 clock, scan swap and chain stitching. Placed timing at ss meets every path.
 
 Open:
@@ -57,7 +57,6 @@ Open:
 - Clock trees below the taps, routing, GDS and the full sign-off have not been run, so every routed, per-corner
   and layout target above is open. The clock gates serve 1,500 to 2,900 flops each and must be cloned to leaf
   level before the tree is built.
-- The capture state of scan (scan_mode high, scan_en low, one functional clock at a time) has no timing mode yet.
 - A tracking job dropped by window admission during its payload frees its context but does not tell the
   demodulator, so that frame's slot can only leave by a later copy; this needs an overload of the engine to
   happen.
