@@ -39,10 +39,14 @@ set_input_delay {*}$core_clock_arrival -min 0.0 $scan_inputs
 set_output_delay {*}$core_clock_arrival -max 6.0 $scan_outputs
 set_output_delay {*}$core_clock_arrival -min 0.0 $scan_outputs
 
-# RESET PINS
-# The lane reset pins are masked in scan mode and reach nothing; they keep a clock so that no input is left
-# unclocked.
-set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+# LANE PORTS
+# The tester times the lanes against the lane clock's mean arrival in capture, as it does the core ports, so the
+# functional pin budgets are given again from that reference. The lane reset pins are masked in scan mode and
+# reach nothing; they keep the lanes' budget so that no input is left unclocked.
 foreach lane {0 1 2 3} {
-  set_input_delay 0.0 -clock lane_clk$lane [get_ports lane_rst_n$lane]
+  set lane_clock_arrival [at_mean_arrival lane_clk$lane]
+  set lane_inputs [get_ports [list lane_data$lane* lane_valid$lane lane_marker$lane lane_rst_n$lane]]
+  set_input_delay {*}$lane_clock_arrival -max 17.0 $lane_inputs
+  set_input_delay {*}$lane_clock_arrival -min 2.0 $lane_inputs
 }
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]

@@ -37,3 +37,29 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+# CAPTURE PORTS
+# The tester drives the ports in capture as in functional operation, so capture keeps the functional budgets,
+# counted from the mean clock arrival as at the core ports.
+[[timing.port]]
+name = ["lane_*"]
+modes = ["capture"]
+input_ns = [2.0, 17.0]
+
+[[timing.port]]
+name = ["frame_*"]
+modes = ["capture"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["capture"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 5.4]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["capture"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
