@@ -120,7 +120,8 @@
       "+test=admission +seed=6",
       "+test=regport +seed=7",
       "+test=frames +seed=8",
-      "+test=workload"
+      "+test=workload",
+      "+test=search +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

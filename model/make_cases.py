@@ -21,6 +21,12 @@ DRIFT_STEP = 0x0020
 SEARCH_THRESHOLD = 0x0021
 SOFT_SHIFT = 0x0030
 FRAME_TIMEOUT = 0x0031
+DETECT_BLOCKS = 0x0012
+ENGINE_DROPPED = 0x0022
+ENGINE_SEARCHES = 0x0023
+ENGINE_TRACKED = 0x0024
+FRAMES_SENT = 0x0032
+FRAME_DROPS = 0x0033
 CTX_WINDOW = 0x2200
 
 CONTROL_ENGINE_OFF = 0x0A0A
@@ -141,6 +147,27 @@ def frame_summary(receiver):
     return [receiver.counters.searches, receiver.counters.searches_succeeded, receiver.counters.symbols]
 
 
+def context_words(contexts):
+    return [word for context in contexts for word in context.to_words()]
+
+
+def engine_status(receiver):
+    counters = receiver.counters
+    return [(ENGINE_DROPPED, counters.context_refusals << 16 | counters.admission_drops),
+            (ENGINE_SEARCHES, counters.searches_failed << 16 | counters.searches),
+            (ENGINE_TRACKED, sum(1 for context in receiver.contexts if context.valid))]
+
+
+def frame_status(receiver):
+    demodulator = receiver.demodulator
+    return engine_status(receiver) + [(FRAMES_SENT, len(demodulator.frames)),
+                                      (FRAME_DROPS, demodulator.header_drops << 16 | demodulator.repeated_drops)]
+
+
+def register_values(pairs):
+    return [address << 32 | value for address, value in pairs]
+
+
 def frames_case(out, generator):
     noise = model.NoiseSource(generator)
     payload = [generator.getrandbits(1) for _ in range(32)]
@@ -153,16 +180,23 @@ def frames_case(out, generator):
     require(peak < 127, "frames input clips (peak %.1f)" % peak)
 
     results = {}
+    snapshots = {}
     for order in ORDERS:
         receiver = model.Receiver(FRAME_SETTINGS, order)
-        receiver.append(words)
+        for block in range(len(words) // model.BLOCK):
+            if order not in snapshots and receiver.counters.searches == len(FRAME_BURSTS):
+                snapshots[order] = [block] + context_words(receiver.contexts)
+            receiver.append(words[block * model.BLOCK:(block + 1) * model.BLOCK])
         results[order] = receiver
     receiver = results[ORDERS[0]]
     for order in ORDERS[1:]:
         other = results[order]
         require(other.demodulator.frames == receiver.demodulator.frames
-                and frame_summary(other) == frame_summary(receiver),
+                and frame_summary(other) == frame_summary(receiver)
+                and snapshots.get(order) == snapshots.get(ORDERS[0])
+                and frame_status(other) == frame_status(receiver),
                 "frames case depends on the order of detector and engine (%s)" % order)
+    require(ORDERS[0] in snapshots, "frames case never completes its searches")
 
     searches = [entry for entry in receiver.log if entry[0] == "search"]
     require(len(searches) == len(bursts), "frames case runs %d searches" % len(searches))
@@ -192,6 +226,8 @@ def frames_case(out, generator):
     write_hex(os.path.join(out, "frames", "words.hex"), words, 8)
     write_hex(os.path.join(out, "frames", "frame.hex"), frame, 8)
     write_hex(os.path.join(out, "frames", "summary.hex"), frame_summary(receiver), 8)
+    write_hex(os.path.join(out, "frames", "searched.hex"), snapshots[ORDERS[0]], 8)
+    write_hex(os.path.join(out, "frames", "status.hex"), register_values(frame_status(receiver)), 12)
     return {"blocks": len(words) // model.BLOCK, "peak": round(peak, 1), "summary": frame_summary(receiver),
             "payload": "".join(str(bit) for bit in payload), "soft": soft,
             "queued": {order: results[order].counters.queued for order in ORDERS},
@@ -241,9 +277,12 @@ def workload_case(out, generator):
     receiver = results[WORKLOAD_ORDERS[0]]
     counters = receiver.counters
     expected = [counters.symbols, counters.searches, counters.suppressed]
+    status = engine_status(receiver) + [(DETECT_BLOCKS, counters.blocks)]
     for order in WORKLOAD_ORDERS[1:]:
-        other = results[order].counters
-        require([other.symbols, other.searches, other.suppressed] == expected,
+        other = results[order]
+        require([other.counters.symbols, other.counters.searches, other.counters.suppressed] == expected
+                and engine_status(other) + [(DETECT_BLOCKS, other.counters.blocks)] == status
+                and context_words(other.contexts) == context_words(receiver.contexts),
                 "workload depends on the order of detector and engine (%s)" % order)
 
     tracked_bins = {burst.bin for burst in tracked}
@@ -258,13 +297,204 @@ def workload_case(out, generator):
     require(counters.lost == 0 and counters.admission_drops == 0 and not receiver.queue, "workload loses jobs")
     require(counters.suppressed == 6 * 64 + 3 * NEW_BURSTS, "workload suppresses %d flags" % counters.suppressed)
 
-    context_words = [word for context in contexts for word in context.to_words()]
     write_hex(os.path.join(out, "workload", "config.hex"), register_writes(WORKLOAD_SETTINGS, contexts), 12)
-    write_hex(os.path.join(out, "workload", "context.hex"), context_words, 8)
+    write_hex(os.path.join(out, "workload", "context.hex"), context_words(contexts), 8)
     write_hex(os.path.join(out, "workload", "words.hex"), words, 8)
     write_hex(os.path.join(out, "workload", "expected.hex"), expected, 8)
+    write_hex(os.path.join(out, "workload", "status.hex"), register_values(status), 12)
+    write_hex(os.path.join(out, "workload", "context_after.hex"), context_words(receiver.contexts), 8)
     return {"peak": round(peak, 1), "expected": expected, "refused": counters.context_refusals,
             "smallest search energy": min(entry[4] for entry in receiver.log if entry[0] == "search")}
+
+
+# SEARCH
+
+SEARCH_SETTINGS = model.Settings(factor=4, floor=256, drift_step=3, search_threshold=0, soft_shift=8,
+                                 frame_timeout=512)
+SEARCH_BIN = 333
+SEARCH_HYPOTHESIS = 5
+SEARCH_AMPLITUDE = 62.0
+SEARCH_CONTEXT = 2
+SEARCH_RESIDUE = 4                     # integrators end less than this above a multiple of 4,096
+PARKED_BINS = (460, 470, 480)         # contexts 0, 1 and 3, whose next symbol lies far ahead
+TONE_BLOCK_BINS = 33
+TONE_AMPLITUDE = 8.0
+LAST_TONE_AMPLITUDE = 20.0
+
+
+def integrator_sums(words, frequency, drift_value):
+    """Integrator contents (re0, im0, re1, im1) before the shift, one tuple per symbol, with the NCO tables."""
+    phases, _, _ = model.nco_phases(0, frequency, drift_value, len(words))
+    cosine = model.COS_TABLE[phases >> 16]
+    sine = model.SIN_TABLE[phases >> 16]
+    ant0_i, ant0_q, ant1_i, ant1_q = unpacked = model.unpack_words(words)
+    products = [ant0_i * cosine + ant0_q * sine, ant0_q * cosine - ant0_i * sine,
+                ant1_i * cosine + ant1_q * sine, ant1_q * cosine - ant1_i * sine]
+    sums = [tuple(model.wrap(int(part[start:start + model.SYMBOL].sum()), 30) for part in products)
+            for start in range(0, len(words), model.SYMBOL)]
+    return sums, cosine, sine, [np.array(part) for part in unpacked]
+
+
+def steer_integrators(parts, cosine, sine, antenna, symbol, low_re, low_im, generator):
+    """Nudges the antenna's bytes in one symbol until both integrators end in [low, low + SEARCH_RESIDUE)."""
+    start = symbol * model.SYMBOL
+    window = slice(start, start + model.SYMBOL)
+    c = cosine[window]
+    s = sine[window]
+    # The legacy generator keeps its stream across NumPy versions.
+    rng = np.random.RandomState(generator.getrandbits(32))
+
+    def distance(value, low):
+        return np.maximum(low - value, 0) + np.maximum(value - (low + SEARCH_RESIDUE - 1), 0)
+
+    for _ in range(200):
+        in_phase = parts[2 * antenna][window]
+        quadrature = parts[2 * antenna + 1][window]
+        re = int((in_phase * c + quadrature * s).sum())
+        im = int((quadrature * c - in_phase * s).sum())
+        cost = distance(re, low_re) + distance(im, low_im)
+        if cost == 0:
+            return
+        # A byte step moves re and im by (c, -s) for I and (s, c) for Q.
+        count = 40000
+        first = rng.randint(0, model.SYMBOL, count)
+        second = rng.randint(0, model.SYMBOL, count)
+        first_part = rng.randint(0, 2, count)
+        second_part = rng.randint(0, 2, count)
+        first_step = rng.choice([-2, -1, 1, 2], count)
+        second_step = rng.choice([-1, 0, 1], count)
+        moves = []
+        for index, part, step in ((first, first_part, first_step), (second, second_part, second_step)):
+            value = np.where(part == 0, in_phase[index], quadrature[index]) + step
+            moves.append((step * np.where(part == 0, c[index], s[index]),
+                          step * np.where(part == 0, -s[index], c[index]),
+                          (value >= -128) & (value <= 127)))
+        new_re = re + moves[0][0] + moves[1][0]
+        new_im = im + moves[0][1] + moves[1][1]
+        allowed = moves[0][2] & moves[1][2] & (first != second)
+        costs = np.where(allowed, distance(new_re, low_re) + distance(new_im, low_im), cost)
+        best = int(np.argmin(costs))
+        for index, part, step in ((first, first_part, first_step), (second, second_part, second_step)):
+            parts[2 * antenna + int(part[best])][start + int(index[best])] += int(step[best])
+    raise CaseError("search burst: integrators of antenna %d symbol %d do not settle" % (antenna, symbol))
+
+
+def search_burst(generator):
+    """Burst whose best search energy sits just above a multiple of 65,536 and whose eight integrators each
+    end just above a multiple of 4,096, so that a small error in any of them changes the search's outcome."""
+    noise = model.NoiseSource(generator)
+    burst = model.Burst(0, SEARCH_BIN, SEARCH_HYPOTHESIS, 1, 0, [0] * 32, SEARCH_AMPLITUDE, 0.8, 0.15, 0.7)
+    words, peak = model.compose([burst], 2 * model.SYMBOL, SEARCH_SETTINGS.drift_step, noise, 2.0)
+    require(peak < 127, "search burst clips (peak %.1f)" % peak)
+    drift_value = model.drift(SEARCH_HYPOTHESIS, SEARCH_SETTINGS.drift_step)
+    sums, cosine, sine, parts = integrator_sums(words, SEARCH_BIN << 15, drift_value)
+    values = [[total >> 12 for total in symbol] for symbol in sums]
+    require(min(min(symbol) for symbol in values) > 1000, "search burst has a small symbol value")
+
+    # The last pair picks values that put the energy just above a multiple of 65,536.
+    margin = 2 * min(min(symbol) for symbol in values) - 1
+    rest = sum(value * value for symbol in values for value in symbol) - values[1][2] ** 2 - values[1][3] ** 2
+    offsets = sorted(((a, b) for a in range(-12, 13) for b in range(-12, 13)),
+                     key=lambda pair: abs(pair[0]) + abs(pair[1]))
+    for a, b in offsets:
+        if (rest + (values[1][2] + a) ** 2 + (values[1][3] + b) ** 2) % 65536 < margin // 2:
+            values[1][2] += a
+            values[1][3] += b
+            break
+    else:
+        raise CaseError("search burst: no energy near a multiple of 65,536")
+
+    for symbol in range(2):
+        for antenna in range(2):
+            steer_integrators(parts, cosine, sine, antenna, symbol, values[symbol][2 * antenna] << 12,
+                              values[symbol][2 * antenna + 1] << 12, generator)
+    words = [model.pack_word(*(int(part[index]) for part in parts)) for index in range(len(words))]
+    sums, _, _, _ = integrator_sums(words, SEARCH_BIN << 15, drift_value)
+    require(all(total % 4096 < SEARCH_RESIDUE for symbol in sums for total in symbol),
+            "search burst: an integrator is not just above a multiple of 4,096")
+    return words
+
+
+def tone_block(bins, amplitude, generator):
+    n = np.arange(model.BLOCK)
+    antennas = [np.zeros(model.BLOCK, dtype=complex), np.zeros(model.BLOCK, dtype=complex)]
+    for bin_number in bins:
+        for antenna in antennas:
+            antenna += amplitude * np.exp(1j * (2 * math.pi * bin_number * n / model.BLOCK
+                                                + 2 * math.pi * generator.random()))
+    parts = [antennas[0].real, antennas[0].imag, antennas[1].real, antennas[1].imag]
+    peak = max(float(np.max(np.abs(part))) for part in parts)
+    require(peak < 127, "tone block clips (peak %.1f)" % peak)
+    values = [model.quantize(part) for part in parts]
+    return [model.pack_word(*(int(part[index]) for part in values)) for index in range(model.BLOCK)]
+
+
+def search_case(out, generator):
+    settings = SEARCH_SETTINGS
+    words = search_burst(generator)
+    result = model.search(words, SEARCH_BIN, settings.drift_step)
+    energies = sorted(result.energies)
+    best_energy = result.energies[result.best]
+    require(result.best == SEARCH_HYPOTHESIS, "search burst searches to h %d" % result.best)
+    require(energies[-2] < 0.8 * best_energy, "search burst has a close second hypothesis")
+    require(best_energy % 65536 < 2 * min(min(symbol) for symbol in result.symbols) - 1,
+            "search energy %d is not just above a multiple of 65,536" % best_energy)
+    threshold = best_energy >> 16
+    require(0 < threshold < 65535, "search threshold %d does not fit" % threshold)
+
+    first = model.analyse_block(words[:model.BLOCK], settings.factor, settings.floor)
+    require(first.flags == [SEARCH_BIN], "search burst flags %s in its first block" % first.flags)
+
+    # Some antenna 0 power, here or in the detector case, has each bit from 3 to 20 set below its leading one.
+    detector_words = read_hex_case(os.path.join(out, "detector", "block.hex"))
+    covered = set()
+    for block in (words[:model.BLOCK], detector_words):
+        real, imag = model.fft_block(*model.unpack_words(block)[:2])
+        for power in (int(r * r + i * i) for r, i in zip(real, imag)):
+            covered |= {bit for bit in range(3, power.bit_length() - 1) if power >> bit & 1}
+    missing = sorted(set(range(3, 21)) - covered)
+    require(not missing, "antenna 0 powers leave bits %s of the leading-one search unexercised" % missing)
+
+    # The searched context lands in the lowest free context, between parked ones.
+    contexts = [model.Context() for _ in range(model.CONTEXTS)]
+    for number, bin_number in zip((0, 1, 3), PARKED_BINS):
+        contexts[number] = model.Context(True, bin_number, 0, 40, 0, bin_number << 15, 0, 0, 0, (1, 1, 1, 1))
+    require([number for number, context in enumerate(contexts) if not context.valid][0] == SEARCH_CONTEXT,
+            "search context is not the lowest free one")
+    contexts[SEARCH_CONTEXT] = model.Context(True, SEARCH_BIN, result.best, 2, 0, result.frequency, 0, result.phase,
+                                             0, model.preamble_reference(result.symbols))
+
+    # A block of tones, among them bin 144, reaches the queue while the contexts hold their bins.
+    masked = set(model.neighbours(SEARCH_BIN))
+    for context in contexts:
+        if context.valid:
+            masked |= model.neighbours(model.current_bin(context.frequency))
+    bins = [144]
+    for candidate in range(8, 512, 14):
+        if len(bins) < TONE_BLOCK_BINS and all(abs(candidate - other) > 3 for other in bins) \
+                and not masked & set(range(candidate - 2, candidate + 3)):
+            bins.append(candidate)
+    bins.sort()
+    require(len(bins) == TONE_BLOCK_BINS, "tone block has %d bins" % len(bins))
+    tones = tone_block(bins, TONE_AMPLITUDE, generator)
+    flags = model.analyse_block(tones, settings.factor, settings.floor).flags
+    require(flags == bins, "tone block flags %d bins, not its %d tones" % (len(flags), len(bins)))
+    last = tone_block([bins[-1]], LAST_TONE_AMPLITUDE, generator)
+    flags = model.analyse_block(last, settings.factor, settings.floor).flags
+    require(flags == [bins[-1]], "last tone block flags %s" % flags)
+
+    expected = [SEARCH_BIN, threshold, settings.drift_step, settings.factor, SEARCH_CONTEXT, len(bins), bins[-1]]
+    write_hex(os.path.join(out, "search", "words.hex"), words + tones + last, 8)
+    write_hex(os.path.join(out, "search", "fft.hex"), first.fft_words, 8)
+    write_hex(os.path.join(out, "search", "contexts.hex"), context_words(contexts), 8)
+    write_hex(os.path.join(out, "search", "expected.hex"), expected, 8)
+    return {"energy": best_energy, "threshold": threshold, "energy above it": best_energy % 65536,
+            "symbols": result.symbols, "second energy": energies[-2], "tones": len(bins), "last tone": bins[-1]}
+
+
+def read_hex_case(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if not line.startswith("//")]
 
 
 def main():
@@ -273,7 +503,7 @@ def main():
                                                       "..", "tests", "cases"))
     arguments = parser.parse_args()
     cases = [("conditioner", conditioner_case), ("detector", detector_case), ("frames", frames_case),
-             ("workload", workload_case)]
+             ("workload", workload_case), ("search", search_case)]
     try:
         for offset, (name, case) in enumerate(cases):
             print(name, case(arguments.out, random.Random(SEED + offset)))

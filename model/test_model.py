@@ -11,6 +11,7 @@ import pytest
 MODEL_DIRECTORY = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, MODEL_DIRECTORY)
 
+import make_cases  # noqa: E402
 import unbrx_model as model  # noqa: E402
 
 
@@ -348,10 +349,37 @@ def test_committed_cases_are_current(tmp_path):
                        for root, _, names in os.walk(tmp_path) for name in names)
     present = sorted(os.path.relpath(os.path.join(root, name), committed)
                      for root, _, names in os.walk(committed) for name in names)
-    assert len(generated) == 13
+    assert len(generated) == 21
     assert present == generated
     for name in generated:
         assert filecmp.cmp(os.path.join(tmp_path, name), os.path.join(committed, name), shallow=False), name
+
+
+def read_case(name):
+    with open(os.path.join(MODEL_DIRECTORY, "..", "tests", "cases", name)) as handle:
+        return [int(line, 16) for line in handle if not line.startswith("//")]
+
+
+def test_integrator_sums_match_integrate():
+    words = random_words(random.Random(11), 2048)
+    sums, _, _, _ = make_cases.integrator_sums(words, 77 << 15, -9)
+    symbols, _, _ = model.integrate(words, 0, 77 << 15, -9)
+    assert [tuple(total >> 12 for total in symbol) for symbol in sums] == symbols
+
+
+def test_search_case_sits_on_its_threshold():
+    # The sample-by-sample integrator gives the same best energy, just above threshold x 65,536, and every
+    # integrator of the best hypothesis a few units above a multiple of 4,096.
+    words = read_case("search/words.hex")[:2048]
+    search_bin, threshold, drift_step = read_case("search/expected.hex")[:3]
+    energies = []
+    for hypothesis in range(8):
+        symbols, _, _ = integrate_by_the_letter(words, 0, search_bin << 15, model.drift(hypothesis, drift_step))
+        energies.append(sum(value * value for symbol in symbols for value in symbol))
+    best = energies.index(max(energies))
+    assert threshold * 65536 <= energies[best] < (threshold + 1) * 65536
+    sums, _, _, _ = make_cases.integrator_sums(words, search_bin << 15, model.drift(best, drift_step))
+    assert all(0 <= total % 4096 < make_cases.SEARCH_RESIDUE for symbol in sums for total in symbol)
 
 
 def test_strong_new_burst_is_flagged_among_tracked_bursts():

@@ -553,6 +553,8 @@ module unbrx_tb;
   logic [31:0] case_expected [1024];
   logic [47:0] case_config   [1024];
   logic [63:0] case_samples  [16384];
+  logic [31:0] case_contexts [257];
+  logic [31:0] case_values   [64];
 
   function automatic string case_path(input string name);
     return {case_directory, "/", name};
@@ -593,6 +595,20 @@ module unbrx_tb;
     return $size(case_samples);
   endfunction
 
+  function automatic int load_contexts(input string name);
+    foreach (case_contexts[i]) case_contexts[i] = SENTINEL;
+    $readmemh(case_path(name), case_contexts);
+    foreach (case_contexts[i]) if (case_contexts[i] === SENTINEL) return i;
+    return $size(case_contexts);
+  endfunction
+
+  function automatic int load_values(input string name);
+    foreach (case_values[i]) case_values[i] = SENTINEL;
+    $readmemh(case_path(name), case_values);
+    foreach (case_values[i]) if (case_values[i] === SENTINEL) return i;
+    return $size(case_values);
+  endfunction
+
   function automatic bit check_lines(input string name, input int lines, input int expected);
     if (lines != expected) begin
       fail($sformatf("%s has %0d lines, expected %0d", case_path(name), lines, expected));
@@ -608,6 +624,71 @@ module unbrx_tb;
                        case_config[i][47:32]));
       end else begin
         write_register(case_config[i][45:32], case_config[i][31:0]);
+      end
+    end
+  endtask
+
+  // Register values that a case expects at its end, as {address, value} lines
+  task automatic check_status(input int lines, input string what);
+    for (int i = 0; i < lines; i++) begin
+      expect_register(case_config[i][45:32], case_config[i][31:0], 32'hFFFF_FFFF, what);
+    end
+  endtask
+
+  // CTX against case_contexts from line first on. The engine must be disabled and idle.
+  task automatic check_contexts(input int first, input string what);
+    logic [31:0] value;
+    int          bad;
+
+    bad = 0;
+    for (int address = 0; address < 256; address++) begin
+      read_register(CONTEXT_WINDOW + 14'(address), value);
+      if (value !== case_contexts[first + address]) begin
+        bad++;
+        if (bad <= 8) begin
+          fail($sformatf("%s: context %0d word %0d reads 0x%08h, expected 0x%08h", what, address / 4, address % 4,
+                         value, case_contexts[first + address]));
+        end
+      end
+    end
+    if (bad > 8) begin
+      fail($sformatf("%s: %0d context words wrong in all", what, bad));
+    end
+  endtask
+
+  // Polls a status register like wait_at_least, but reads buffer words first
+  // to first + count - 1 in between, so that the register port takes the
+  // buffer's read port from the detector and the engine while they read.
+  task automatic read_buffer_until(input logic [13:0] address, input logic [31:0] mask, input logic [31:0] minimum,
+                                   input int first, input int count, input longint limit, input string what);
+    logic [31:0] value;
+    longint      start;
+    int          offset;
+    int          bad;
+
+    start = cycle;
+    offset = 0;
+    bad = 0;
+    forever begin
+      read_register(address, value);
+      if (!$isunknown(value) && (value & mask) >= minimum) begin
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: 0x%04h reads 0x%08h after %0d cycles, waiting for %0d", what, address, value, limit,
+                       minimum));
+        return;
+      end
+      for (int i = 0; i < 8; i++) begin
+        read_register(BUFFER_WINDOW + 14'((first + offset) % 3072), value);
+        if (value !== case_words[first + offset]) begin
+          bad++;
+          if (bad <= 4) begin
+            fail($sformatf("%s: buffer word %0d reads 0x%08h, appended 0x%08h", what, first + offset, value,
+                           case_words[first + offset]));
+          end
+        end
+        offset = (offset + 37) % count;
       end
     end
   endtask
@@ -1264,7 +1345,8 @@ module unbrx_tb;
     config_lines = load_config("frames/config.hex");
     words = load_words("frames/words.hex");
     if (!check_lines("frames/frame.hex", load_expected("frames/frame.hex"), 9)
-        || !check_lines("frames/summary.hex", load_table("frames/summary.hex"), 3)) begin
+        || !check_lines("frames/summary.hex", load_table("frames/summary.hex"), 3)
+        || !check_lines("frames/searched.hex", load_contexts("frames/searched.hex"), 257)) begin
       return;
     end
     if (words == 0 || words % 512 != 0) begin
@@ -1294,9 +1376,14 @@ module unbrx_tb;
       if (detector_on) begin
         read_register(ENGINE_SEARCHES, value);
         if (value[15:0] >= case_table[0]) begin
-          write_register(CONTROL, control & ~DETECTOR_ON);
+          write_register(CONTROL, control & ~DETECTOR_ON & ~ENGINE_ON);
           detector_on = 1'b0;
           $display("frames: detector off from block %0d", block);
+          if (block != case_contexts[0]) begin
+            fail($sformatf("searches done after %0d blocks, expected %0d", block, case_contexts[0]));
+          end
+          check_contexts(1, "CTX once the searches are done");
+          write_register(CONTROL, control & ~DETECTOR_ON);
         end
       end
       append(case_words[512 * block + 511]);
@@ -1325,6 +1412,9 @@ module unbrx_tb;
     expect_register(ENGINE_SEARCHES, (case_table[0] - case_table[1]) << 16 | case_table[0], 32'hFFFF_FFFF,
                     "searches done and failed");
     expect_register(ENGINE_SYMBOLS, case_table[2], 32'hFFFF_FFFF, "tracked symbols");
+    if (check_lines("frames/status.hex", load_config("frames/status.hex"), 5)) begin
+      check_status(5, "status after the frame");
+    end
   endtask
 
   // TEST: WORKLOAD
@@ -1410,6 +1500,154 @@ module unbrx_tb;
     expect_register(DETECT_QUEUED, case_expected[1], 32'hFFFF_FFFF, "only new bursts reach the queue");
     expect_register(DETECT_OVERRUN, 32'h0, 32'hFFFF_FFFF, "no detector overrun");
     expect_register(ENGINE_DROPPED, 32'h0, 32'hFFFF, "no job refused by window admission");
+    if (check_lines("workload/status.hex", load_config("workload/status.hex"), 4)) begin
+      check_status(4, "status after the measured symbol");
+    end
+    if (check_lines("workload/context_after.hex", load_contexts("workload/context_after.hex"), 256)) begin
+      write_register(CONTROL, UNITS_OFF);
+      wait_cycles(16);
+      check_contexts(0, "CTX after the measured symbol");
+    end
+  endtask
+
+  // TEST: SEARCH
+  // The burst's best energy lies just above a multiple of 65,536, so its
+  // search fails with the threshold one above that multiple and succeeds at
+  // it. A core reset between the two rounds restarts the write pointer, and
+  // the buffer and CTX keep their contents.
+  task automatic load_search_contexts(input int searched);
+    for (int address = 0; address < 256; address++) begin
+      write_register(CONTEXT_WINDOW + 14'(address), address / 4 == searched ? 32'h0 : case_contexts[address]);
+    end
+  endtask
+
+  task automatic append_words(input int first, input int count);
+    for (int i = 0; i < count; i++) begin
+      append(case_words[first + i]);
+    end
+  endtask
+
+  task automatic check_fft_memory(input string what);
+    logic [31:0] value;
+    int          bad;
+
+    bad = 0;
+    for (int k = 0; k < 512; k++) begin
+      read_register(FFT_WINDOW + 14'(k), value);
+      if (value !== case_expected[k]) begin
+        bad++;
+        if (bad <= 8) begin
+          fail($sformatf("%s: FFT word %0d reads 0x%08h, expected 0x%08h", what, k, value, case_expected[k]));
+        end
+      end
+    end
+    if (bad > 8) begin
+      fail($sformatf("%s: %0d FFT words wrong in all", what, bad));
+    end
+  endtask
+
+  task automatic test_search();
+    localparam int BURST = 2048;
+    int          slack;
+    int          search_bin;
+    int          threshold;
+    int          searched;
+    int          tones;
+    int          last_bin;
+    int          target;
+
+    watchdog_cycles = 400000;
+    if (!check_lines("search/words.hex", load_words("search/words.hex"), BURST + 1024)
+        || !check_lines("search/fft.hex", load_expected("search/fft.hex"), 512)
+        || !check_lines("search/contexts.hex", load_contexts("search/contexts.hex"), 256)
+        || !check_lines("search/expected.hex", load_values("search/expected.hex"), 7)) begin
+      return;
+    end
+    search_bin = case_values[0];
+    threshold = case_values[1];
+    searched = case_values[4];
+    tones = case_values[5];
+    last_bin = case_values[6];
+    read_hypotheses();
+    slack = search_slack();
+
+    // Round 1, threshold one above the energy
+    write_register(CONTROL, UNITS_OFF);
+    load_search_contexts(searched);
+    write_register(DRIFT_STEP, case_values[2]);
+    write_register(DETECT_FACTOR, case_values[3]);
+    write_register(SEARCH_THRESHOLD, threshold + 1);
+    write_register(CONTROL, UNITS_OFF | DETECTOR_ON);
+    append_words(0, 512);
+    read_buffer_until(DETECT_BLOCKS, 32'hFFFF_FFFF, 1, 0, 512, 100000, "detector analyses the burst's first block");
+    write_register(CONTROL, UNITS_OFF);
+    wait_cycles(16);
+    check_fft_memory("burst's first block");
+    expect_register(DETECT_QUEUED, 32'h1, 32'hFFFF_FFFF, "burst detected once");
+
+    append_words(512, BURST - 512);
+    write_register(CONTROL, UNITS_OFF | ENGINE_ON);
+    read_buffer_until(ENGINE_SEARCHES, 32'hFFFF, 1, 0, BURST, 60000, "search with the threshold one above");
+    wait_units_idle(0, 1'b0);
+    expect_register(ENGINE_SEARCHES, 32'h0001_0001, 32'hFFFF_FFFF, "search with the threshold one above fails");
+    expect_register(ENGINE_TRACKED, 32'd3, 32'h7F, "parked contexts only");
+
+    // Round 2 after a core reset, threshold at the energy. Block 0 is
+    // searched at exactly its admission limit, in block 5.
+    pulse_core_reset(16);
+    write_register(CONTROL, UNITS_OFF);
+    load_search_contexts(searched);
+    write_register(DRIFT_STEP, case_values[2]);
+    write_register(DETECT_FACTOR, case_values[3]);
+    write_register(SEARCH_THRESHOLD, threshold);
+    write_register(CONTROL, UNITS_OFF | DETECTOR_ON);
+    append_words(0, 512);
+    read_buffer_until(DETECT_BLOCKS, 32'hFFFF_FFFF, 1, 0, 512, 100000, "detector analyses the block again");
+    write_register(CONTROL, UNITS_OFF);
+    append_words(512, BURST - 512);
+    append_zeros(3072 - slack - BURST);
+    expect_register(BUFFER_SAMPLE, 3072 - slack, 32'hFFFF_FFFF, "write pointer at the burst's admission limit");
+    write_register(CONTROL, UNITS_OFF | ENGINE_ON);
+    read_buffer_until(ENGINE_SEARCHES, 32'hFFFF, 1, 0, BURST, 60000, "search with the threshold at the energy");
+    wait_units_idle(0, 1'b0);
+    expect_register(ENGINE_SEARCHES, 32'h0000_0001, 32'hFFFF_FFFF, "search with the threshold at the energy passes");
+    expect_register(ENGINE_DROPPED, 32'h0, 32'hFFFF_FFFF, "search admitted at exactly the slack");
+    expect_register(ENGINE_TRACKED, 32'd4, 32'h7F, "searched context taken");
+    write_register(CONTROL, UNITS_OFF);
+    wait_cycles(16);
+    check_contexts(0, "CTX after the search");
+
+    // Tones in block 6, bin 144 among them
+    append_zeros(slack);
+    write_register(CONTROL, UNITS_OFF | DETECTOR_ON);
+    append_words(BURST, 512);
+    wait_at_least(DETECT_BLOCKS, 32'hFFFF_FFFF, 2, 100000, "detector analyses the tone block");
+    write_register(CONTROL, UNITS_OFF);
+    expect_register(DETECT_QUEUED, 1 + tones, 32'hFFFF_FFFF, "every tone queued");
+    expect_register(DETECT_SUPPRESSED, 32'h0, 32'hFFFF_FFFF, "no tone masked");
+    expect_register(DETECT_QUEUE, tones, 32'h7F, "tones waiting in the queue");
+
+    // Every tone refused by window admission, with the searched context's
+    // first symbol. The queue has then turned past its middle, and the last
+    // tone's bin must be queued again.
+    target = 6 * 512 + 3072 - slack + 1;
+    append_zeros(4 * 512);
+    append_words(BURST + 512, target - 11 * 512);
+    write_register(CONTROL, UNITS_OFF | ENGINE_ON);
+    wait_register(ENGINE_DROPPED, 32'hFFFF, tones + 1, 20000 + 1000 * tones, "tones refused by window admission");
+    wait_units_idle(0, 1'b0);
+    write_register(CONTROL, UNITS_OFF);
+    expect_register(ENGINE_DROPPED, tones + 1, 32'hFFFF_FFFF, "tones and the late track refused");
+    expect_register(ENGINE_SEARCHES, 32'h0000_0001, 32'hFFFF_FFFF, "no search of a refused tone");
+    expect_register(ENGINE_TRACKED, 32'd3, 32'h7F, "late track freed its context");
+    expect_register(DETECT_QUEUE, 32'h0, 32'h7F, "queue empty");
+    write_register(CONTROL, UNITS_OFF | DETECTOR_ON);
+    append_words(BURST + 512 + target - 11 * 512, 12 * 512 - target);
+    wait_at_least(DETECT_BLOCKS, 32'hFFFF_FFFF, 3, 100000, "detector analyses the last block");
+    expect_register(DETECT_QUEUED, 2 + tones, 32'hFFFF_FFFF, $sformatf("bin %0d queued again", last_bin));
+    expect_register(DETECT_SUPPRESSED, 32'h0, 32'hFFFF_FFFF, "nothing suppressed in the search run");
+    expect_register(DETECT_OVERRUN, 32'h0, 32'hFFFF_FFFF, "no detector overrun");
+    $display("search: bin %0d, threshold %0d, %0d tones", search_bin, threshold, tones);
   endtask
 
   // RUN
@@ -1443,7 +1681,7 @@ module unbrx_tb;
 
     // Runs that load the buffer through the register port stop the lane
     // clocks, which roughly halves their simulation time.
-    if (test_name inside {"detector", "admission", "frames", "workload"}) begin
+    if (test_name inside {"detector", "admission", "frames", "workload", "search"}) begin
       lane_clocks_on = 1'b0;
     end
 
@@ -1458,6 +1696,7 @@ module unbrx_tb;
       "regport":     test_regport();
       "frames":      test_frames();
       "workload":    test_workload();
+      "search":      test_search();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 
