@@ -1329,6 +1329,21 @@ module unbrx_tb;
     write_register(LANE_STATUS, LANE_STICKY);
     expect_register(LANE_STATUS, 32'h0, LANE_STICKY, "writing 1s clears every sticky bit");
     stop_streams();
+
+    // Contexts survive a core reset in CTX and are read again on the next rising edge of CONTROL bit 2,
+    // however soon it follows the falling one. Context 5 waits for symbol 63, far beyond this run.
+    write_register(CONTROL, CONTROL_RESET & ~ENGINE_ON);
+    clear_contexts();
+    write_register(CONTEXT_WINDOW + 14'd20, 32'h8000_0000 | (32'd77 << 21) | (32'd63 << 12));
+    write_register(CONTROL, CONTROL_RESET);
+    wait_cycles(400);
+    expect_register(ENGINE_TRACKED, 32'd1, 32'h7F, "a context loaded before enabling is tracked");
+    pulse_core_reset(20);
+    expect_register(ENGINE_TRACKED, 32'd0, 32'h7F, "a core reset forgets the contexts");
+    write_register(CONTROL, CONTROL_RESET & ~ENGINE_ON);
+    write_register(CONTROL, CONTROL_RESET);
+    wait_cycles(400);
+    expect_register(ENGINE_TRACKED, 32'd1, 32'h7F, "toggling the engine enable reads CTX again");
   endtask
 
   // TEST: FRAMES
