@@ -294,8 +294,21 @@ module unbrx #(
   logic        queue_valid;
   logic        symbol_valid;
 
+  // The engine must see every change of its enable, or a quick disable and enable after a core reset would
+  // pass unseen and the contexts in CTX would not be read again.
+  logic engine_enable_seen;
+
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      engine_enable_seen <= 1'b1;
+    end else begin
+      engine_enable_seen <= engine_enable;
+    end
+  end
+
   assign detector_wake    = detector_clock_request | block_done | fft_test_request;
-  assign engine_wake      = engine_clock_request | engine_enable | queue_valid | context_test_request;
+  assign engine_wake      = engine_clock_request | engine_enable | (engine_enable ^ engine_enable_seen) | queue_valid |
+                            context_test_request;
   assign demodulator_wake = demodulator_clock_request | symbol_valid | soft_test_request;
 
   clock_gate u_detector_clock_gate (
