@@ -464,6 +464,10 @@ Bits not listed are zero. A context is loaded through the register port while th
 rising edge of CONTROL bit 2 the engine reads all 64 contexts before it takes a job, so contexts loaded through the
 register port are tracked. The start block is compared with the current block number modulo 4,096.
 
+A core reset leaves no context valid in the engine, although CTX keeps its words, and the engine reads them again
+on the next rising edge of CONTROL bit 2. CONTROL bit 2 is set at reset, so leaving reset is no rising edge. CTX
+holds unknown words after power-up, so software writes word 0 of all 64 contexts before it first raises the bit.
+
 SOFT memory layout
 ------------------
 
