@@ -17,3 +17,4 @@ r15,rtl,place,-0.224,-0.224,0.515,n/a,n/a,620657,46257,cells made by the hooks j
 r16,rtl,place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,hard 10 um keep-outs round the macros; detailed placement failed on two taps under a keep-out
 r17,rtl,place,-1.060,-2.030,0.450,n/a,n/a,n/a,n/a,taps under keep-outs removed; floorplan check clean; storage array bound worse as the lane logic moved
 r18,rtl,place,0.477,0.000,0.553,n/a,n/a,619976,46084,deskew head registers in their lane's region; every path met at ss
+r19,rtl,place,-0.166,-2.098,0.540,n/a,n/a,613537,46180,engine enable change wakes its clock; synthesis moved the detector's suppressed counter behind a ripple compare
