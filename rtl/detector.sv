@@ -48,7 +48,7 @@ module detector (
   localparam int PASS_END      = 511 + PASS_LATENCY;
   localparam int TRANSFORM_END = 2 * (9 * 256 + 4) - 1;  // B write of the last butterfly
   localparam int SCAN_END      = 514;                    // 512 bins and both wrapped neighbours
-  localparam int DECIDE_STEP   = PASS_LATENCY + 1;
+  localparam int DECIDE_STEP   = PASS_LATENCY + 2;
   localparam int BANK_END      = 22;                     // block bits, most significant first
 
   typedef enum logic [2:0] {
@@ -114,6 +114,7 @@ module detector (
   logic        masked;
   logic        push_valid;
   logic        queue_hit;
+  logic        queue_hit_held;     // queue_hit one cycle late
   logic        queue_full;
   logic        queue_occupied_next;
 
@@ -390,8 +391,8 @@ module detector (
   end
 
   // FLAGS
-  // A bin takes nine steps: its read in step 0, its power in step 7 and the decision in step 8, which waits while
-  // mask_busy is high. Bin k is flagged when the power of bin k + 1 arrives, with the rise from bin k - 1 kept.
+  // A bin takes ten steps: its read in step 0, its power in step 7, its comparison with the queue in step 8 and the
+  // decision in step 9, which waits while mask_busy is high. Bin k is flagged when the power of bin k + 1 arrives, with the rise from bin k - 1 kept.
   always_ff @(posedge clock) begin
     if (phase == SCAN && step == 4'(PASS_LATENCY)) begin
       power_center <= power;
@@ -401,7 +402,18 @@ module detector (
 
   assign waiting  = flagged && mask_busy;
   assign deciding = phase == SCAN && step == 4'(DECIDE_STEP) && flagged && !mask_busy;
-  assign masked   = engine_mask[scan_bin] || queue_hit;
+  assign masked   = engine_mask[scan_bin] || queue_hit_held;
+
+  // The comparison of the bin with all 64 queue entries takes most of a cycle, so its result is registered before
+  // the decision. Only this unit pushes, eight steps before the next decision, and an entry that the engine pops
+  // in the cycle before already stands in the engine's mask, so the held result is never too old.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      queue_hit_held <= 1'b0;
+    end else begin
+      queue_hit_held <= queue_hit;
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
