@@ -74,11 +74,11 @@ module deskew (
     end
   end
 
+  // The head word is taken in every cycle, since it is read only with view_available; a load enable would cost
+  // the slower enable flop on the storage array's 6 ns crossing bound.
   always_ff @(posedge clock) begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (word_available[lane]) begin
-        view_head[lane] <= {head_marker[lane], head_data[16 * lane +: 16]};
-      end
+      view_head[lane] <= {head_marker[lane], head_data[16 * lane +: 16]};
     end
   end
 
