@@ -18,3 +18,5 @@ r16,rtl,place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,hard 10 um keep-outs round the macros;
 r17,rtl,place,-1.060,-2.030,0.450,n/a,n/a,n/a,n/a,taps under keep-outs removed; floorplan check clean; storage array bound worse as the lane logic moved
 r18,rtl,place,0.477,0.000,0.553,n/a,n/a,619976,46084,deskew head registers in their lane's region; every path met at ss
 r19,rtl,place,-0.166,-2.098,0.540,n/a,n/a,613537,46180,engine enable change wakes its clock; synthesis moved the detector's suppressed counter behind a ripple compare
+r20,rtl,place,-0.174,-0.178,0.526,n/a,n/a,n/a,n/a,detector queue comparison registered before the decision; core_clk +0.75 ns; storage array bound -0.17 ns
+r21,rtl,place,0.685,0.000,0.483,n/a,n/a,621988,46764,deskew head words on plain flops; every path met at ss
