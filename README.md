@@ -8,9 +8,9 @@ reference, adds a frame's three copies and sends frames east on a 32-bit valid/r
 register port configures it and gives test access to all nine SRAM macros. It is one flat sky130hd block at
 83.3 MHz with about 36,000 cells.
 
-![Placed layout, run r19](runs/unbrx_place_small.png)
+![Placed layout, run r21](runs/unbrx_place_small.png)
 
-The placed layout of run r19: six sample-buffer banks and the FFT memory in the south row, three banks and the
+The placed layout of run r21: six sample-buffer banks and the FFT memory in the south row, three banks and the
 context memory in the north row, the soft-bit memory at the east end under the context memory, lanes on the west
 edge and the frame and register ports on the east edge.
 
@@ -23,22 +23,22 @@ estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells (synthesized) | about 37,000, at most 74,000 | 36,135 | r19 synthesis |
-| macro area | at least 2,467,000 um2 | 2,467,020 um2 | r19 |
-| placed setup slack at ss | no worse than -0.6 ns at placement | -0.166 ns (TNS -2.1 ns) | r19 |
-| placed hold slack at ss | | +0.540 ns | r19 |
-| starting utilization | 46% | 46% sizing, 48.1% after scan and repair | r19 |
-| aspect ratio | 1.6:1 | 3,257.9 x 2,043.7 um die, 1.59:1 | r19 |
+| cells (synthesized) | about 37,000, at most 74,000 | 36,771 | r21 synthesis |
+| macro area | at least 2,467,000 um2 | 2,467,020 um2 | r21 |
+| placed setup slack at ss | no worse than -0.6 ns at placement | +0.685 ns | r21 |
+| placed hold slack at ss | | +0.483 ns | r21 |
+| starting utilization | 46% | 46% sizing, 48.1% after scan and repair | r21 |
+| aspect ratio | 1.6:1 | 3,258.4 x 2,046.4 um die, 1.59:1 | r21 |
 | symbol at full load | at most 833,000 cycles | 614,140 cycles | bench `test=workload` |
 | tracked bursts per symbol | at least 64 | 64 | bench `test=workload` |
 | new detections per symbol | at least 32 x P = 32 | 32 | bench `test=workload` |
 | hypotheses per read | 1 to 4 | 1 | bench `test=workload` |
 | aligned samples bit-exact | within 50,000 cycles | 3,341 cycles after the first marker | bench `test=align` |
 | marker to aligned sample | at most 3 lane + 5 core cycles (174.4 ns) | 106.7 ns worst | lane unit bench, 16 seeds |
-| core_clk insertion | at most 3.8 ns | 2.64 ns to the 32 tap inputs, leaf trees not built | early clock report of r18 |
-| core_clk skew | at most 0.7 ns | 0.054 ns between taps, leaf trees not built | early clock report of r18 |
+| core_clk insertion | at most 3.8 ns | 2.64 ns to the 32 tap inputs, leaf trees not built | early clock report of r21 |
+| core_clk skew | at most 0.7 ns | 0.052 ns between taps, leaf trees not built | early clock report of r21 |
 | lane clock insertion and skew | 3.0 ns, 0.5 ns | not built | |
-| Gray buses per corner, routed | 6.0 ns, 1.5 ns spread | not routed; the 6.0 ns bounds are met at placement | r19 |
+| Gray buses per corner, routed | 6.0 ns, 1.5 ns spread | not routed; the 6.0 ns bounds are met at placement | r21 |
 | static IR drop | at most 3% per rail | not run | |
 | RTL line and branch coverage | at least 90% | 98.5% and 97.7% | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 85% (17 of 20) | sign-off mutants |
@@ -46,16 +46,14 @@ estimate.
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst) and its review table (doc/design_review.rst), the
-bit-exact reference model, the full RTL at P = 1, the eleven-run testbench, which passes on the RTL in both simulators with the mutant and coverage bars met, constraints for
-the func, shift and capture modes, and the flow through detailed placement with the designed floorplan, grid, early
-clock, scan swap and chain stitching. Equivalence of the placed netlist with the RTL is proved, and early
-sign-off passes in all three modes.
+bit-exact reference model, the full RTL at P = 1, and the eleven-run testbench, which passes on the RTL in both
+simulators with the coverage and mutant bars met. Constraints cover the func, shift and capture modes. The flow
+runs through detailed placement with the designed floorplan, grid, early clock, scan swap and chain stitching,
+and every placed path meets its constraint at ss. Equivalence of the placed netlist with the RTL is proved, and
+early sign-off passes in all three modes.
 
 Open:
 
-- Placed setup misses by 0.166 ns on the detector's suppressed counter, behind a ripple comparison of the bin
-  under decision with the queue entries (runs/r19_engine_enable.rst). It lies within the trial bar and is left for
-  timing closure with the clock tree.
 - Clock trees below the taps, routing, GDS and the full sign-off have not been run, so every routed, per-corner
   and layout target above is open. The clock gates serve 1,500 to 2,900 flops each and must be cloned to leaf
   level before the tree is built.
