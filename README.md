@@ -16,7 +16,7 @@ edge and the frame and register ports on the east edge.
 
 ## Targets and results
 
-Figures come from commit `561ff3e` and the runs named, at HYPOTHESES = 1. Timing is at ss, 1.60 V, 100 C with
+Figures come from commit `12ab395` and the runs named, at HYPOTHESES = 1. Timing is at ss, 1.60 V, 100 C with
 5% OCV and the specification's uncertainty, from placement parasitics with ideal clocks, because the clock trees
 and routing are not built yet. SRAM timing rests on the kit's typical-only Liberty with a 10% derate and is an
 estimate.
