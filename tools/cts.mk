@@ -1,0 +1,21 @@
+# TREE BUILDER
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+CTS_TOOL_ARGS := -max_skew 0.30
+
+# EQUIVALENCE BEHIND THE CLOCK TREE
+# The netlist of the tree step against the RTL, with the leaf gate copies hung back on their originals. eqcheck
+# works on its own copy of the reference in build/cts/eqcheck.
+CTS_NETLIST := $(CTS_BUILD)/$(TOP)_cts.v
+
+.PHONY: eqcheck-cts
+
+$(CTS_NETLIST): $(CTS_RESULTS)/4_cts.odb tools/eqcheck/merge_gate_copies.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	STAGE_DB=$< NETLIST=$@ $(PNR_COMMAND) tools/eqcheck/merge_gate_copies.tcl > $(CTS_BUILD)/export.log 2>&1 \
+	  || { tail -20 $(CTS_BUILD)/export.log; exit 1; }
+	@grep -h '^clock gate copies' $(CTS_BUILD)/export.log
+
+eqcheck-cts: $(CTS_NETLIST)
+	$(MAKE) --no-print-directory -f tools/eqcheck.mk eqcheck EQCHECK_NETLIST=$(CTS_NETLIST) \
+	  EQCHECK_BUILD=$(CTS_BUILD)/eqcheck THREADS=$(THREADS)
