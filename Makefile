@@ -16,7 +16,9 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 # The hooks source further scripts of flow/, so every layout script counts for both stages, but for the
 # reports, which run on the stage's result.
 REPORT_SCRIPTS := flow/report.tcl flow/image.tcl flow/check_floorplan.tcl
-LAYOUT_SCRIPTS := flow/config.mk $(filter-out $(REPORT_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
+TREE_SCRIPTS := flow/cts.tcl flow/clock_gates.tcl flow/clock_local.tcl flow/after_cts.tcl flow/clock_skew.tcl \
+  flow/cts_report.tcl flow/check_placed.tcl
+LAYOUT_SCRIPTS := flow/config.mk $(filter-out $(REPORT_SCRIPTS) $(TREE_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
 
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -110,6 +112,7 @@ clean:
 
 include tools/checks.mk
 include tools/eqcheck.mk
+include flow/cts.mk
 
 # PLACED DESIGN CHECK
 # The flow through placement fails on an unconstrained endpoint, a constraint that matches nothing, a macro out

@@ -20,3 +20,7 @@ r18,rtl,place,0.477,0.000,0.553,n/a,n/a,619976,46084,deskew head registers in th
 r19,rtl,place,-0.166,-2.098,0.540,n/a,n/a,613537,46180,engine enable change wakes its clock; synthesis moved the detector's suppressed counter behind a ripple compare
 r20,rtl,place,-0.174,-0.178,0.526,n/a,n/a,n/a,n/a,detector queue comparison registered before the decision; core_clk +0.75 ns; storage array bound -0.17 ns
 r21,rtl,place,0.685,0.000,0.483,n/a,n/a,621988,46764,deskew head words on plain flops; every path met at ss
+cts01,rtl,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,r18; tree builder on tap nets and gate outputs: core_clk 5.01 ns insertion and 1.84 ns skew at ss; rejected
+cts02,rtl,cts,-0.126,-0.751,0.386,n/a,n/a,642813,47990,r18; local trees by script: 4.20 ns and 0.58 ns at ss; hold cells broke the storage array bound; gate copies not proved
+cts03,rtl,cts,0.006,0.000,0.414,n/a,n/a,647694,47911,r19; gate clusters of 12 for clock slew; enable-only repair; gate copies merged and checked; 4.29 ns and 0.57 ns at ss; hold 0.057 at ff
+cts04,rtl,cts,0.003,0.000,0.441,n/a,n/a,652547,48993,r21; make cts: core_clk 4.36 ns insertion (3.8) and 0.56 ns skew at ss; lanes within 1.56 and 0.17 ns; hold 0.077 at ff
