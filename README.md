@@ -35,9 +35,9 @@ estimate.
 | hypotheses per read | 1 to 4 | 1 | bench `test=workload` |
 | aligned samples bit-exact | within 50,000 cycles | 3,341 cycles after the first marker | bench `test=align` |
 | marker to aligned sample | at most 3 lane + 5 core cycles (174.4 ns) | 106.7 ns worst | lane unit bench, 16 seeds |
-| core_clk insertion | at most 3.8 ns | 2.64 ns to the 32 tap inputs, leaf trees not built | early clock report of r21 |
-| core_clk skew | at most 0.7 ns | 0.052 ns between taps, leaf trees not built | early clock report of r21 |
-| lane clock insertion and skew | 3.0 ns, 0.5 ns | not built | |
+| core_clk insertion at ss | at most 3.8 ns | 4.36 ns after the tree (2.64 ns to the tap inputs) | cts04 (tree stage), early clock report of r21 |
+| core_clk skew at ss | at most 0.7 ns | 0.56 ns after the tree | cts04 |
+| lane clock insertion and skew at ss | 3.0 ns, 0.5 ns | 1.23 to 1.56 ns, 0.10 to 0.17 ns | cts04 |
 | Gray buses per corner, routed | 6.0 ns, 1.5 ns spread | not routed; the 6.0 ns bounds are met at placement | r21 |
 | static IR drop | at most 3% per rail | not run | |
 | RTL line and branch coverage | at least 90% | 98.5% and 97.7% | sign-off coverage |
@@ -54,9 +54,13 @@ early sign-off passes in all three modes.
 
 Open:
 
-- Clock trees below the taps, routing, GDS and the full sign-off have not been run, so every routed, per-corner
-  and layout target above is open. The clock gates serve 1,500 to 2,900 flops each and must be cloned to leaf
-  level before the tree is built.
+- The clock tree stage (`make cts`, not in CI yet) misses core_clk insertion: 4.36 ns at ss against 3.8 ns,
+  because placement packs up to 1,373 flops under one tap and the local trees then take 1.72 ns against the
+  1.10 ns left below the taps (runs/cts04_r21.rst). 1,051 register clock pins are over the 150 ps slew limit at
+  typical behind the engine's gate copies. The leaf clock-gate copies are checked by a structural script, not
+  proved equal.
+- Routing, GDS and the full sign-off have not been run, so every routed, per-corner and layout target above is
+  open.
 - A tracking job dropped by window admission during its payload frees its context but does not tell the
   demodulator, so that frame's slot can only leave by a later copy; this needs an overload of the engine to
   happen.
@@ -85,6 +89,7 @@ netlist with the RTL, and ends with a line counting the passed and failed checks
 | `make bench` | `signoff run signoff/unbrx.toml --only lock,design,bench,mutants` |
 | `make early` | `signoff run signoff/unbrx.toml --early` on the placed DEF |
 | `make placed-check`, `make floorplan-check`, `make scan-sim`, `make eqcheck` | the placed-design, floorplan, scan and equivalence checks |
+| `make cts` | the clock tree stage on a copy of the placed database, with the clock insertion and skew check |
 
 Each stage reruns only when the content of its inputs changes. build/ may be a link to a cache folder.
 
