@@ -892,12 +892,21 @@ is:
 - a branch of its own for the sample buffer macros' clock pins, which lie up to 690 um from the nearest tap
 - detailed routing of the double-width rule, the fast corner and extracted parasitics, none of them checked yet
 
+The tree stage (``make cts``) now does the first of these. Each gate is copied for clusters of at most 12 flops
+within 80 um, because 16 flops put clock pins over the 150 ps slew limit behind the strongest gate of the kit, and
+every core sink hangs on a middle buffer and a leaf below its nearest tap. On r21 (cts04, placement parasitics)
+this gives 4.36 ns of core_clk insertion and 0.56 ns of skew at ss, and 1.81 ns and 0.24 ns at ff. The taps are
+reached at 2.59 to 2.64 ns, so the local trees take up to 1.72 ns against their 1.10 ns. The cause is the tap
+loads: one tap carries 1,373 free flops and six carry 590 to 930 gated flops each. Spreading the logic over the
+band, or more tap drivers in the H-tree, is the next step.
+
 Lane clocks
 ~~~~~~~~~~~
 
 Each lane clock drives only its own region, 300 x 274 um beside its pins, with about 315 flops. The root
 multiplexer (0.33 ns) and two buffer levels come to about 1.4 ns, against 3.0 ns of insertion and 0.5 ns of skew.
-The tree builder makes these trees, and it has not run yet.
+The tree builder makes these trees; in cts04 they reach 1.23 to 1.56 ns of insertion with 0.10 to 0.17 ns of skew
+at ss.
 
 In shift, scan_clk reaches every domain through the same multiplexers and trees. No chain crosses a domain, so the
 five domains need not be balanced against each other.
