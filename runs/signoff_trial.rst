@@ -25,7 +25,8 @@ capture modes::
     PASS  placement    2 of 2 items passed, 310 s
     SIGNOFF PARTIAL unbrx (not signed off): 5 passed; not run: design, bench, coverage, mutants, ...
 
-The early run was taken on r18's DEF with the same constraints; CI repeats it on every landing. The early run
+These lines are from r18's DEF; the same run on r21's DEF, from a fresh clone through CI, passed the same five
+checks in 294 s. The early run
 notes that the register port's two-cycle multicycle paths need the project's proof: the bench's held-input checker
 covers them in every run and was seen to fire on the regport run's deliberately early request. Gate-level
 simulation, equivalence by the sign-off command, timing with parasitics, layout and decks have not been run,
