@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] free_sites.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set leaf_size 12
-set leaf_reach [expr {80 * $dbu}]
+set leaf_size 8
+set leaf_reach [expr {60 * $dbu}]
 
 # Split points {iterm x y} into groups of at most size points and at most reach across (width plus height, in
 # database units), cutting the longer side of their box each time. A cut follows the number of groups on either
@@ -42,8 +42,8 @@ if {![llength $gates]} {
 # Each gate of the RTL serves a whole unit. It gets one copy for each cluster of its flops, placed at the
 # cluster's centre, so that a gate sits at leaf level in place of a leaf buffer. The copies share the original's
 # clock, enable and test enable nets, and the original serves the first cluster.
-# A cluster holds at most 12 flops within 80 um, not 16, because sdlclkp_4 is the strongest gate of the kit and
-# drives about 0.045 pF within the clock pin slew limit of 150 ps at typical.
+# A cluster holds at most 8 flops within 60 um, not 16, because sdlclkp_4 is the strongest gate of the kit. With
+# 12 flops within 80 um its slew reached 175 ps at typical, over the clock pin limit of 150 ps.
 free_site_map
 set report [open $::env(REPORTS_DIR)/clock_gates.rpt w]
 puts $report [format "%-36s %6s %7s %8s %8s %12s" gate flops copies smallest largest farthest_um]

@@ -137,10 +137,10 @@ foreach point $trunk_points {
 }
 
 # H-TREE
-# One inverter at the centre and four more levels, then one buffer per tap: 32 taps in 8 columns and 4 rows,
-# each in the middle of its share of the core width and band height. Arms run east-west on met3 and
-# north-south on met4. The branch below a node that had to leave a macro is built from its new place, so that
-# its arms keep their lengths.
+# Five inverter levels, then one buffer per tap: 32 taps in 8 columns and 4 rows, each in the middle of its
+# share of the core width and band height. A level's inverters stand at its nodes and drive the arms out of them.
+# Arms run east-west on met3 and north-south on met4. The branch below a node that had to leave a macro is
+# built from its new place, so that its arms keep their lengths.
 set arms [list \
   [list [expr {$core_width / 4}] 0] \
   [list [expr {$core_width / 8}] 0] \
@@ -154,55 +154,58 @@ set clearance 15.0
 set core_box [list $core_lx $core_ly $core_ux $core_uy]
 set tap_nets {}
 
-set root [odb::dbInst_create $block $inverter clock_htree_1_0]
-free_site_place $root $center_x $center_y FIRM
-[$root findITerm A] connect $driver_net
-set root_output [odb::dbNet_create $block clock_htree_1_0]
-[$root findITerm Y] connect $root_output
-lappend clock_cells $root
-lappend clock_nets $root_output
-set level_nodes [list [list $center_x $center_y $root_output]]
-
-set level 1
+# Every level but the third gets one inverter for each arm. A shared inverter at the two longest levels would
+# drive 0.2 to 0.4 pF and take over 0.4 ns, at the fourth it drives four inverters of the level below, and the
+# last level's arms also carry the tap drivers of the local trees.
+set split_levels {1 2 4 5}
+set level_nodes [list [list $center_x $center_y $driver_net]]
+set level 0
 foreach arm $arms {
   incr level
   lassign $arm arm_x arm_y
   set next_nodes {}
   set index 0
   foreach node $level_nodes {
-    lassign $node parent_x parent_y parent_net
-    foreach side {-1 1} {
-      set child_x [expr {$parent_x + $side * $arm_x}]
-      set child_y [expr {$parent_y + $side * $arm_y}]
-      lassign [clock_clear_of_macros $child_x $child_y $parent_x $parent_y $macros $core_box $clearance] x y
-      if {$level <= [llength $arms]} {
-        set name clock_htree_${level}_$index
-        set inst [odb::dbInst_create $block $inverter $name]
-        set output_pin Y
-      } else {
-        set name clock_tap_$index
-        set inst [odb::dbInst_create $block $tap_buffer $name]
-        set output_pin X
-      }
-      if {$x != $child_x || $y != $child_y} {
-        utl::report [format "early clock: %s moved %.0f um off a macro to (%.0f, %.0f)" $name \
-          [expr {abs($x - $child_x) + abs($y - $child_y)}] $x $y]
-      }
-      free_site_place $inst $x $y FIRM
-      [$inst findITerm A] connect $parent_net
+    lassign $node node_x node_y input_net
+    set outputs {}
+    foreach side [expr {$level in $split_levels ? {-1 1} : {0}}] {
+      set name clock_htree_${level}_$index
+      set inst [odb::dbInst_create $block $inverter $name]
+      free_site_place $inst $node_x $node_y FIRM
+      [$inst findITerm A] connect $input_net
       set net [odb::dbNet_create $block $name]
-      [$inst findITerm $output_pin] connect $net
+      [$inst findITerm Y] connect $net
       lappend clock_cells $inst
-      if {$output_pin eq "Y"} {
-        lappend clock_nets $net
-      } else {
-        lappend tap_nets $net
-      }
-      lappend next_nodes [list $x $y $net]
+      lappend clock_nets $net
+      lappend outputs $net
       incr index
+    }
+    foreach side {-1 1} {
+      set child_x [expr {$node_x + $side * $arm_x}]
+      set child_y [expr {$node_y + $side * $arm_y}]
+      lassign [clock_clear_of_macros $child_x $child_y $node_x $node_y $macros $core_box $clearance] x y
+      if {$x != $child_x || $y != $child_y} {
+        utl::report [format "early clock: a level %d node moved %.0f um off a macro to (%.0f, %.0f)" \
+          [expr {$level + 1}] [expr {abs($x - $child_x) + abs($y - $child_y)}] $x $y]
+      }
+      lappend next_nodes [list $x $y [lindex $outputs [expr {[llength $outputs] > 1 && $side > 0}]]]
     }
   }
   set level_nodes $next_nodes
+}
+
+# TAPS
+set index 0
+foreach node $level_nodes {
+  lassign $node x y input_net
+  set inst [odb::dbInst_create $block $tap_buffer clock_tap_$index]
+  free_site_place $inst $x $y FIRM
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block clock_tap_$index]
+  [$inst findITerm X] connect $net
+  lappend clock_cells $inst
+  lappend tap_nets $net
+  incr index
 }
 
 # ROUTING RULE AND PROTECTION

@@ -4,6 +4,31 @@ source $flow_dir/padding.tcl
 # LEAF CLOCK GATES
 source $flow_dir/clock_gates.tcl
 
+# SCAN CLOCK
+# scan_clk runs from its pin at the south-west corner to the five clock multiplexers, over about 1,600 um. Repair
+# leaves a clock net alone, so a clock buffer at the pin drives it.
+set block [ord::get_db_block]
+set scan_port [$block findBTerm scan_clk]
+set scan_net [$scan_port getNet]
+set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] scan_clock_buffer]
+set scan_tree_net [odb::dbNet_create $block scan_clock_buffer]
+$scan_tree_net setSigType CLOCK
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $scan_tree_net
+    $load setDoNotTouch $held
+  }
+}
+[$scan_buffer findITerm A] connect $scan_net
+[$scan_buffer findITerm X] connect $scan_tree_net
+set scan_pin_box [[lindex [$scan_port getBPins] 0] getBBox]
+free_site_place $scan_buffer [expr {double([$scan_pin_box xCenter]) / [$block getDbUnitsPerMicron]}] \
+  [expr {double([$scan_pin_box yCenter]) / [$block getDbUnitsPerMicron]}] PLACED
+
 # ENABLE FANOUT
 # Each enable and each scan_en branch now reaches every copy of its gate, so those nets are buffered here. All
 # other nets are held for this repair, which would otherwise rebuild the reset tree too. The new buffers go to

@@ -126,8 +126,10 @@ foreach port {lane_clk0 lane_clk1 lane_clk2 lane_clk3 core_clk} {
 }
 
 # CHAIN ORDER
-# Each chain starts at the flop nearest its scan_in pin. A chain must not end on a synchronizer's first stage,
-# which would put a metastable flop on scan_out, so the last other flop moves to the end.
+# Each chain is a tour from its scan pins, taken backwards, so that it ends on the flop nearest scan_out. The
+# last flop's output to scan_out is the one path of a chain that functional mode times, on half a core cycle,
+# while scan_in to the far flop's SCD counts in shift mode alone. A chain must not end on a synchronizer's first
+# stage, which would put a metastable flop on scan_out, so the last other flop moves to the end.
 set bucket [expr {20 * $dbu}]
 set chains {}
 foreach flops $chain_flops {
@@ -137,7 +139,7 @@ foreach flops $chain_flops {
     set box [$inst getBBox]
     list $inst [$box xCenter] [$box yCenter]
   }]
-  set order [scan_order $points [$pin_box xCenter] [$pin_box yCenter] $bucket]
+  set order [lreverse [scan_order $points [$pin_box xCenter] [$pin_box yCenter] $bucket]]
   for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
     if {![string match *.stage1* [[lindex $order $position] getName]]} break
   }
