@@ -1,14 +1,15 @@
 # SCAN SHIFT SIMULATION AND FLOORPLAN CHECK
-# Both read the placed database. laypnr writes it as Verilog for the Poppy simulation and as DEF for the
-# floorplan check, which runs in OpenROAD.
+# Both read the placed database by default. laypnr writes it as Verilog for the Poppy simulation and as DEF for
+# the floorplan check, which runs in OpenROAD.
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 OPENROAD ?= openroad
+TOP ?= unbrx
 PLACED_RESULTS ?= build/flow/orfs/results/sky130hd/unbrx/base
 PLACED_DB ?= $(PLACED_RESULTS)/3_place.odb
-SCAN_CHAINS ?= $(PLACED_RESULTS)/scan_chains.txt
-CHECK_BUILD ?= build/clock_scan/checks
+OWN_BUILD ?= build/own_checks
+CHECK_BUILD ?= $(OWN_BUILD)/placed
 
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_HOME := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -16,7 +17,7 @@ SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 CHECK_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_NAMES:%=$(SRAM_HOME)/lef/%.lef)
 
-.PHONY: scan-sim floorplan-check
+.PHONY: scan-sim floorplan-check gray-check marker-latency unit-tests
 
 # PLACED NETLIST AND DEF
 $(CHECK_BUILD)/unbrx_place.v $(CHECK_BUILD)/unbrx_place.def &: $(PLACED_DB)
@@ -27,18 +28,155 @@ $(CHECK_BUILD)/unbrx_place.v $(CHECK_BUILD)/unbrx_place.def &: $(PLACED_DB)
 	  || { tail -20 $(CHECK_BUILD)/export.log; exit 1; }
 
 # SCAN SHIFT
+# SCAN_NETLIST and SCAN_CHAINS select another layout, such as the routed netlist with the same chain list.
+SCAN_NETLIST ?= $(CHECK_BUILD)/unbrx_place.v
+SCAN_CHAINS ?= $(PLACED_RESULTS)/scan_chains.txt
+SCAN_BUILD := $(OWN_BUILD)/scan
+
+# The chain list becomes an include of the testbench, written on every call: the listed lengths, and every flop
+# in chain order with a probe on its Q pin. A flop belongs to a reset synchronizer when its name passes through
+# an instance of reset_sync in the RTL.
 # UNIT_DELAY gives each flop one time unit from clock to Q. With none, a flop behind more clock cells of the
 # zero-delay tree would take its neighbour's new value in the same step.
-scan-sim: $(CHECK_BUILD)/unbrx_place.v $(SCAN_CHAINS) tests/scan/scan_shift_tb.sv
-	poppy sim -DFUNCTIONAL -DUNIT_DELAY=#1 -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 \
-	  --top scan_shift_tb tests/scan/scan_shift_tb.sv $(CHECK_BUILD)/unbrx_place.v \
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/scan_shift_tb.sv
+	@mkdir -p $(SCAN_BUILD)
+	@awk -v chains=$(SCAN_CHAINS) ' \
+	  FILENAME != chains { if ($$1 == "reset_sync" && $$2 ~ /^u_/) instance[++instances] = $$2; next } \
+	  $$1 == "chain" { chain = $$2; listed[chain] = $$4; if (chain + 1 > chain_total) chain_total = chain + 1; \
+	    position = 0; next } \
+	  NF == 1 { name = $$1; gsub(/\\/, "", name); flops++; position++; flop_chain[flops] = chain; \
+	    flop_position[flops] = position; flop_name[flops] = name; flop_sync[flops] = 0; \
+	    parts = split(name, part, "."); \
+	    for (i = 1; i < parts; i++) for (j = 1; j <= instances; j++) \
+	      if (part[i] == instance[j]) { flop_sync[flops] = 1; instance_flops[j]++ } } \
+	  function list(values, count, format,   k, text) { \
+	    text = ""; for (k = 1; k <= count; k++) text = text sprintf(format, values[k]) (k < count ? "," : "") \
+	      ((k % 16 == 0 && k < count) ? "\n    " : " "); return text } \
+	  END { \
+	    for (k = 0; k < chain_total; k++) lengths[k + 1] = listed[k]; \
+	    printf "// Written from %s by tools/checks.mk.\n", chains; \
+	    printf "localparam int FLOPS = %d;\n", flops; \
+	    printf "localparam int LISTED_LENGTH [CHAINS] = \047{%s};\n", list(lengths, chain_total, "%d"); \
+	    printf "localparam int FLOP_CHAIN [FLOPS] = \047{\n    %s};\n", list(flop_chain, flops, "%d"); \
+	    printf "localparam int FLOP_POSITION [FLOPS] = \047{\n    %s};\n", list(flop_position, flops, "%d"); \
+	    printf "localparam bit FLOP_RESET_SYNC [FLOPS] = \047{\n    %s};\n", list(flop_sync, flops, "%d"); \
+	    printf "localparam int SYNC_INSTANCES = %d;\n", instances; \
+	    printf "localparam string SYNC_INSTANCE_NAME [SYNC_INSTANCES] = \047{%s};\n", \
+	      list(instance, instances, "\"%s\""); \
+	    for (k = 1; k <= instances; k++) instance_flops[k] += 0; \
+	    printf "localparam int SYNC_INSTANCE_FLOPS [SYNC_INSTANCES] = \047{%s};\n", \
+	      list(instance_flops, instances, "%d"); \
+	    printf "string FLOP_NAME [FLOPS] = \047{\n    %s};\n", list(flop_name, flops, "\"%s\""); \
+	    printf "wire [FLOPS-1:0] flop_value;\n"; \
+	    for (k = 1; k <= flops; k++) printf "assign flop_value[%d] = dut.\\%s .Q;\n", k - 1, flop_name[k] }' \
+	  rtl/*.sv $(SCAN_CHAINS) > $(SCAN_BUILD)/scan_chains.svh
+	@echo "scan-sim: $(SCAN_NETLIST) with $(SCAN_CHAINS)"
+	@poppy sim -DFUNCTIONAL -DUNIT_DELAY=#1 -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 \
+	  +incdir+$(SCAN_BUILD) --top scan_shift_tb tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) \
 	  $(SRAM_NAMES:%=$(SRAM_HOME)/verilog/%.v) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-	  $$(awk '/^chain/ { printf "+chain_length%s=%s ", $$2, $$4 }' $(SCAN_CHAINS)) \
-	  > $(CHECK_BUILD)/scan_sim.log 2>&1; status=$$?; \
-	  grep -E '^chain|^scan shift|^ERROR' $(CHECK_BUILD)/scan_sim.log; exit $$status
+	  > $(SCAN_BUILD)/scan_sim.log 2>&1; status=$$?; \
+	  grep -E '^chain|^reset_sync|^flops that|^scan shift|^ERROR|rror:' $(SCAN_BUILD)/scan_sim.log | head -80; \
+	  grep -q '^scan shift: 12 passed, 0 failed$$' $(SCAN_BUILD)/scan_sim.log || status=1; exit $$status
 
 # FLOORPLAN
 floorplan-check: $(CHECK_BUILD)/unbrx_place.def flow/check_floorplan.tcl flow/config.mk
 	LEFS="$(CHECK_LEFS)" DEF=$(CHECK_BUILD)/unbrx_place.def CONFIG=flow/config.mk \
 	  $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_check.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|floorplan check)|rror' $(CHECK_BUILD)/floorplan_check.log; exit $$status
+
+# GRAY POINTER BUSES
+# Delay and spread of the eight Gray buses at ss, tt and ff, from the routed database and the extracted SPEF of
+# each corner. Neither is rebuilt here. PARASITICS=placement times an earlier database, such as 4_cts.odb, on
+# placement estimates instead, and the reports say so.
+GRAY_DB ?= build/cts/orfs/results/sky130hd/unbrx/base/6_final.odb
+GRAY_SPEF_DIR ?= build/flow/final
+PARASITICS ?=
+GRAY_BUILD := $(OWN_BUILD)/gray
+GRAY_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+GRAY_DELAY_NS := 6.0
+GRAY_SPREAD_NS := 1.5
+
+gray-check: flow/gray_buses.tcl constraints/$(TOP)_func.sdc $(MACRO_LIBS)
+	@mkdir -p $(GRAY_BUILD)
+	@status=0; for corner in ss tt ff; do \
+	  case $$corner in ss) lib=ss_100C_1v60;; tt) lib=tt_025C_1v80;; ff) lib=ff_n40C_1v95;; esac; \
+	  report=$(GRAY_BUILD)/gray_buses_$$corner.txt; log=$(GRAY_BUILD)/gray_buses_$$corner.log; rm -f $$report; \
+	  spef=$(if $(filter placement,$(PARASITICS)),,$(GRAY_SPEF_DIR)/$(TOP)_$$corner.spef); \
+	  FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(GRAY_DB) SDC=constraints/$(TOP)_func.sdc \
+	    LIBS="$(GRAY_LIB_DIR)/sky130_fd_sc_hd__$$lib.lib $(MACRO_LIBS)" SPEF=$$spef PARASITICS=$(PARASITICS) \
+	    CORNER=$$corner REPORT=$$report GRAY_DELAY_NS=$(GRAY_DELAY_NS) GRAY_SPREAD_NS=$(GRAY_SPREAD_NS) \
+	    GRAY_BUSES=8 GRAY_BITS=5 $(PNR_COMMAND) flow/gray_buses.tcl > $$log 2>&1; result=$$?; \
+	  if [ -s $$report ]; then cat $$report; else tail -20 $$log; fi; \
+	  grep -h '^gray check' $$log || echo "gray check: no result at $$corner"; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; exit $$status
+
+# UNIT TESTBENCHES
+# Every bench of tests/unit runs once in Poppy. A run named BENCH:NAME=VALUE,...+PLUSARG+... sets parameters of
+# the bench and passes plusargs, and the engine runs again at the design's HYPOTHESES = 1. A run passes only on
+# exit 0 with BENCH PASS in its log and no BENCH FAIL. UNIT_SOURCES selects another copy of the RTL.
+UNIT_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+UNIT_RUNS ?= $(basename $(notdir $(sort $(wildcard tests/unit/*_tb.sv)))) engine_tb+workload \
+  engine_tb:HYPOTHESES=1 engine_tb:HYPOTHESES=1+workload
+SIM_BUILD := $(OWN_BUILD)/sim
+SIM_MODELS := $(SRAM_NAMES:%=$(SIM_BUILD)/macros/%.v)
+SIM_LIBRARIES = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+  $(SIM_MODELS:%=-v %)
+
+# The kit's SRAM models print every access, so the simulations read quiet copies.
+$(SIM_BUILD)/macros/%.v: $(SRAM_HOME)/verilog/%.v
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+unit-tests: $(SIM_MODELS) $(UNIT_SOURCES)
+	@mkdir -p $(SIM_BUILD)/unit
+	@failed=0; total=0; for run in $(UNIT_RUNS); do \
+	  bench=$$(echo "$$run" | sed 's/[:+].*//'); \
+	  parameters=$$(echo "$$run" | sed -n 's/^[^:+]*:\([^+]*\).*/\1/p' | tr ',' '\n' | sed 's/^./-G&/' | tr '\n' ' '); \
+	  plusargs=$$(echo "$$run" | sed -n 's/^[^+]*//p' | sed 's/+/ +/g'); \
+	  log=$(SIM_BUILD)/unit/$$(echo "$$run" | tr ':=,+' '_.._').log; \
+	  total=$$((total + 1)); \
+	  poppy sim --threads $(THREADS) --timescale 1ns/1ps --seed 1 --top $$bench $$parameters $(SIM_LIBRARIES) \
+	    $(UNIT_SOURCES) tests/unit/$$bench.sv $$plusargs > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf '%-36s PASS\n' $$run; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-36s FAIL (exit %d)\n' $$run $$status; \
+	    grep -m5 -E 'BENCH FAIL|rror' $$log | sed 's/^/  /'; \
+	  fi; \
+	done; echo "unit tests: $$((total - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# MARKER LATENCY
+# The lane bench at many seeds, each with its own lane skews of 0 to 6 words, lane phases and lane clocks within
+# 100 ppm. The bench fails any marker later than 3 lane and 5 core cycles, or than +latency_limit_ns.
+MARKER_SEEDS ?= $(shell seq 1 64)
+MARKER_LIMIT_NS ?=
+CORE_PERIOD_NS := 12.0
+
+marker-latency: $(SIM_MODELS) $(UNIT_SOURCES) tests/unit/lane_tb.sv
+	@mkdir -p $(SIM_BUILD)/marker
+	@failed=0; rm -f $(SIM_BUILD)/marker/figures.txt; for seed in $(MARKER_SEEDS); do \
+	  log=$(SIM_BUILD)/marker/lane_tb_$$seed.log; \
+	  poppy sim --threads $(THREADS) --timescale 1ns/1ps --seed $$seed --top lane_tb $(SIM_LIBRARIES) \
+	    $(UNIT_SOURCES) tests/unit/lane_tb.sv +seed=$$seed $(if $(MARKER_LIMIT_NS),+latency_limit_ns=$(MARKER_LIMIT_NS)) \
+	    > $$log 2>&1; status=$$?; \
+	  figure=$$(sed -n 's/.*marker latency checks \([0-9]*\), worst \([0-9.]*\) ns (limit \([0-9.]*\)).*/\1 \2 \3/p' $$log); \
+	  skews=$$(sed -n 's/^lane [0-3]: .*skew \([0-9]*\) words$$/\1/p' $$log | sort -n | tr '\n' ' '); \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $$log || grep -q 'BENCH FAIL' $$log || [ -z "$$figure" ]; then \
+	    failed=$$((failed + 1)); echo "seed $$seed: FAIL (exit $$status, figure '$$figure')"; \
+	    grep -m3 'BENCH FAIL' $$log | sed 's/^/  /'; \
+	  fi; \
+	  [ -z "$$figure" ] || echo "$$seed $$figure $$skews" >> $(SIM_BUILD)/marker/figures.txt; \
+	done; \
+	[ -s $(SIM_BUILD)/marker/figures.txt ] || { echo "marker latency: no figure"; exit 1; }; \
+	awk -v core=$(CORE_PERIOD_NS) -v runs=$(words $(MARKER_SEEDS)) -v failed=$$failed \
+	  -v rule="$(if $(MARKER_LIMIT_NS),+latency_limit_ns,3 lane and 5 core cycles)" ' \
+	  { checks += $$2; spread = $$8 - $$5; if (spread > widest) widest = spread; \
+	    if (NR == 1 || $$3 > worst) { worst = $$3; seed = $$1; limit = $$4 } } \
+	  END { \
+	    printf "marker latency: %d seeds, %d markers, lane skew spreads up to %d words\n", NR, checks, widest; \
+	    printf "marker latency: worst %.1f ns (%.2f core cycles) at seed %d, limit %.1f ns (%.2f core cycles, %s)\n", \
+	      worst, worst / core, seed, limit, limit / core, rule; \
+	    result = (failed == 0 && NR == runs && worst <= limit) ? "pass" : "FAIL"; \
+	    printf "marker latency: %s, %d of %d runs failed\n", result, failed, runs; exit (result != "pass") }' \
+	  $(SIM_BUILD)/marker/figures.txt
