@@ -206,6 +206,7 @@ module lane_tb;
   bit  check_latency;
   int  latency_checks;
   real worst_latency;
+  real latency_limit;              // 3 lane and 5 core cycles unless +latency_limit_ns sets another
   bit  holding;
   int  slipped_lane;               // lane whose words may run one index behind
 
@@ -240,7 +241,7 @@ module lane_tb;
       if ($realtime - CORE_PERIOD - latest > worst_latency) begin
         worst_latency = $realtime - CORE_PERIOD - latest;
       end
-      if ($realtime - CORE_PERIOD - latest > 3.0 * SOURCE_PERIOD + 5.0 * CORE_PERIOD) begin
+      if ($realtime - CORE_PERIOD - latest > latency_limit) begin
         fail($sformatf("marker latency %0.1f ns", $realtime - CORE_PERIOD - latest));
       end
     end
@@ -411,6 +412,8 @@ module lane_tb;
     slow = 1'b0;
     check_latency = 1'b0;
     worst_latency = 0.0;
+    latency_limit = 3.0 * SOURCE_PERIOD + 5.0 * CORE_PERIOD;
+    void'($value$plusargs("latency_limit_ns=%f", latency_limit));
     overflow_clear = 4'h0;
     skew_clear = 4'h0;
     forget_stream();
@@ -586,7 +589,7 @@ module lane_tb;
     end
 
     $display("samples %0d, marker latency checks %0d, worst %0.1f ns (limit %0.1f)", samples, latency_checks,
-             worst_latency, 3.0 * SOURCE_PERIOD + 5.0 * CORE_PERIOD);
+             worst_latency, latency_limit);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
