@@ -19,3 +19,20 @@ $(CTS_NETLIST): $(CTS_RESULTS)/4_cts.odb tools/eqcheck/merge_gate_copies.tcl
 eqcheck-cts: $(CTS_NETLIST)
 	$(MAKE) --no-print-directory -f tools/eqcheck.mk eqcheck EQCHECK_NETLIST=$(CTS_NETLIST) \
 	  EQCHECK_BUILD=$(CTS_BUILD)/eqcheck THREADS=$(THREADS)
+
+# EQUIVALENCE OF THE FINAL NETLIST
+# The routed netlist against the RTL, with the leaf gate copies hung back on their originals as above.
+FINAL_EQCHECK_NETLIST := build/flow/final/eqcheck/$(TOP)_final.v
+
+.PHONY: eqcheck-final
+
+$(FINAL_EQCHECK_NETLIST): $(CTS_RESULTS)/6_final.odb tools/eqcheck/merge_gate_copies.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	STAGE_DB=$< NETLIST=$@ $(PNR_COMMAND) tools/eqcheck/merge_gate_copies.tcl > $(@D)/export.log 2>&1 \
+	  || { tail -20 $(@D)/export.log; exit 1; }
+	@grep -h '^clock gate copies' $(@D)/export.log
+
+eqcheck-final: $(FINAL_EQCHECK_NETLIST)
+	$(MAKE) --no-print-directory -f tools/eqcheck.mk eqcheck EQCHECK_NETLIST=$(FINAL_EQCHECK_NETLIST) \
+	  EQCHECK_BUILD=build/flow/final/eqcheck THREADS=$(THREADS)
