@@ -6,6 +6,7 @@ STAMPS := $(BUILD)/stamps
 include tools/tools.mk
 
 PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= /opt/eda/bin/python
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 
@@ -15,10 +16,11 @@ RTL_PARAMETERS ?=
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 # The hooks source further scripts of flow/, so every layout script counts for both stages, but for the
 # reports, which run on the stage's result.
-REPORT_SCRIPTS := flow/report.tcl flow/image.tcl flow/check_floorplan.tcl
+REPORT_SCRIPTS := flow/report.tcl flow/image.tcl flow/check_floorplan.tcl flow/gray_buses.tcl
 TREE_SCRIPTS := flow/cts.tcl flow/clock_gates.tcl flow/clock_local.tcl flow/after_cts.tcl flow/clock_skew.tcl \
   flow/cts_report.tcl flow/check_placed.tcl
-LAYOUT_SCRIPTS := flow/config.mk $(filter-out $(REPORT_SCRIPTS) $(TREE_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
+STAGE_SCRIPTS := flow/before_global_route.tcl flow/after_global_route.tcl flow/eco.tcl flow/extract.tcl
+LAYOUT_SCRIPTS := flow/config.mk $(filter-out $(REPORT_SCRIPTS) $(TREE_SCRIPTS) $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
 
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -113,6 +115,7 @@ clean:
 include tools/checks.mk
 include tools/eqcheck.mk
 include flow/cts.mk
+include flow/route.mk
 
 # PLACED DESIGN CHECK
 # The flow through placement fails on an unconstrained endpoint, a constraint that matches nothing, a macro out
@@ -157,7 +160,8 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Each check runs in turn with its log in build/ci; the last line counts them.
-CI_CHECKS ?= model-test hypotheses-check sim-four-state bench place placed-check early floorplan-check scan-sim eqcheck
+CI_CHECKS ?= model-test hypotheses-check unit-tests marker-latency sim-four-state bench place placed-check early \
+  floorplan-check scan-sim eqcheck
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
@@ -182,3 +186,40 @@ sim-four-state:
 	SIMULATOR=poppy BENCH_BUILD=build/bench4 bash tools/bench.sh
 
 .PHONY: sim sim-four-state
+
+# SIGN-OFF
+# The layout to GDS from the committed files, the project's own scripts on it, then the sign-off command in
+# every mode and corner. Each own script runs even when another fails. A miss that signoff/pending lists under
+# the script's name is open, any other fails the target.
+FINAL_DB := $(CTS_RESULTS)/6_final.odb
+FINAL_CHECKS := build/flow/final/checks
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS ?= route-clocks gray-check marker-latency scan-sim-final sim-four-state floorplan-check-final \
+  eqcheck-final
+
+scan-sim-final: $(FINAL_DB)
+	$(MAKE) --no-print-directory scan-sim PLACED_DB=$(FINAL_DB) CHECK_BUILD=$(FINAL_CHECKS)
+
+floorplan-check-final: $(FINAL_DB)
+	$(MAKE) --no-print-directory floorplan-check PLACED_DB=$(FINAL_DB) CHECK_BUILD=$(FINAL_CHECKS)
+
+own-checks: final spef
+	@mkdir -p build/own; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check > build/own/$$check.log 2>&1; then \
+	    echo "PASS $$check ($$(( $$(date +%s) - start )) s)"; \
+	  elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
+	    echo "OPEN $$check ($$(( $$(date +%s) - start )) s): $$(grep "^$$check " signoff/pending | sed 's/^[^ ]* *//')"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$check ($$(( $$(date +%s) - start )) s)"; tail -15 build/own/$$check.log; \
+	  fi; \
+	done; \
+	echo "own scripts: $$failed failed"; [ $$failed -eq 0 ]
+
+signoff: final
+	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	exit $$status
+
+.PHONY: scan-sim-final floorplan-check-final own-checks signoff

@@ -10,6 +10,13 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/unbrx_common.tcl
 
+# STORAGE ARRAY READS IN SHIFT
+# With scan_en high every scan flop takes SCD, so the lane storage arrays never reach the deskew's head
+# registers through D, and the hold check that scan_clk puts on those reads is false. The scan shift simulation
+# checks the output of every flop at each shift edge on the routed netlist. In functional mode the reads keep
+# their 6.0 ns bound, which hold buffers here would break.
+set_false_path -hold -from [get_pins u_lane_rx*.entries*/CLK] -to [get_pins u_deskew.view_head*/D]
+
 # PORTS
 source /opt/signoff/sdc.tcl
 set scan_clock_arrival [at_mean_arrival scan_clk]

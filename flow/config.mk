@@ -42,3 +42,24 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 # chains are stitched by location after global placement (after_global_place.tcl).
 export POST_PDN_TCL = $(wildcard $(FLOW_DIR)/after_floorplan.tcl)
 export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/after_global_place.tcl)
+
+# CLOCK TREE
+# The core clock's leaf gate copies and local trees are built by script, and the tree builder makes the lane
+# trees. The SDC is read again behind the tree for the port budgets, and the hook repairs setup and hold.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/after_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/unbrx_flow.sdc
+export HOLD_SLACK_MARGIN = 0.05
+
+# GLOBAL ROUTE
+# Antennas are repaired in the hook with a ratio margin, in place of the flow's own repair.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/before_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/after_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# DETAILED ROUTE
+# The hook extracts the routed wires, repairs what still fails at ss and ff, and routes the changed nets again.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export OR_SEED = 1

@@ -15,12 +15,12 @@ CORE_SKEW_NS := 0.7
 LANE_INSERTION_NS := 3.0
 LANE_SKEW_NS := 0.5
 
-# The tree step repairs setup and hold itself, after the SDC has been read again for the port budgets.
+# The tree step repairs setup and hold itself, after the SDC has been read again for the port budgets. Its
+# settings are in flow/config.mk, and a trial SDC can be given here.
 CTS_SDC ?= constraints/$(TOP)_flow.sdc
 ORFS_CTS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CTS_WORK) NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT) $(FLOW_TOOL_ARGS) \
-  PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl POST_CTS_TCL=$(CURDIR)/flow/after_cts.tcl SKIP_CTS_REPAIR_TIMING=1 \
-  HOLD_SLACK_MARGIN=0.05 CLOCK_TREE_SDC=$(CURDIR)/$(CTS_SDC) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+  CLOCK_TREE_SDC=$(CURDIR)/$(CTS_SDC) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 .PHONY: cts cts-check
 cts: $(CTS_REPORTS)/cts_ss.txt $(CTS_REPORTS)/cts_ff.txt cts-check

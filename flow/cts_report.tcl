@@ -1,6 +1,15 @@
 # DESIGN
-# The SDC is read twice: first to define the clocks for the parasitic estimate, then behind the tree, where
-# the core port budgets take the mean clock arrival as their reference.
+# The SDC is read twice: first to define the clocks for the parasitics, then behind the tree, where the core
+# port budgets take the mean clock arrival as their reference. The parasitics are read again after it, because
+# the port loads that it sets are timed wrongly until then. A routed database comes with its extracted SPEF,
+# and any other stage is estimated from placement.
+proc stage_parasitics {} {
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+}
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -8,10 +17,11 @@ read_db $::env(STAGE_DB)
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+stage_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+stage_parasitics
 
 # FIGURES
 set block [ord::get_db_block]
@@ -49,6 +59,7 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 set report [open $::env(REPORT) w]
 puts $report "corner          $::env(CORNER)"
+puts $report "parasitics      [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne {} ? [file tail $::env(SPEF)] : {placement estimate}}]"
 puts $report [format "cells           %d" $cells]
 puts $report [format "clock_cells     %d" $clock_cells]
 puts $report [format "clock_gates     %d" $clock_gates]

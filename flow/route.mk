@@ -1,0 +1,85 @@
+# ROUTING AND FINISH
+# Global and detailed routing, fill and the final database carry on in the tree's work folder. The GDS is
+# merged from the final DEF, and its pin shapes are copied to the drawing datatype.
+ROUTE_SCRIPTS := flow/before_global_route.tcl flow/after_global_route.tcl flow/eco.tcl flow/padding.tcl
+FINAL := build/flow/final
+FINAL_REPORTS := $(FINAL)/reports
+TYPICAL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+
+.PHONY: route final spef route-report route-clocks route-check
+
+$(CTS_RESULTS)/5_route.odb: $(CTS_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) $(CTS_SDC) flow/config.mk
+	$(ORFS_CTS) do-route
+
+$(CTS_RESULTS)/6_final.odb $(CTS_RESULTS)/6_final.def $(CTS_RESULTS)/6_final.v &: $(CTS_RESULTS)/5_route.odb
+	$(ORFS_CTS) do-finish
+
+$(CTS_RESULTS)/6_final.gds: $(CTS_RESULTS)/6_final.def
+	$(ORFS_CTS) do-gds
+
+route: $(CTS_RESULTS)/5_route.odb
+
+# HAND-OFF LAYOUT
+$(FINAL)/$(TOP).gds: $(CTS_RESULTS)/6_final.gds flow/gds_pins.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/gds_pins.py $< $(@D)/new_$(@F) $(TOP) > $(FINAL)/gds_pins.log 2>&1 || { cat $(FINAL)/gds_pins.log; exit 1; }
+	mv $(@D)/new_$(@F) $@
+
+$(FINAL)/$(TOP).def: $(CTS_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL)/$(TOP).v: $(CTS_RESULTS)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+final: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v
+
+# EXTRACTION
+# One session per corner, each with the kit's rules for it.
+$(FINAL)/$(TOP)_ss.spef: RCX_CORNER = max
+$(FINAL)/$(TOP)_tt.spef: RCX_CORNER = nom
+$(FINAL)/$(TOP)_ff.spef: RCX_CORNER = min
+$(FINAL)/$(TOP)_%.spef: $(CTS_RESULTS)/6_final.odb flow/extract.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	STAGE_DB=$< CORNER=$* RCX_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(RCX_CORNER).calibre SPEF=$@.new \
+	  $(PNR_COMMAND) flow/extract.tcl > $(FINAL)/extract_$*.log 2>&1 || { tail -20 $(FINAL)/extract_$*.log; exit 1; }
+	mv $@.new $@
+
+spef: $(FINAL)/$(TOP)_ss.spef $(FINAL)/$(TOP)_tt.spef $(FINAL)/$(TOP)_ff.spef
+
+# ROUTED TIMING
+# Functional mode at each corner from the extracted parasitics, one session each.
+$(FINAL_REPORTS)/route_ss.txt: ROUTE_LIBS = $(SLOW_LIB) $(MACRO_LIBS)
+$(FINAL_REPORTS)/route_tt.txt: ROUTE_LIBS = $(TYPICAL_LIB) $(MACRO_LIBS)
+$(FINAL_REPORTS)/route_ff.txt: ROUTE_LIBS = $(FAST_LIB) $(MACRO_LIBS)
+$(FINAL_REPORTS)/route_%.txt: $(CTS_RESULTS)/6_final.odb $(FINAL)/$(TOP)_%.spef flow/cts_report.tcl constraints/$(TOP)_func.sdc
+	@mkdir -p $(@D)
+	rm -f $@
+	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$< SPEF=$(FINAL)/$(TOP)_$*.spef SDC=constraints/$(TOP)_func.sdc \
+	  LIBS="$(ROUTE_LIBS)" CORNER=$* REPORT=$@ \
+	  $(PNR_COMMAND) flow/cts_report.tcl > $(FINAL_REPORTS)/route_$*.log 2>&1 || { tail -20 $(FINAL_REPORTS)/route_$*.log; exit 1; }
+	@cat $@
+
+route-report: $(FINAL_REPORTS)/route_ss.txt $(FINAL_REPORTS)/route_tt.txt $(FINAL_REPORTS)/route_ff.txt
+
+# ROUTED CLOCKS
+# Insertion and skew at every corner from the extracted parasitics. The check runs on every call and fails on
+# any miss.
+route-clocks: $(CTS_RESULTS)/6_final.odb spef flow/clock_skew.tcl constraints/$(TOP)_func.sdc
+	@mkdir -p $(FINAL_REPORTS)
+	@status=0; for corner in ss tt ff; do \
+	  case $$corner in ss) lib=$(SLOW_LIB);; tt) lib=$(TYPICAL_LIB);; ff) lib=$(FAST_LIB);; esac; \
+	  rm -f $(FINAL_REPORTS)/clock_skew_$$corner.txt; \
+	  FLOW_HOME=$(FLOW_HOME) STAGE_DB=$< SPEF=$(FINAL)/$(TOP)_$$corner.spef SDC=constraints/$(TOP)_func.sdc \
+	    LIBS="$$lib $(MACRO_LIBS)" CORNER=$$corner REPORT=$(FINAL_REPORTS)/clock_skew_$$corner.txt \
+	    CORE_INSERTION_NS=$(CORE_INSERTION_NS) CORE_SKEW_NS=$(CORE_SKEW_NS) LANE_INSERTION_NS=$(LANE_INSERTION_NS) \
+	    LANE_SKEW_NS=$(LANE_SKEW_NS) \
+	    $(PNR_COMMAND) flow/clock_skew.tcl > $(FINAL_REPORTS)/clock_skew_$$corner.log 2>&1; result=$$?; \
+	  if [ -s $(FINAL_REPORTS)/clock_skew_$$corner.txt ]; then cat $(FINAL_REPORTS)/clock_skew_$$corner.txt; \
+	  else tail -20 $(FINAL_REPORTS)/clock_skew_$$corner.log; fi; \
+	  grep -h '^clock check' $(FINAL_REPORTS)/clock_skew_$$corner.log; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; exit $$status
