@@ -10,3 +10,7 @@ PNR_EXE := $(shell command -v $(PNR_TOOL))
 PNR_COMMAND = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null | head -1)
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
+
+# NET LAYERS
+# The layout hooks source this file for the command that holds named nets to a range of layers.
+export NET_LAYERS_TCL := $(CURDIR)/tools/net_layers.tcl
