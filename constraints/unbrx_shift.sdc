@@ -10,12 +10,16 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/unbrx_common.tcl
 
-# STORAGE ARRAY READS IN SHIFT
-# With scan_en high every scan flop takes SCD, so the lane storage arrays never reach the deskew's head
-# registers through D, and the hold check that scan_clk puts on those reads is false. The scan shift simulation
-# checks the output of every flop at each shift edge on the routed netlist. In functional mode the reads keep
-# their 6.0 ns bound, which hold buffers here would break.
+# CROSSINGS IN SHIFT
+# With scan_en high every scan flop takes SCD, so no data crosses between the lane and core domains through a D
+# pin in shift. scan_clk reaches the two sides of each crossing through trees of very different length (about
+# 1.2 ns into a lane and 3.7 ns into the core at ss), and the hold checks that it puts on those D pins are
+# false. The scan shift simulation checks the output of every flop at each shift edge on the routed netlist. In
+# functional mode the crossings keep their 6.0 ns bounds, which hold buffers here would break.
 set_false_path -hold -from [get_pins u_lane_rx*.entries*/CLK] -to [get_pins u_deskew.view_head*/D]
+set synchronizer_inputs [get_pins {u_lane_rx*.u_write_gray_sync.stage1*/D u_lane_rx*.u_read_gray_sync.stage1*/D
+  u_lane_rx*.u_lane_reset_copy.stage1*/D u_lane_rx*.u_core_reset_copy.stage1*/D u_lane_rx*.u_drop_sync.stage1*/D}]
+set_false_path -hold -to $synchronizer_inputs
 
 # PORTS
 source /opt/signoff/sdc.tcl

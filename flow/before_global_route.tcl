@@ -6,8 +6,10 @@ read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 
 # ROUTING LAYERS
-# Signals and clocks route on met1 to met4, and met5 carries only the grid.
-set_routing_layers -signal met1-met4 -clock met1-met4
+# Signals route on met1 to met4 and clocks on met3 and met4, where the trunk and H-tree rule doubles width and
+# spacing. met5 carries only the grid.
+set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1-met4 0.2
 
+source [file join [file dirname [info script]] clock_layers.tcl]
 source [file join [file dirname [info script]] padding.tcl]

@@ -80,7 +80,7 @@ foreach gate $gates {
       set leaf_net $output_net
     } else {
       set leaf [odb::dbInst_create $block $master ${name}_leaf_$index]
-      set leaf_net [odb::dbNet_create $block ${name}_leaf_$index]
+      set leaf_net [odb::dbNet_create $block ${name}_leaf_${index}_out]
       $leaf_net setSigType CLOCK
       [$leaf findITerm CLK] connect $clock_net
       [$leaf findITerm GATE] connect $enable_net

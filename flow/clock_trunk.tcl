@@ -129,7 +129,7 @@ foreach point $trunk_points {
   set inst [odb::dbInst_create $block $inverter clock_trunk_$index]
   free_site_place $inst {*}$point FIRM
   [$inst findITerm A] connect $driver_net
-  set driver_net [odb::dbNet_create $block clock_trunk_$index]
+  set driver_net [odb::dbNet_create $block clock_trunk_${index}_out]
   [$inst findITerm Y] connect $driver_net
   lappend clock_cells $inst
   lappend clock_nets $driver_net
@@ -154,10 +154,10 @@ set clearance 15.0
 set core_box [list $core_lx $core_ly $core_ux $core_uy]
 set tap_nets {}
 
-# Every level but the third gets one inverter for each arm. A shared inverter at the two longest levels would
-# drive 0.2 to 0.4 pF and take over 0.4 ns, at the fourth it drives four inverters of the level below, and the
-# last level's arms also carry the tap drivers of the local trees.
-set split_levels {1 2 4 5}
+# Every level gets one inverter for each arm, so each drives one arm and the two inverters at its end. A shared
+# inverter at the two longest levels would drive 0.2 to 0.4 pF and take over 0.4 ns, and the last level's arms
+# also carry the tap drivers of the local trees.
+set split_levels {1 2 3 4 5}
 set level_nodes [list [list $center_x $center_y $driver_net]]
 set level 0
 foreach arm $arms {
@@ -173,7 +173,7 @@ foreach arm $arms {
       set inst [odb::dbInst_create $block $inverter $name]
       free_site_place $inst $node_x $node_y FIRM
       [$inst findITerm A] connect $input_net
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       [$inst findITerm Y] connect $net
       lappend clock_cells $inst
       lappend clock_nets $net
@@ -201,7 +201,7 @@ foreach node $level_nodes {
   set inst [odb::dbInst_create $block $tap_buffer clock_tap_$index]
   free_site_place $inst $x $y FIRM
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block clock_tap_$index]
+  set net [odb::dbNet_create $block clock_tap_${index}_out]
   [$inst findITerm X] connect $net
   lappend clock_cells $inst
   lappend tap_nets $net
@@ -209,10 +209,11 @@ foreach node $level_nodes {
 }
 
 # ROUTING RULE AND PROTECTION
-# Trunk and H-tree nets get double width and spacing on met3 and met4. Repair and buffer removal leave the
-# early clock alone. The tap outputs stay free for the tree builder, and the root until its sinks have moved.
-create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} \
-  -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
+# Trunk and H-tree nets get double spacing on met3 and met4, at the layers' own width. At double width the
+# first H-tree arm (822 um) carried 0.285 pF against 0.222 pF, while at single width its wire adds no more than
+# 15 ps of delay. Repair and buffer removal leave the early clock alone. The tap outputs stay free for the tree
+# builder, and the root until its sinks have moved.
+create_ndr -name clock_trunk -width {li1:met5 *1} -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
 foreach net $tap_nets {
   $net setSigType CLOCK
 }

@@ -59,7 +59,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/after_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # DETAILED ROUTE
-# The hook extracts the routed wires, repairs what still fails at ss and ff, and routes the changed nets again.
+# The first hook holds the clock nets above the leaves to met3 and met4. The second extracts the routed wires, repairs what still fails at ss and ff, and routes the changed nets again.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/before_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export OR_SEED = 1

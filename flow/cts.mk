@@ -5,7 +5,8 @@ CTS_BUILD := build/cts
 CTS_WORK := $(CURDIR)/$(CTS_BUILD)/orfs
 CTS_RESULTS := $(CTS_WORK)/results/sky130hd/$(TOP)/base
 CTS_REPORTS := $(CTS_BUILD)/reports
-CTS_SCRIPTS := flow/cts.tcl flow/clock_gates.tcl flow/clock_taps.tcl flow/clock_local.tcl flow/free_sites.tcl \
+CTS_SCRIPTS := flow/cts.tcl flow/clock_gates.tcl flow/clock_taps.tcl flow/clock_local.tcl flow/clock_fit.tcl \
+  flow/free_sites.tcl \
   flow/padding.tcl flow/after_cts.tcl
 FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 

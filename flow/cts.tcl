@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set scan_port [$block findBTerm scan_clk]
 set scan_net [$scan_port getNet]
 set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] scan_clock_buffer]
-set scan_tree_net [odb::dbNet_create $block scan_clock_buffer]
+set scan_tree_net [odb::dbNet_create $block scan_clock_buffer_out]
 $scan_tree_net setSigType CLOCK
 foreach iterm [$scan_net getITerms] {
   if {[$iterm getIoType] eq "INPUT"} {

@@ -21,56 +21,107 @@ set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 utl::report [format "eco: routed setup %.3f ns, hold %.3f ns before repair" $setup_before $hold_before]
 
+# SNAPSHOT
+# Cells and pins as routed, to find the nets that the changes below touch.
+set block [ord::get_db_block]
+array unset cell_before
+foreach inst [$block getInsts] {
+  set cell_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+array unset pins_before
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [lsort [lmap iterm [$net getITerms] { [$iterm getInst] getName }]]
+}
+global_route -start_incremental
+
+# CLOCK BALANCE ON THE ROUTED WIRES
+# The local trees were balanced on placement estimates, and the routed wires move their groups apart by up to
+# 0.4 ns at ss. Each early group of a tap driver is slowed again towards the latest register of the core clock,
+# by the sizes of its delay cell and driver alone, so that no new net appears.
+source [file join [file dirname [info script]] clock_fit.tcl]
+set driver_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2 \
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+  sky130_fd_sc_hd__clkbuf_16}
+set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2 \
+  sky130_fd_sc_hd__clkbuf_2}
+set scan_controls [get_ports {scan_mode scan_en}]
+set_case_analysis 0 $scan_controls
+set block [ord::get_db_block]
+set tree_groups {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_tap_[0-9]+(_[0-9]+)?$} [$inst getName]]} continue
+  set leaves [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    $iterm getInst
+  }]
+  if {[llength $leaves]} {
+    lappend tree_groups [list $inst $leaves [$block findInst [$inst getName]_delay]]
+  }
+}
+proc eco_group_latest {leaves} {
+  tcl::mathfunc::max {*}[lmap leaf $leaves { clock_leaf_arrival $leaf }]
+}
+set latest_groups [lmap group $tree_groups { eco_group_latest [lindex $group 1] }]
+set target [tcl::mathfunc::max {*}$latest_groups]
+set spread_before [expr {$target - [tcl::mathfunc::min {*}$latest_groups]}]
+set resized 0
+foreach group $tree_groups latest $latest_groups {
+  lassign $group driver leaves delay
+  if {$latest >= $target - 0.03} continue
+  foreach cell [list $delay $driver] cells [list $delay_cells $driver_cells] {
+    if {$cell eq "NULL"} continue
+    $cell setDoNotTouch 0
+    clock_fit $cell $cells $leaves $target 0.50
+    $cell setDoNotTouch 1
+  }
+  incr resized
+}
+set latest_groups [lmap group $tree_groups { eco_group_latest [lindex $group 1] }]
+utl::report [format "eco: %d of %d clock groups resized, group spread %.3f ns before and %.3f ns after, latest %.3f ns" \
+  $resized [llength $tree_groups] $spread_before \
+  [expr {[tcl::mathfunc::max {*}$latest_groups] - [tcl::mathfunc::min {*}$latest_groups]}] \
+  [tcl::mathfunc::max {*}$latest_groups]]
+unset_case_analysis $scan_controls
+
 # REPAIR
-# Only failing ends are repaired. Every net whose pins change, or whose cells move or change size, loses its
-# wires and is routed again, with the rest of the routing kept.
+# Slew and capacitance are repaired first, on the extracted wires, where the SRAM read pins' own limits show.
+# Only ends that fail are repaired for timing. Every net whose pins change, or whose cells move or change size,
+# loses its wires and is routed again, with the rest of the routing kept.
 set setup_margin 0.05
 set hold_margin 0.05
-if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
-  set block [ord::get_db_block]
-  array unset cell_before
-  foreach inst [$block getInsts] {
-    set cell_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  array unset pins_before
-  foreach net [$block getNets] {
-    set pins_before([$net getName]) [lsort [lmap iterm [$net getITerms] { [$iterm getInst] getName }]]
-  }
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
 
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-
-  array unset touched
-  foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![info exists cell_before([$inst getName])] || $cell_before([$inst getName]) ne $now} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-          set touched([[$iterm getNet] getName]) [$iterm getNet]
-        }
+array unset touched
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![info exists cell_before([$inst getName])] || $cell_before([$inst getName]) ne $now} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        set touched([[$iterm getNet] getName]) [$iterm getNet]
       }
     }
   }
-  foreach net [$block getNets] {
-    set pins [lsort [lmap iterm [$net getITerms] { [$iterm getInst] getName }]]
-    if {![info exists pins_before([$net getName])] || $pins_before([$net getName]) ne $pins} {
-      set touched([$net getName]) $net
-    }
-  }
-  foreach {name net} [array get touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  utl::report "eco: [array size touched] nets routed again"
-  global_route -end_incremental
-  detailed_route {*}$::all_args
-
-  # Rerouted nets can break the antenna rules again.
-  if {[repair_antennas]} {
-    detailed_route {*}$::all_args
-  }
-  global_connect
 }
+foreach net [$block getNets] {
+  set pins [lsort [lmap iterm [$net getITerms] { [$iterm getInst] getName }]]
+  if {![info exists pins_before([$net getName])] || $pins_before([$net getName]) ne $pins} {
+    set touched([$net getName]) $net
+  }
+}
+foreach {name net} [array get touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::report "eco: [array size touched] nets routed again"
+global_route -end_incremental
+detailed_route {*}$::all_args
+
+# Rerouted nets can break the antenna rules again.
+if {[repair_antennas]} {
+  detailed_route {*}$::all_args
+}
+global_connect

@@ -142,6 +142,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # LANE REGIONS
+# No region may overlap another, because the legalizer and the placement check give each site to one region
+# alone. The lane and deskew regions therefore stop short of the capture regions along the macro rows, which
+# reach 40 um into the band.
+set capture_reach 40.0
 # Both sides of each elastic buffer and its synchronizers stay in one region beside the lane's pins, so that
 # the Gray buses and reset copies stay short. Only the lane's own registers belong to the region, and other
 # cells may still enter it.
@@ -149,9 +153,11 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set clock_pin [lindex [[$block findBTerm lane_clk$lane] getBPins] 0]
   set pin_y [expr {double([[$clock_pin getBBox] yMin]) / $dbu}]
   set half_height [expr {($band_uy - $band_ly) / 8 - 5.0}]
+  set region_ly [expr {max($pin_y - $half_height, $band_ly + $capture_reach + 5.0)}]
+  set region_uy [expr {min($pin_y + $half_height, $band_uy - $capture_reach - 5.0)}]
   set region [odb::dbRegion_create $block lane_region$lane]
-  odb::dbBox_create $region [expr {round(($core_lx + 20.0) * $dbu)}] [expr {round(($pin_y - $half_height) * $dbu)}] \
-    [expr {round(($core_lx + 320.0) * $dbu)}] [expr {round(($pin_y + $half_height) * $dbu)}]
+  odb::dbBox_create $region [expr {round(($core_lx + 20.0) * $dbu)}] [expr {round($region_ly * $dbu)}] \
+    [expr {round(($core_lx + 320.0) * $dbu)}] [expr {round($region_uy * $dbu)}]
   set group [odb::dbGroup_create $region lane_group$lane]
   foreach cell [get_cells u_lane_rx$lane.*] {
     $group addInst [$block findInst [get_full_name $cell]]
@@ -170,8 +176,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # The deskew reads every lane's storage array in the core domain under the 6 ns crossing bound, so its
 # registers stay in a strip just east of the lane regions, over the height of the band.
 set region [odb::dbRegion_create $block deskew_region]
-odb::dbBox_create $region [expr {round(($core_lx + 330.0) * $dbu)}] [expr {round(($band_ly + 20.0) * $dbu)}] \
-  [expr {round(($core_lx + 730.0) * $dbu)}] [expr {round(($band_uy - 20.0) * $dbu)}]
+odb::dbBox_create $region [expr {round(($core_lx + 330.0) * $dbu)}] \
+  [expr {round(($band_ly + $capture_reach + 5.0) * $dbu)}] [expr {round(($core_lx + 730.0) * $dbu)}] \
+  [expr {round(($band_uy - $capture_reach - 5.0) * $dbu)}]
 set group [odb::dbGroup_create $region deskew_group]
 foreach cell [get_cells u_deskew.*] {
   set inst [$block findInst [get_full_name $cell]]
@@ -188,9 +195,9 @@ foreach name [list {*}$south_row {*}$north_row $soft_memory] {
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
     set y1 [expr {[$box yMax] + round(10.0 * $dbu)}]
-    set y2 [expr {[$box yMax] + round(40.0 * $dbu)}]
+    set y2 [expr {[$box yMax] + round($capture_reach * $dbu)}]
   } else {
-    set y1 [expr {[$box yMin] - round(40.0 * $dbu)}]
+    set y1 [expr {[$box yMin] - round($capture_reach * $dbu)}]
     set y2 [expr {[$box yMin] - round(10.0 * $dbu)}]
   }
   set wrapper [string range $name 0 end-[string length .u_macro]]

@@ -153,7 +153,7 @@ foreach flops $chain_flops {
 # STITCHING
 # scan_in drives the first SCD, each Q the next SCD, and the last Q drives scan_out through a new buffer beside
 # the last flop, in place of the tie cell that held the port low.
-set tie_net [$block findNet scan_data_tie]
+set tie_net [$block findNet scan_data_tie_out]
 $tie_net setDoNotTouch 0
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {

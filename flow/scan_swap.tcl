@@ -14,7 +14,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # SCD is held low until the chains are stitched after global placement, which removes this tie cell. The net
 # stays out of repair, which would otherwise buffer a net to every flop only to lose it at the stitching.
 set tie_cell [odb::dbInst_create $block [$db findMaster ${library}conb_1] scan_data_tie]
-set tie_net [odb::dbNet_create $block scan_data_tie]
+set tie_net [odb::dbNet_create $block scan_data_tie_out]
 [$tie_cell findITerm LO] connect $tie_net
 
 set swapped [dict create]

@@ -38,6 +38,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
 
+# MACRO PIN SLEW
+# The SRAMs' Liberty limits address and mask pins to 0.04 ns, which no cell of the kit meets. The flow reads a
+# copy without that limit, and the SDC's design-wide 0.75 ns holds these pins instead.
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no cell of the kit"
+
 # CAPTURE PORTS
 # The tester drives the ports in capture as in functional operation, so capture keeps the functional budgets,
 # counted from the mean clock arrival as at the core ports.
