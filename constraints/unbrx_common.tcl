@@ -10,7 +10,11 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The hand-off timing views are written without the drivers, which the view would otherwise count into every
+# input arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # SLEW LIMIT

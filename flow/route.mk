@@ -84,3 +84,30 @@ route-clocks: $(CTS_RESULTS)/6_final.odb spef flow/clock_skew.tcl constraints/$(
 	  grep -h '^clock check' $(FINAL_REPORTS)/clock_skew_$$corner.log; \
 	  [ $$result -eq 0 ] || status=1; \
 	done; exit $$status
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, a timing model and SPEF per corner, the routed netlist and the functional SDC as the timer
+# holds it.
+HANDOFF := build/handoff
+
+$(HANDOFF)/$(TOP)_ss.lib: HANDOFF_LIBS = $(SLOW_LIB) $(MACRO_LIBS)
+$(HANDOFF)/$(TOP)_tt.lib: HANDOFF_LIBS = $(TYPICAL_LIB) $(MACRO_LIBS)
+$(HANDOFF)/$(TOP)_ff.lib: HANDOFF_LIBS = $(FAST_LIB) $(MACRO_LIBS)
+$(HANDOFF)/$(TOP)_%.lib: $(CTS_RESULTS)/6_final.odb $(FINAL)/$(TOP)_%.spef flow/abstract.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	STAGE_DB=$< SPEF=$(FINAL)/$(TOP)_$*.spef SDC=constraints/$(TOP)_func.sdc LIBS="$(HANDOFF_LIBS)" CORNER=$* \
+	  LIBERTY=$@ LEF=$(HANDOFF)/$(TOP).lef OUTPUT_SDC=$(HANDOFF)/$(TOP)_func.sdc TIMING_VIEW=1 \
+	  $(PNR_COMMAND) flow/abstract.tcl > $(HANDOFF)/abstract_$*.log 2>&1 || { tail -20 $(HANDOFF)/abstract_$*.log; exit 1; }
+
+$(HANDOFF)/$(TOP).%: $(FINAL)/$(TOP).%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP)_%.spef: $(FINAL)/$(TOP)_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(addprefix $(HANDOFF)/$(TOP),.gds .v _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef)
+	@ls -l $(HANDOFF)
+
+.PHONY: handoff
