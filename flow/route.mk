@@ -111,3 +111,12 @@ handoff: $(addprefix $(HANDOFF)/$(TOP),.gds .v _ss.lib _tt.lib _ff.lib _ss.spef 
 	@ls -l $(HANDOFF)
 
 .PHONY: handoff
+
+# ROUTED PICTURE
+route-picture: $(FINAL)/$(TOP).def
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" DEF=$< IMAGE=runs/$(TOP)_route.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(FINAL)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL)/picture.log; exit 1; }
+	convert runs/$(TOP)_route.png -resize 800x -strip runs/$(TOP)_route_small.png
+
+.PHONY: route-picture

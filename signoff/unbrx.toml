@@ -38,6 +38,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
 
+# CROSSINGS
+# The lane and core domains meet only at the four elastic buffers and at the resets.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx*.write_gray", "u_lane_rx*.read_gray", "u_lane_rx*.word_dropped"]
+reason = "Gray write and read pointers of each elastic buffer and its drop flag, each into a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_rx*.entries"]
+to = ["u_deskew.view_head"]
+reason = "storage array words, read in the core domain only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_reset_sync.stage1", "u_clock_reset.u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset pin, asserted asynchronously and released through its reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n*"]
+to = ["u_clock_reset.u_lane_reset_sync*.stage*"]
+modes = ["func"]
+reason = "each lane reset pin, asserted asynchronously and released through its reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_lane_reset_sync*.stage*", "u_lane_rx*.u_lane_reset_copy.stage*"]
+reason = "each domain's reset enters the other domain of its lane through a two-flop synchronizer, as a clear"
+
 # MACRO PIN SLEW
 # The SRAMs' Liberty limits address and mask pins to 0.04 ns, which no cell of the kit meets. The flow reads a
 # copy without that limit, and the SDC's design-wide 0.75 ns holds these pins instead.
