@@ -82,4 +82,9 @@ module frame_monitor (
     frame_ready <= $urandom_range(99) < ready_percent;
   end
 
+  // A reset in scan mode can come and go between two clock edges.
+  always @(negedge reset_n) begin
+    reset_last = 1'b0;
+  end
+
 endmodule

@@ -190,4 +190,9 @@ module register_driver (
     reset_last = reset_n;
   end
 
+  // A reset in scan mode can come and go between two clock edges.
+  always @(negedge reset_n) begin
+    reset_last = 1'b0;
+  end
+
 endmodule

@@ -57,12 +57,21 @@ module unbrx_tb;
   logic   core_rst_n = 1'b0;
   logic   lane_rst_n [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   logic   scan_clk = 1'b0;
+  logic   scan_mode = 1'b0;
   longint cycle = 0;
+  bit     core_clock_on = 1'b1;
+  int     core_pulses = 0;     // rising edges still to give while the clock is stopped
 
+  // A stopped core clock rests low and keeps its edge grid.
   initial begin
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (core_clk || core_clock_on || core_pulses > 0) begin
+        if (!core_clk && !core_clock_on) begin
+          core_pulses--;
+        end
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -182,7 +191,7 @@ module unbrx_tb;
     .reg_rdata    (reg_rdata),
     .reg_ack      (reg_ack),
     .scan_clk     (scan_clk),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_en      (1'b0),
     .scan_in      (12'h000),
     .scan_out     (scan_out)
@@ -343,6 +352,36 @@ module unbrx_tb;
     random_point_in_cycle();
     core_rst_n = 1'b1;
     reset_released = cycle;
+    wait_cycles(4);
+  endtask
+
+  // In scan mode core_rst_n reaches every flop directly. The pulse is given
+  // with all clocks stopped, so a flop that the reset misses keeps its state.
+  // Four capture pulses of the core clock release the core's reset
+  // synchronizer before scan_mode falls, or the functional reset would clear
+  // the domain again. The lanes leave reset on their own clocks afterwards.
+  task automatic scan_mode_reset();
+    core_clock_on = 1'b0;
+    lane_clocks_on = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      lane_stop[n] = 0;
+    end
+    #(2.0 * LANE_PERIOD);
+    scan_mode = 1'b1;
+    #(core_period);
+    core_rst_n = 1'b0;
+    #(200.0);
+    core_rst_n = 1'b1;
+    #(core_period);
+    core_pulses = 4;
+    wait (core_pulses == 0);
+    @(negedge core_clk);
+    #(core_period);
+    scan_mode = 1'b0;
+    #(core_period);
+    reset_released = cycle;
+    lane_clocks_on = 1'b1;
+    core_clock_on = 1'b1;
     wait_cycles(4);
   endtask
 
@@ -796,14 +835,35 @@ module unbrx_tb;
   endtask
 
   // TEST: CONDITIONER
-  task automatic test_conditioner();
-    localparam int SAMPLES = 12800;
-    localparam int BLOCKS = 50;
-    int          preroll;
+  task automatic check_conditioner_words(input int count, input string what);
     logic [31:0] value;
     int          bad;
 
-    watchdog_cycles = 150000;
+    bad = 0;
+    for (int m = 0; m < count; m++) begin
+      read_register(BUFFER_WINDOW + 14'(m), value);
+      if (value !== case_expected[m]) begin
+        bad++;
+        fail($sformatf("%s: word for block %0d reads 0x%08h, expected 0x%08h", what, m, value, case_expected[m]));
+      end
+    end
+    $display("%s: %0d of %0d words as expected", what, count - bad, count);
+  endtask
+
+  // After the whole case the stream is started again STOPS times. Before
+  // each start the clocks stop a further 15 core cycles past the end of
+  // decimation 17 of the stream before it, so the stops cover a whole
+  // decimation (about 204 cycles) more closely than a comb pass lasts (16
+  // cycles). core_rst_n is pulsed in scan mode there, and the start after it
+  // must give the case's first four words from a zero state.
+  task automatic test_conditioner();
+    localparam int SAMPLES = 12800;
+    localparam int BLOCKS = 50;
+    localparam int STOPS = 14;
+    localparam int STOP_STEP = 15;
+    int preroll;
+
+    watchdog_cycles = 300000;
     if (!check_lines("conditioner/lanes.hex", load_samples("conditioner/lanes.hex"), SAMPLES)
         || !check_lines("conditioner/expected.hex", load_expected("conditioner/expected.hex"), BLOCKS)) begin
       return;
@@ -820,18 +880,22 @@ module unbrx_tb;
     start_streams(preroll, preroll + SAMPLES + 16);
 
     wait_register(BUFFER_SAMPLE, 32'hFFFF_FFFF, BLOCKS, 80000, "conditioner writes 50 words");
-    bad = 0;
-    for (int m = 0; m < BLOCKS; m++) begin
-      read_register(BUFFER_WINDOW + 14'(m), value);
-      if (value !== case_expected[m]) begin
-        bad++;
-        fail($sformatf("conditioner word for block %0d reads 0x%08h, expected 0x%08h", m, value,
-                       case_expected[m]));
-      end
-    end
-    $display("conditioner: %0d of %0d words as expected", BLOCKS - bad, BLOCKS);
+    check_conditioner_words(BLOCKS, "conditioner");
     expect_register(BUFFER_WRITTEN, BLOCKS, 32'hFFF, "BUFFER_WRITTEN after the conditioner case");
     expect_register(LANE_STATUS, 32'h0, LANE_STICKY, "no lane error in the conditioner case");
+
+    // Scan-mode resets during traffic
+    start_streams(preroll, preroll + SAMPLES + 16);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      while ($realtime < stream_start || slowest_lane_index() < preroll + 18 * 64) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(STOP_STEP * stop);
+      scan_mode_reset();
+      start_streams(preroll, preroll + SAMPLES + 16);
+      wait_at_least(BUFFER_SAMPLE, 32'hFFFF_FFFF, 4, 20000, "conditioner writes four words");
+      check_conditioner_words(4, $sformatf("conditioner after stop %0d", stop));
+    end
   endtask
 
   // TEST: LANE_RESET
@@ -1430,6 +1494,106 @@ module unbrx_tb;
     if (check_lines("frames/status.hex", load_config("frames/status.hex"), 5)) begin
       check_status(5, "status after the frame");
     end
+    test_frame_order(control & ~DETECTOR_ON);
+  endtask
+
+  // FRAME ORDER
+  // Three one-copy frames are made from contexts loaded at their last header
+  // symbol and then moved on to their last payload symbol. Both symbols read
+  // zero words, so every header ends in a 0 bit and every soft value is zero.
+  // With FRAME_TIMEOUT at 0 a frame waits as soon as its copy has finished.
+  // Tag 16 finishes first and stays at the port while tags 4 and 40 finish,
+  // and these two must then leave lowest first.
+  localparam int ORDER_TAGS [3] = '{16, 4, 40};
+
+  function automatic logic [31:0] order_context_word(input int slot, input int word, input int symbol,
+                                                     input int start_block);
+    int bin;
+
+    bin = 100 * (slot + 1);
+    case (word)
+      0: return 32'h8000_0000 | 32'(bin) << 21 | 32'(symbol) << 12 | 32'(start_block % 4096);
+      1: return 32'(bin) << 23 | 32'((64 + ORDER_TAGS[slot]) >> 1);
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic test_frame_order(input logic [31:0] control);
+    localparam int HEADER_END = 9;
+    localparam int PAYLOAD_END = 41;
+    logic [31:0] value;
+    logic [31:0] expected;
+    int          blocks;
+    int          symbols;
+    longint      start;
+
+    write_register(CONTROL, control & ~ENGINE_ON);
+    append_zeros(1024);
+    read_register(BUFFER_SAMPLE, value);
+    blocks = int'(value) / 512;
+    read_register(ENGINE_SYMBOLS, value);
+    symbols = int'(value);
+    write_register(FRAME_TIMEOUT, 32'd0);
+    frames.ready_percent = 0;
+
+    // Headers decided, which opens the three slots
+    for (int slot = 0; slot < 3; slot++) begin
+      for (int word = 0; word < 4; word++) begin
+        write_register(CONTEXT_WINDOW + 14'(4 * slot + word),
+                       order_context_word(slot, word, HEADER_END, blocks - 2 - 2 * HEADER_END));
+      end
+    end
+    write_register(CONTROL, control);
+    wait_at_least(ENGINE_SYMBOLS, 32'hFFFF_FFFF, symbols + 3, 20000, "frame order: header symbols tracked");
+    wait_units_idle(0, 1'b0);
+
+    // Tag 16 finishes and holds the port
+    write_register(CONTROL, control & ~ENGINE_ON);
+    write_register(CONTEXT_WINDOW + 14'd0, order_context_word(0, 0, PAYLOAD_END, blocks - 2 - 2 * PAYLOAD_END));
+    write_register(CONTROL, control);
+    wait_at_least(ENGINE_SYMBOLS, 32'hFFFF_FFFF, symbols + 4, 20000, "frame order: tag 16 finished");
+    start = cycle;
+    while (frame_valid !== 1'b1 && cycle - start < 2000) begin
+      @(posedge core_clk);
+    end
+    if (frame_valid !== 1'b1) begin
+      fail("frame order: no frame offered after its copy finished");
+    end
+
+    // Tags 4 and 40 finish behind it
+    write_register(CONTROL, control & ~ENGINE_ON);
+    for (int slot = 1; slot < 3; slot++) begin
+      write_register(CONTEXT_WINDOW + 14'(4 * slot),
+                     order_context_word(slot, 0, PAYLOAD_END, blocks - 2 - 2 * PAYLOAD_END));
+    end
+    write_register(CONTROL, control);
+    wait_at_least(ENGINE_SYMBOLS, 32'hFFFF_FFFF, symbols + 6, 20000, "frame order: tags 4 and 40 finished");
+    wait_units_idle(0, 1'b0);
+    wait_cycles(200);
+
+    frames.ready_percent = 50;
+    start = cycle;
+    while (frames.frame_count < 4 && cycle - start < 20000) begin
+      wait_cycles(64);
+    end
+    expected_frames = 4;
+    if (frames.frame_count < 4) begin
+      fail($sformatf("frame order: %0d of the three frames left the block", frames.frame_count - 1));
+      return;
+    end
+    for (int frame = 1; frame < 4; frame++) begin
+      for (int beat = 0; beat < 9; beat++) begin
+        expected = beat == 0 ? 32'(ORDER_TAGS[frame - 1]) << 26 | 32'h1 << 23 : 32'h0;
+        if (frames.captured[9 * frame + beat] !== expected) begin
+          fail($sformatf("frame order: beat %0d of frame %0d is 0x%08h, expected 0x%08h", beat, frame,
+                         frames.captured[9 * frame + beat], expected));
+        end
+      end
+    end
+    $display("frame order: tags %0d %0d %0d", frames.captured[9] >> 26, frames.captured[18] >> 26,
+             frames.captured[27] >> 26);
+    expect_register(FRAMES_SENT, 32'd4, 32'hFFFF_FFFF, "frame order: FRAMES_SENT");
+    expect_register(FRAME_DROPS, 32'h0, 32'hFFFF_FFFF, "frame order: FRAME_DROPS");
   endtask
 
   // TEST: WORKLOAD

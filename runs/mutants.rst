@@ -1,0 +1,155 @@
+Surviving mutants after r21
+===========================
+
+The sign-off mutant check on the r21 RTL caught 28 of 30 mutants over all modules and 17 of 20 in control logic.
+Five survived. For each we looked up the mutated bit in the check's netlist (``mutated.v``), because the report
+line names the statement around it and not always the bit itself, and then worked out what it changes at the
+ports. Two survivors break behaviour that the specification states and are now caught. Three change nothing that
+the ports or registers show, and they stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what the bit does
+     - seen at the ports
+     - result
+   * - 0 (all)
+     - ``received[40][0]`` reads as 1 where ``open_next`` is formed, so the demodulator's clock gate never closes
+       once it has opened
+     - no, power only
+     - survives
+   * - 10 (all)
+     - ``scanning`` is set instead of cleared when the frame output takes a slot
+     - frame order
+     - caught by the frames run
+   * - 90 (control)
+     - the engine no longer asks for its clock while its enable differs from its copy ``enabled``
+     - no, equivalent
+     - survives
+   * - 97 (control)
+     - the case match for SEARCH_END is inverted in the logic of ``free_index``
+     - no, equivalent
+     - survives
+   * - 106 (control)
+     - ``high_running`` in the CIC comb loses its asynchronous reset but still clocks
+     - only after a core reset in scan mode
+     - caught by the conditioner run
+
+Mutants caught
+--------------
+
+Mutant 10 makes the frame output skip its wait for the ring to pass slot 0 after a frame. It then takes the next
+waiting slot above the one it has just sent, so frames that start to wait while another is sent leave in ring
+order and not lowest first (UNBRX interface note, section Bursts and frames). The frames run sent a single
+frame, which no order can break. After its own frame it now appends 1,024 zero words, sets FRAME_TIMEOUT to 0 and
+loads three contexts at symbol 9, which open the slots of tags 16, 4 and 40. It then moves the context of tag 16
+to symbol 41, and once that frame is offered and held at the port with frame_ready low, those of tags 4 and 40.
+The design sends 16, 4 and 40, and the mutant sends 16, 40 and 4::
+
+    BENCH FAIL frames: frame order: beat 0 of frame 2 is 0xa0800000, expected 0x10800000 (6117018.0 ns, cycle 509751)
+    BENCH FAIL frames: frame order: beat 0 of frame 3 is 0x10800000, expected 0xa0800000 (6117018.0 ns, cycle 509751)
+
+Mutant 106 hides behind the core reset synchronizer. In functional mode the core domain stays in reset for two
+edges after core_rst_n rises, and on those edges the mutated flop takes ``low_running``, which is held at 0. In
+scan mode core_rst_n reaches the flops directly (UNBRX interface note, section Resets). A pulse given with the
+clocks stopped during a comb pass then leaves ``high_running`` set, and the next edge writes a stale decimated
+value into a comb delay, although the combs must start at zero (UNBRX plan, section Conditioner).
+After its 50 words the conditioner run now starts the case 15 more times. Every start but the last ends with the
+clocks stopped a further 15 core cycles past the end of decimation 17, and core_rst_n is pulsed there in scan
+mode with no clock edge. Every start but the first must then give the case's first four words. A comb pass lasts
+16 cycles and a decimation about 204, so the stops lie closer together than a pass lasts. With seed 3 the third
+stop falls inside a pass (a scratch copy of the bench that read the comb's flops showed this), and the mutant
+fails the start after it::
+
+    BENCH FAIL conditioner: conditioner after stop 2: word for block 1 reads 0xfc0e0d09, expected 0xf40e0d09 (682255.0 ns, cycle 56777)
+
+The same run now takes core_rst_n through the scan bypass of every reset synchronizer, which no run did before.
+
+Survivors
+---------
+
+Mutant 97 is named in the report by the ``step == 8'd0`` branch, but the mutated bit selects the SEARCH_END item of
+the state case. With it, ``free_index`` takes the lowest free context whenever ``step`` is 0 outside SEARCH_END and
+holds it in SEARCH_END. The last such cycle before an allocation is the first cycle of the search's last
+SEARCH_POST pass. The valid table changes only in SWEEP, in RESULT and at the allocation itself, so the value is
+the one that the design computes in SEARCH_END. The mutant is equivalent. The check's proof did not finish on a
+design of this size.
+
+Mutant 90 is covered twice over since r19. The top level opens the engine's gate whenever CONTROL bit 2 is set and
+while the bit differs from its one-cycle-late copy, so every change of the enable reaches ``enabled`` on the next
+edge. The engine's own term adds one idle edge after a disable. On that edge the engine, idle with its enable low,
+only refreshes its copies of the write pointer, the queue flag and the settings. It refreshes them again on the
+first edge after it wakes, and the sweep that follows every enable sets the scan request in any case. Nothing
+reaches a port, so the mutant is equivalent and saves one clock edge for each disable.
+
+Mutant 0 keeps the demodulator's clock running for good once it has started. ``any_open`` feeds only the
+demodulator's clock request, which holds the gate open while a slot is open so that the timeout check goes on.
+The one effect at the ports is where the slot ring stands when the demodulator wakes. That moves the end of a
+header symbol, the end of a copy's last payload symbol and the first beat of a waiting frame by up to 63 cycles.
+Neither the interface note nor the plan states these latencies. The one timing figure that the specification
+gives, symbol_cycles of the workload run, is 614,140 with and without the mutant. What is left is power, which
+the bench cannot see, so no check was added.
+
+Figures
+-------
+
+The figures after come from ``signoff run signoff/unbrx.toml --only bench,coverage,mutants -j 4 --out
+build/mutants_work/run2``, with the same draw as before::
+
+    PASS  bench        19 of 19 items passed, 232 s
+    PASS  coverage     3 of 3 items passed, 242 s
+    PASS  mutants      2 of 2 items passed, 829 s
+    mutants all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 2 set aside)
+    mutants control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+Other jobs loaded the machine during that run, so its bench time is high against the 26.2 s of the r21 trial.
+The conditioner and frames runs grow by about 58,000 and 20,000 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - mutants caught over all modules
+     - 28 of 30 (93%)
+     - 29 of 30 (97%)
+   * - mutants caught in control logic
+     - 17 of 20 (85%)
+     - 18 of 20 (90%)
+   * - lines covered
+     - 98.5%
+     - 98.5% (1,743 of 1,769)
+   * - branches covered
+     - 97.7%
+     - 97.9% (892 of 911)
+   * - bench time in the sign-off check
+     - 26.2 s
+     - 30.2 s
+   * - conditioner run
+     - 42,000 cycles
+     - 100,000 cycles
+   * - frames run
+     - 490,000 cycles
+     - 510,000 cycles
+
+Both new checks were seen to fail. Before the sign-off run, each kill was reproduced on the check's own mutated
+netlist, built with the new bench, with the mutant selected and with none. All eleven runs pass in Verilator
+(``make sim``) and in the four-state simulator (``make sim-four-state``). The run count stays at eleven.
+
+What went wrong on the way
+--------------------------
+
+The first version put the scan-mode starts ahead of the whole case. Its sign-off run (``build/mutants_work/run1``)
+caught mutants 10 and 106, but let mutant 4 survive, an inverted bit in the adder of one CIC integrator that the
+case had caught from the power-up reset::
+
+    note: survivor 4 (all): rtl/conditioner_integrator.sv:77: u_conditioner.g_chain[0].u_integrator.high_head[21] inverted in 'high_head[k] + high_input[k]'
+
+Its error shows in word 16 of the case when the stream starts after the power-up reset, and in none of the 50
+words after a scan-mode reset. The whole case therefore runs first again, exactly as before, and the stops
+follow it. In that order the first stop came at once, because the lane drivers still held the old stream's
+indices, and before reg_ack had fallen from the last register access. The reset then cleared reg_ack between two
+edges, and the register monitor, which had not seen the reset, reported that reg_ack fell while reg_req was high.
+The stops now wait for the new stream to start, and both monitors note a reset that falls between two edges.
