@@ -195,6 +195,8 @@ sim-four-state:
 FINAL_DB := $(CTS_RESULTS)/6_final.odb
 FINAL_CHECKS := build/flow/final/checks
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which the record check holds later runs to.
+SIGNOFF_ARGS ?=
 OWN_CHECKS ?= route-clocks gray-check marker-latency scan-sim-final sim-four-state floorplan-check-final \
   eqcheck-final
 
@@ -220,7 +222,7 @@ own-checks: final spef
 
 signoff: final
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	exit $$status
 
 .PHONY: scan-sim-final floorplan-check-final own-checks signoff

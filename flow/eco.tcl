@@ -92,6 +92,11 @@ set hold_margin 0.05
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+
+# A hold buffer on a long net can break the slew limit (0.88 ns into a register port flop in the first clean
+# sign-off), so slew is repaired once more, and hold again after it.
+repair_design
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 array unset touched
