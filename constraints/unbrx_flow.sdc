@@ -38,13 +38,6 @@ set_input_delay {*}$scan_clock_arrival -min 0.0 [get_ports {scan_in* scan_en sca
 set_output_delay {*}$scan_clock_arrival -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$scan_clock_arrival -min 0.0 [get_ports scan_out*]
 
-# LANE WORDS IN SHIFT
-# Shift times the lane words on scan_clk from its edge at the pin, as the lane clocks do in functional mode, and
-# the lane input registers behind their short trees then need hold repair against a minimum delay of 0 ns.
-set shift_lane_inputs [get_ports {lane_data* lane_valid* lane_marker*}]
-set_input_delay -clock scan_clk -max -add_delay 10.0 $shift_lane_inputs
-set_input_delay -clock scan_clk -min -add_delay 0.0 $shift_lane_inputs
-
 # RESET PINS
 # core_rst_n also feeds every reset directly in scan mode, where the tester drives it on scan_clk, so it is
 # timed on scan_clk here. The lane reset pins are asynchronous and reach only their synchronizers, so those

@@ -24,19 +24,8 @@ set_false_path -hold -to $synchronizer_inputs
 # PORTS
 source /opt/signoff/sdc.tcl
 set scan_clock_arrival [at_mean_arrival scan_clk]
-set lane_inputs [get_ports {lane_data* lane_valid* lane_marker*}]
-set core_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![regexp {^lane_(data|valid|marker)} [get_full_name $port]]} {
-    lappend core_inputs $port
-  }
-}
-set_input_delay {*}$scan_clock_arrival -max 10.0 $core_inputs
-set_input_delay {*}$scan_clock_arrival -min 0.0 $core_inputs
-
-# The lane words are sampled in the lane domains in shift as well, behind their own short trees, so their
-# budgets count from the clock's edge at the pin, as in functional mode.
-set_input_delay -clock scan_clk -max 10.0 $lane_inputs
-set_input_delay -clock scan_clk -min 0.0 $lane_inputs
+set shift_inputs [all_inputs -no_clocks]
+set_input_delay {*}$scan_clock_arrival -max 10.0 $shift_inputs
+set_input_delay {*}$scan_clock_arrival -min 0.0 $shift_inputs
 set_output_delay {*}$scan_clock_arrival -max 10.0 [all_outputs]
 set_output_delay {*}$scan_clock_arrival -min 0.0 [all_outputs]

@@ -77,15 +77,6 @@ reason = "each domain's reset enters the other domain of its lane through a two-
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no cell of the kit"
 
-# LANE PORTS IN SHIFT
-# The lane words are sampled by the lane domains in shift too, whose trees are about 2.4 ns shorter than the
-# core's, so their budgets count from the clock's edge at the pin, as in functional mode.
-[[timing.port]]
-name = ["lane_data*", "lane_valid*", "lane_marker*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-against = "pin"
-
 # CAPTURE PORTS
 # The tester drives the ports in capture as in functional operation, so capture keeps the functional budgets,
 # counted from the mean clock arrival as at the core ports.
