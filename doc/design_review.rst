@@ -24,15 +24,15 @@ sign-off are named by their make target or sign-off check.
      - Inverter trunk of three clkinv_16, a five-level clkinv_16 H-tree to 32 taps, one clkbuf_16 per tap, clock
        gates or buffers at leaf level for about 16 flops, NAND-NAND scan clock multiplexer: 3.63 ns. Built as an
        early clock after the floorplan and timed at ss before placement is judged.
-     - early-clock insertion report at ss on the first floorplan; routed insertion and skew per corner from the
-       clock script
+     - early-clock insertion report at ss on the first floorplan; ``make route-clocks`` on the routed database:
+       3.64 ns at ss, 2.04 ns at tt, 1.39 ns at ff (route08 and the clean-checkout sign-off build)
    * - R2
      - The skew budget gave 0.7 ns to nominal mismatch alone, but launch and capture below the shared trunk differ
        by 5% each way, 0.22 ns more on 2.25 ns, so skew reaches about 0.9 ns.
      - high
      - OCV takes 0.22 ns first; 0.10 ns between taps, 0.23 ns within tap trees and 0.15 ns between gated and free
        leaves.
-     - skew per corner with derates from the clock script on the routed database
+     - ``make route-clocks`` on the routed database, with derates: 0.61 ns at ss, 0.36 ns at tt, 0.25 ns at ff
    * - R3
      - Tracked and queued bursts stay above the threshold and are flagged in every block: 128 extra searches a
        symbol at full load, 126% of the symbol at P = 2.

@@ -1,14 +1,14 @@
 UNBRX integration notes
 =======================
 
-UNBRX is a flat hard block for sky130hd (top module ``unbrx``) with a die of 3,281.86 x 2,060.00 um. It takes four
+UNBRX is a flat hard block for sky130hd (top module ``unbrx``) with a die of 3,258.40 x 2,046.40 um. It takes four
 16-bit lanes on the west edge, each on the clock of its own PHY, and sends frames east on a 32-bit valid/ready
 stream, with a request/acknowledge register port beside it. The core clock, reset and scan pins sit at the
 south-west corner, and the supply comes in on met5. What is seen at the ports and registers is specified in the
 interface note (doc/interface.rst), and the floorplan and clocking in the plan (doc/plan.rst).
 
-The block is not ready for hand-off. The flow runs through placement only, so none of the views below comes from a
-routed, signed-off database yet.
+The views below come from the routed database of the flow (``make handoff``). The block is not signed off yet:
+the README lists what is open.
 
 Hand-off views
 --------------
@@ -17,50 +17,32 @@ Hand-off views
    :header-rows: 1
 
    * - view
-     - file
-     - built by
-     - state
+     - file under build/handoff
+     - notes
    * - GDS
-     - build/flow/final/unbrx.gds
-     - nothing yet
-     - not built
+     - unbrx.gds
+     - the SRAMs' GDS merged in, pin shapes on datatypes 16 and 20
    * - LEF abstract
-     -
-     - nothing yet
-     - not built
-   * - Liberty timing model, per corner and mode
-     -
-     - nothing yet
-     - not built
-   * - synthesized netlist, without scan chains
-     - build/flow/synth/unbrx.v
-     - ``make synth``
-     - built
-   * - placed netlist and DEF, with the scan chains
-     - build/clock_scan/checks/unbrx_place.v and .def
-     - ``make scan-sim`` or ``make floorplan-check``
-     - built, placement only
-   * - routed netlist
-     -
-     - nothing yet
-     - not built
+     - unbrx.lef
+     - occupied layers bloated, pins on met2, met3 and met5
+   * - Liberty timing model
+     - unbrx_ss.lib, unbrx_tt.lib, unbrx_ff.lib
+     - functional mode, one session per corner with that corner's extracted wires, without port drivers; the SRAMs'
+       paths rest on their typical-only view and are estimates
+   * - routed netlist, with the scan chains
+     - unbrx.v
+     - filler, tap and diode cells left out
    * - SPEF
-     -
-     - nothing yet
-     - not built
+     - unbrx_ss.spef, unbrx_tt.spef, unbrx_ff.spef
+     - the kit's max, nominal and min rules
    * - SDC, functional mode
-     - constraints/unbrx_func.sdc
-     - committed source
-     - written, not yet as one file
-   * - SDC, shift mode
-     - constraints/unbrx_shift.sdc
-     - committed source
-     - written, not yet as one file
+     - unbrx_func.sdc
+     - written by the timer, with the port budgets' reference pins resolved and without port drivers
 
-Each SDC sources constraints/unbrx_common.tcl and, in functional mode, unbrx_ports.tcl and
-unbrx_crossings.tcl. The port budgets call ``at_mean_arrival`` from the sign-off command's SDC procedures
-(/opt/signoff/sdc.tcl), so a timer at the chip top needs those procedures or a flattened copy of the
-constraints. The hand-off SDC will be written as one file per mode from the routed database.
+The committed SDCs (constraints/unbrx_func.sdc, unbrx_shift.sdc, unbrx_capture.sdc) source
+constraints/unbrx_common.tcl and, in functional mode, unbrx_ports.tcl and unbrx_crossings.tcl. Their port
+budgets call ``at_mean_arrival`` from the sign-off command's SDC procedures (/opt/signoff/sdc.tcl), which is why
+the hand-off SDC is the timer's flattened copy.
 
 Pins
 ----
@@ -154,9 +136,9 @@ processor's clock has matching insertion. The chip top must therefore drive the 
 clock root of the packet processor with equal delay, so that both register clocks arrive together. Any difference
 between them comes straight out of the port budgets below.
 
-The block's core_clk insertion is not measured yet. The early clock reaches its 32 taps at 2.60 to 2.65 ns at ss in
-r12, and the local trees below them are still open (plan, section Clock structure). The Liberty view will carry
-the figure once the clock tree is built.
+On the routed and extracted database (route08 and the sign-off build from a clean checkout), core_clk reaches its
+registers after 2.92 to 3.64 ns at ss, 1.63 to 2.04 ns at tt and 1.10 to 1.39 ns at ff, with the SDC's 5% derates.
+The timing views (make handoff) carry these latencies in their arcs.
 
 The lane clocks are forwarded by the PHYs with their data, and each lane's budget counts from its clock's edge at
 the block's pin. The chip top routes each lane's clock and data with matched delay, so that this relation holds at

@@ -598,7 +598,8 @@ The core area is then (522,673 + 2,467,020 x 0.9836) / (0.46 - 0.0164) = 6.649 m
 of 1.6 times the area rounded up to a site, is 3,261.86 um, and its height, rounded up to whole rows, 2,040.00 um
 (750 rows). A 10 um margin on each side makes the die 3,281.86 x 2,060.00 um. The flow then snaps the core's
 lower-left corner to the site and row grid at (10.12, 10.88) um, which leaves 749 rows of 7,090 sites, a core of
-3,261.40 x 2,037.28 um.
+3,261.40 x 2,037.28 um. These figures are from r12, at P = 2. At P = 1 (r14 on) the same rule on the measured area
+gives a die of 3,258.40 x 2,046.40 um and a core of 3,237.94 x 2,023.68 um.
 
 In r12 the tap cells took 66,783 um2 and utilization at the floorplan was 46.0%. The scan swap and placement
 repair then raised the cell area to 664,711 um2 and utilization to 48.1%, because the core is sized before the scan
@@ -803,113 +804,95 @@ built by script right after the floorplan (flow/clock_trunk.tcl) and marked do-n
 - Three clkinv_16 form the trunk, 1,012 um north on met4 to the band's centre line and then twice 808 um east on
   met3 to the centre of the band, (1,640.8, 1,031.1) um.
 - Five levels of clkinv_16 form the H-tree. Its arms are a quarter and an eighth of the core width, a quarter of
-  the band height, a sixteenth of the width and an eighth of the height (815, 408, 284, 204 and 142 um).
-- The 32 taps, one clkbuf_16 each, stand in 8 columns and 4 rows, each in the middle of its share of the band.
-- Below each tap a local tree ends in leaf-level clock gates (sdlclkp_4) or leaf buffers for about 16 flops each,
-  so gated and free branches have the same number of stages.
+  the band height, a sixteenth of the width and an eighth of the height (815, 408, 284, 204 and 142 um). Each
+  level has one inverter for each arm, so an inverter drives one arm and the two inverters at its end.
+- The 32 taps stand in 8 columns and 4 rows, each in the middle of its share of the band, with one clkbuf_16 each.
 - Trunk and H-tree make eight inversions, so the taps see the clock's own polarity. Their nets carry a rule of
-  double width and spacing on met3 and met4.
+  double spacing on met3 and met4, and every clock net above the leaves is held to met3 and met4.
 
-SOFT covers one level-4 node and its branch. The script moves that node 193 um south, below the memory, and builds
-its branch from there with arms of full length. Two taps that still fall on the memory move 116 and 142 um.
+SOFT covers one level-4 node and its branch. The script moves that node south, below the memory, and builds its
+branch from there with arms of full length. Two taps that still fall on the memory move 121 and 140 um.
+
+Local trees
+~~~~~~~~~~~
+
+The tree stage (flow/cts.tcl) builds the local trees below the taps, and the tree builder makes only the lane
+trees.
+
+- Each clock gate of the RTL is copied for every cluster of at most 8 of its flops within 60 um, and the copy
+  stands at the cluster's centre (1,111 copies). A gate copy is a leaf.
+- Free flops and the macros' clock pins form leaves of at most 16 sinks, each with a clock buffer.
+- The leaves of a tap go in groups of at most 12 of one kind to tap drivers (clkbuf_16 at first) on the tap's
+  H-tree arm. The tap buffer drives the group nearest to it. A heavy tap thus gets up to 18 drivers in parallel,
+  where a single buffer with a middle level below it would cost a stage.
+- The drivers and leaves are then sized, and early groups get a delay cell, so that every group reaches the latest
+  register of the fastest build. The ECO stage after routing does the same again on the extracted wires, with
+  sizes alone.
+
+Gated and free branches thus have the same stages: the arm inverter, a tap driver and a leaf.
 
 Insertion
 ~~~~~~~~~
 
-The planned stage delays come from the ss Liberty. Before the 5% late derate, clkinv_16 takes 0.26 to 0.27 ns
-into 0.2 pF, about 1 mm of wire. A lightly loaded clkbuf_16 takes 0.24 to 0.27 ns, and sdlclkp_4 takes 0.46 to
-0.50 ns into 16 flops and their wire (about 0.05 pF). The floorplan figures are from the early clock report of r12
-(2_early_clock.rpt among the flow's reports), with placement parasitics.
+The stage delays come from the ss Liberty. Before the 5% late derate, clkinv_16 takes 0.26 to 0.27 ns into
+0.2 pF, about 1 mm of wire, and sdlclkp_4 takes 0.45 to 0.50 ns into 8 flops. The figures below are from the
+routed and extracted database of route08 (max RC at ss, the SDC's derates).
 
 .. list-table:: core_clk insertion at ss (ns)
    :header-rows: 1
 
    * - segment
      - planned
-     - r12 floorplan
+     - route08
    * - scan clock multiplexer, nand2_4 into nand2_8
      - 0.33
      - 0.33
    * - trunk, three clkinv_16
      - 1.0
-     - 0.79
+     - 0.78
    * - H-tree, five clkinv_16 levels
      - 1.4
-     - 1.47 to 1.52
-   * - total to the tap inputs
+     - 1.05 to 1.39
+   * - total to the tap drivers
      - 2.73
-     - 2.60 to 2.65
-   * - tap buffer and local tree
+     - 2.16 to 2.50
+   * - tap driver and leaf, with balance delay
      - 0.9
-     - 1.10 allowed
-   * - total
+     - 0.9 to 1.3
+   * - latest register
      - 3.63
-     - 3.75
+     - 3.64
 
-The trunk is faster than planned, because each stage drives only about 0.2 pF. The first two H-tree levels are
-slower, because each drives both of its long arms (0.40 and 0.23 pF).
+The arm inverters of heavy taps carry up to 18 drivers and arrive up to 0.34 ns after those of light taps. The
+balance spends that difference on delay cells below the light taps.
 
 Skew
 ~~~~
 
-Of the 0.7 ns skew budget, OCV takes its share first:
+Of the 0.7 ns skew budget, OCV takes its share first. Sinks under different taps share the path up to the
+output of the trunk's last inverter, about 1.1 ns. Below it, launch and capture may differ by 5% each way, which
+takes about 0.25 ns. The spread of the latest registers of the local tree groups takes the rest. In route08 it
+was 0.42 ns on the routed wires before the ECO's balance and 0.35 ns after it, which gives 0.61 ns of skew at ss,
+0.36 ns at tt and 0.25 ns at ff.
 
-.. list-table:: core_clk skew budget (ns)
-   :header-rows: 1
-
-   * - share
-     - budget
-     - r12 floorplan
-   * - OCV on the paths below the shared point
-     - 0.22
-     -
-   * - between taps
-     - 0.10
-     - 0.053
-   * - within a tap's tree
-     - 0.23
-     - not built
-   * - gated against free leaves
-     - 0.15
-     - not built
-   * - total
-     - 0.70
-     -
-
-Sinks under different taps share the path up to the output of the H-tree's centre inverter, 1.55 ns in r12. Below
-it, launch and capture may differ by 5% each way, so 0.22 ns of OCV holds only while the unshared part is at most
-2.20 ns. The tap buffer and the local tree may therefore take at most 1.10 ns at the latest tap, and the insertion
-comes to 3.75 ns at most.
-
-A trial of the local trees on r12 (not part of the flow) did not fit. Free flops saw 3.13 to 4.15 ns and gated
-flops 5.45 to 6.57 ns, against 3.8 ns. Each clock gate of the RTL serves a whole unit (2,899 flops behind the
-detector's, 2,574 behind the engine's and 1,479 behind the demodulator's), so the tree builder put four or five
-buffer levels behind it. Placement also left seven taps without sinks and gave one tap about 1,250. The open work
-is:
-
-- a copy of each unit's gate for each cluster of about 16 gated flops, at leaf level, before the tree is built
-- placement that spreads the logic over the band, about 130 free sinks a tap
-- a branch of its own for the sample buffer macros' clock pins, which lie up to 690 um from the nearest tap
-- detailed routing of the double-width rule, the fast corner and extracted parasitics, none of them checked yet
-
-The tree stage (``make cts``) now does the first of these. Each gate is copied for clusters of at most 12 flops
-within 80 um, because 16 flops put clock pins over the 150 ps slew limit behind the strongest gate of the kit, and
-every core sink hangs on a middle buffer and a leaf below its nearest tap. On r21 (cts04, placement parasitics)
-this gives 4.36 ns of core_clk insertion and 0.56 ns of skew at ss, and 1.81 ns and 0.24 ns at ff. The taps are
-reached at 2.59 to 2.64 ns, so the local trees take up to 1.72 ns against their 1.10 ns. The cause is the tap
-loads: one tap carries 1,373 free flops and six carry 590 to 930 gated flops each. Spreading the logic over the
-band, or more tap drivers in the H-tree, is the next step.
+Routing moved the groups apart because the placement estimate of the wires is optimistic by 8 to 10% for the
+clock nets, and more where a short arm carries many drivers. The first routed runs also showed two causes that
+the flow now avoids: the router left 420 um of an H-tree arm on met1, where it took 0.14 ns of wire delay, and
+the double-width rule raised the first arm's load from 0.22 to 0.29 pF.
 
 Lane clocks
 ~~~~~~~~~~~
 
-Each lane clock drives only its own region, 300 x 274 um beside its pins, with about 315 flops. The root
-multiplexer (0.33 ns) and two buffer levels come to about 1.4 ns, against 3.0 ns of insertion and 0.5 ns of skew.
-The tree builder makes these trees; in cts04 they reach 1.23 to 1.56 ns of insertion with 0.10 to 0.17 ns of skew
-at ss.
+Each lane clock drives only its own region beside its pins, with about 315 flops. The root multiplexer (0.33 ns)
+and two buffer levels come to about 1.4 ns, against 3.0 ns of insertion and 0.5 ns of skew. The tree builder
+makes these trees below a delay cell (clkdlybuf4s50_2) at each root. In shift, scan_clk reaches the core registers
+about 3.9 ns after its pin, and the port registers of one clock must lie within 1.5 ns of their mean. Without the
+delay the lane input registers came 2.0 ns early. In route09 the lane trees reach 2.50 to 2.88 ns of insertion
+with 0.11 to 0.19 ns of skew at ss.
 
 In shift, scan_clk reaches every domain through the same multiplexers and trees. No chain crosses a domain, so the
-five domains need not be balanced against each other.
+five domains need not be balanced against each other. scan_clk itself has a clkbuf_8 at its pin, because
+repair leaves a clock net alone and its 1,600 um to the multiplexers exceeded the 0.75 ns slew limit.
 
 Scan
 ----
@@ -932,16 +915,23 @@ Scan is full. After the floorplan every flop is rebuilt as its scan twin with SC
      - 1,379 or 1,380
 
 - No chain crosses a domain. The core flops are cut into eight slices of equal count from west to east.
-- Each chain starts at the flop nearest its scan_in pin and runs as a nearest-neighbour tour.
+- Each chain is a nearest-neighbour tour from its scan pins, taken backwards, so that it ends on the flop nearest
+  scan_out. The last flop's output to scan_out is the one path of a chain that functional mode times, at half a
+  core cycle.
 - No chain ends on a synchronizer's first stage, which would put a metastable flop on scan_out.
 - The reset synchronizers stay on their chains, which the scan_mode bypass of the resets makes safe.
 
 The longest chain takes 1,380 x 50 ns = 69 us to load at 20 MHz.
 
-The shift simulation (make scan-sim) runs the placed netlist of r12 in shift mode with the lane resets asserted. It
-sends a single 1 down every chain to measure its length and then random bits, so every flop, the reset
-synchronizers included, holds a 0 and a 1 in turn. All 12 chains passed, and the test was seen to fail on a copy
-with one SCD tied low. Shift-mode timing is not checked yet; capture is timed as its own mode.
+The shift simulation (make scan-sim, and make scan-sim-final on the routed netlist) runs in shift mode with the
+lane resets asserted. It floods every chain with zeros, ones and zeros, measures each chain's length, and then
+shifts random bits, checking scan_out and the output of every flop at each edge, so every flop, the reset
+synchronizers included, holds a 0 and a 1. The checks it was seen to fail are in runs/own_checks.rst.
+
+Shift is timed as its own mode. There every flop takes SCD, so no data crosses between domains through a D pin,
+and the shift SDC drops the hold checks that scan_clk would put on the synchronizer inputs and on the storage
+array reads into the deskew (the lane and core trees differ by about 2.4 ns at ss). The per-edge check of every
+flop's output in the shift simulation covers these exceptions.
 
 Power
 -----

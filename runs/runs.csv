@@ -24,3 +24,16 @@ cts01,rtl,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,r18; tree builder on tap nets and gate
 cts02,rtl,cts,-0.126,-0.751,0.386,n/a,n/a,642813,47990,r18; local trees by script: 4.20 ns and 0.58 ns at ss; hold cells broke the storage array bound; gate copies not proved
 cts03,rtl,cts,0.006,0.000,0.414,n/a,n/a,647694,47911,r19; gate clusters of 12 for clock slew; enable-only repair; gate copies merged and checked; 4.29 ns and 0.57 ns at ss; hold 0.057 at ff
 cts04,rtl,cts,0.003,0.000,0.441,n/a,n/a,652547,48993,r21; make cts: core_clk 4.36 ns insertion (3.8) and 0.56 ns skew at ss; lanes within 1.56 and 0.17 ns; hold 0.077 at ff
+cts05,rtl,cts,-3.199,n/a,0.388,n/a,n/a,n/a,48699,tap drivers in parallel on the H-tree arms and levels 1 2 5 split: core_clk 3.90 ns and 0.71 ns at ss; scan_out[9] path 3 mm long
+cts06,rtl,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,delay cells legalized 139 um from their taps after the balance: latest 3.91 ns against a balance target of 3.67 ns
+cts07,rtl,cts,0.002,0.000,0.395,n/a,n/a,656247,48821,delay cells legalized within the balance; scan chains reversed; scan_clk buffered: core_clk 3.80 ns and 0.59 ns
+cts08,rtl,cts,0.036,0.000,0.488,n/a,n/a,651300,48930,balance target from the fastest sizes; level 4 split: core_clk 3.73 ns and 0.53 ns at ss (placement parasitics)
+route01,rtl,route,-0.095,-0.180,0.451,3,4,656188,49563,first routed run: 4 shorts of met1 rails through SOFT on rows that tap insertion left uncut
+route02,rtl,route,-0.299,-2.038,0.304,n/a,0,662673,49305,rows cut; ECO stage after routing: storage array reads carry 2 ns of shift hold buffers
+route03,rtl,route,0.284,0.000,0.367,5,0,n/a,48578,shift hold on the storage array reads dropped: routed core_clk 4.14 ns and 0.70 ns; first full sign-off on it
+route04,rtl,route,0.443,0.000,0.520,n/a,0,n/a,48627,net names apart from cell names; clock layer range met3-met4: an H-tree arm still 420 um on met1; core_clk 4.01 ns
+route05,rtl,route,0.159,0.000,0.505,n/a,0,n/a,49021,upper clock nets held to met3-met4 by name; regions apart: core_clk 4.03 ns and 0.77 ns
+route06,rtl,route,0.524,0.000,0.549,n/a,0,653714,48313,trunk rule at single width and level 3 split: core_clk 3.62 ns and 0.714 ns
+route07,rtl,route,-0.108,n/a,0.527,n/a,0,n/a,n/a,trial of extra arm inverters on heavy taps: core_clk 3.76 ns and 0.75 ns; rejected
+route08,rtl,route,0.442,0.000,0.529,3,0,653898,48388,ECO balance on the extracted wires: core_clk 3.64 ns and 0.61 ns at ss; every clock target met
+route09,rtl,route,0.155,0.000,0.529,n/a,0,n/a,n/a,delay cell at each lane root for the port registers in shift: lanes 2.50-2.88 ns and 0.11-0.19 ns; core_clk 3.66 ns and 0.59 ns
