@@ -486,8 +486,10 @@ misjudge full for one cycle while the lane is absent and realigning, and no alig
 
 These come from placement parasitics. The spread takes the latest bit with the late derate and the earliest with
 the early one, so it is pessimistic. The storage array read moved between 3.1 and 6.0 ns over runs r08 to r13 and
-is the path to watch after the clock tree. The per-corner check on the routed database has not run, because
-nothing is routed yet.
+was the path to watch after the clock tree: in route02 the hold buffers that shift mode asked for on it took it
+0.30 ns over its bound, until that false hold check was dropped. On the routed database of route09 (``make
+gray-check``) the latest Gray bit arrives 0.95 ns after its source clock at ss, 0.47 ns at tt and 0.30 ns at ff,
+and the widest spread is 0.23, 0.11 and 0.07 ns.
 
 Lane alignment and buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -944,14 +946,18 @@ pins separately.
 The met5 straps carry the current across the block. A strap across the core has 0.0285 ohm/sq x 3,261.4 um / 1.6 um
 = 58.1 ohm. Fed at both ends and loaded evenly, it drops I R / 8 at its middle, so 48 mV allows 6.6 mA a strap,
 about 490 mA over the 74 VDD straps. That is a ceiling for the met5 level alone, because met4, the rails and the
-vias take their share of the 48 mV and the load is not even. The logic's power comes from the workload run's
-activity once the design is routed, and the grid check runs at sign-off. Neither has run yet.
+vias take their share of the 48 mV and the load is not even. The sign-off command takes the logic's power from
+the workload run's activity on the routed netlist: 136 mW at 83.3 MHz, of which the SRAMs take 71 mW and the
+clock 24 mW (an estimate, since the SRAMs have typical views only). Fed at the 74 met5 pin shapes of each rail,
+the static drop is 0.77 mV, 0.04% of the supply. A chip top that feeds the straps only at their ends would see
+more, which the integration notes leave to its own budget.
 
 Timing-critical paths
 ---------------------
 
-Figures below are from r12, placed, at ss with ideal clocks. The clock tree will take its skew from every one of
-them.
+Figures below are from r12, placed, at ss with ideal clocks. On the routed database of route09 every path
+meets its constraint at ss with the clock trees built, the worst by 0.16 ns (core_rst_n into its
+synchronizer, under its 6.0 ns bound) and the worst core_clk path by 0.67 ns.
 
 - Buffer reads. The macros give read data 0.38 to 0.53 ns after the falling edge (typical view, an estimate), and
   the bank capture register must take it by the next rising edge, after its own setup of about 1.0 ns and the
