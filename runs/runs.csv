@@ -31,9 +31,12 @@ cts08,rtl,cts,0.036,0.000,0.488,n/a,n/a,651300,48930,balance target from the fas
 route01,rtl,route,-0.095,-0.180,0.451,3,4,656188,49563,first routed run: 4 shorts of met1 rails through SOFT on rows that tap insertion left uncut
 route02,rtl,route,-0.299,-2.038,0.304,n/a,0,662673,49305,rows cut; ECO stage after routing: storage array reads carry 2 ns of shift hold buffers
 route03,rtl,route,0.284,0.000,0.367,5,0,n/a,48578,shift hold on the storage array reads dropped: routed core_clk 4.14 ns and 0.70 ns; first full sign-off on it
+signoff01,rtl,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,first full sign-off on route03: netlist name clash; region overlap; SRAM pin limits; shift hold at the Gray synchronizers; drc and lvs clean
 route04,rtl,route,0.443,0.000,0.520,n/a,0,n/a,48627,net names apart from cell names; clock layer range met3-met4: an H-tree arm still 420 um on met1; core_clk 4.01 ns
 route05,rtl,route,0.159,0.000,0.505,n/a,0,n/a,49021,upper clock nets held to met3-met4 by name; regions apart: core_clk 4.03 ns and 0.77 ns
 route06,rtl,route,0.524,0.000,0.549,n/a,0,653714,48313,trunk rule at single width and level 3 split: core_clk 3.62 ns and 0.714 ns
 route07,rtl,route,-0.108,n/a,0.527,n/a,0,n/a,n/a,trial of extra arm inverters on heavy taps: core_clk 3.76 ns and 0.75 ns; rejected
 route08,rtl,route,0.442,0.000,0.529,3,0,653898,48388,ECO balance on the extracted wires: core_clk 3.64 ns and 0.61 ns at ss; every clock target met
+signoff02,rtl,signoff,0.626,0.000,0.053,n/a,0,653898,48388,make signoff from a clean checkout of aa916e0 (route08 layout): crossings unlisted; 4 pins over slew; port register spread in shift 1.97 ns
 route09,rtl,route,0.155,0.000,0.529,n/a,0,n/a,n/a,delay cell at each lane root for the port registers in shift: lanes 2.50-2.88 ns and 0.11-0.19 ns; core_clk 3.66 ns and 0.59 ns
+signoff03,rtl,signoff,0.272,0.000,0.099,n/a,0,655820,48535,make signoff from a clean checkout of 9183f88: SIGNOFF PASS in func shift and capture at ss tt and ff; every own script passes
