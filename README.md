@@ -24,7 +24,7 @@ typical-only Liberty, with a 10% derate on its cells, and are estimates.
 | target | limit | measured | source |
 |---|---|---|---|
 | cells (synthesized) | about 37,000, at most 74,000 | 36,771 (sign-off count 36,762) | synthesis |
-| cells (routed, without fill and taps) | | 48,535 | route09 |
+| cells (routed, without fill and taps) | | 48,535 | sign-off placement |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | sign-off placement |
 | die and aspect ratio | 1.6:1 | 3,258.4 x 2,046.4 um, 1.59:1 | sign-off placement |
 | utilization | 46% at the start | 46% sizing, 48.7% routed | sign-off placement |
@@ -67,7 +67,8 @@ Closed:
 - The hand-off views are built by `make handoff` (doc/integration.rst).
 
 The sign-off command gives SIGNOFF PASS on the build of commit `9183f88` from a clean checkout, in the func, shift
-and capture modes at ss, tt and ff (runs/signoff03_release_candidate.rst), and signoff/pending holds no row. The
+and capture modes at ss, tt and ff (runs/signoff03_release_candidate.rst), and nothing is pending, so there is no
+signoff/pending. The
 block is signed off at the requirements' targets, with the SRAM figures as estimates.
 
 Open:
