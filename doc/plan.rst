@@ -589,23 +589,24 @@ tracking, which also covers the register port's occasional reads.
 Floorplan
 ---------
 
-The core holds the cells, the well taps and the macros at 46% utilization, and its width is 1.6 times its height.
-The floorplan script (flow/die.tcl) measures the synthesized netlist before anything is placed. In r12 that was:
+The outline is fixed at RTL freeze, so that the LEF that the chip top places does not move with later netlists.
+It was derived from the frozen netlist (commit 272e16a) with the core holding the cells, the well taps and the
+macros at 46% utilization, 1.6 times as wide as it is high:
 
-- cells, 522,673 um2
+- cells, 480,870 um2 after synthesis
 - macros, 2,467,020 um2 (eight 512x32 macros of 683.10 x 416.54 um and one 256x32 macro of 479.78 x 397.50 um)
 - taps, one 0.46 um tap cell every 28 um of each row, 1.64% of the row area outside the macros
 
-The core area is then (522,673 + 2,467,020 x 0.9836) / (0.46 - 0.0164) = 6.649 mm2. Its width, the square root
-of 1.6 times the area rounded up to a site, is 3,261.86 um, and its height, rounded up to whole rows, 2,040.00 um
-(750 rows). A 10 um margin on each side makes the die 3,281.86 x 2,060.00 um. The flow then snaps the core's
-lower-left corner to the site and row grid at (10.12, 10.88) um, which leaves 749 rows of 7,090 sites, a core of
-3,261.40 x 2,037.28 um. These figures are from r12, at P = 2. At P = 1 (r14 on) the same rule on the measured area
-gives a die of 3,258.40 x 2,046.40 um and a core of 3,237.94 x 2,023.68 um.
+The core area is then (480,870 + 2,467,020 x 0.9836) / (0.46 - 0.0164) = 6.554 mm2. Its width, the square root
+of 1.6 times the area rounded up to a site, is 3,238.40 um (7,040 sites), and its height, rounded up to whole rows,
+2,026.40 um (745 rows). A 10 um margin on each side makes the die 3,258.40 x 2,046.40 um (6.668 mm2, 1.59:1). The
+flow snaps the core's lower-left corner to the site and row grid at (10.12, 10.88) um, which leaves a core of
+3,237.94 x 2,023.68 um. The floorplan script (flow/die.tcl) sets this outline and reports the utilization of each
+netlist against it; the locked limits hold the die area to it as a goal.
 
-In r12 the tap cells took 66,783 um2 and utilization at the floorplan was 46.0%. The scan swap and placement
-repair then raised the cell area to 664,711 um2 and utilization to 48.1%, because the core is sized before the scan
-flops go in. The macros alone take 37% of the core, and the logic only 17.5% of the area left to it.
+The scan swap, the clock tree and repair raise the cell area after the floorplan, so utilization at the end is
+a few points above 46% (48.7% routed at the freeze). The macros alone take 37% of the core, and the logic about
+17% of the area left to it.
 
 Macros
 ~~~~~~
@@ -887,10 +888,15 @@ Lane clocks
 
 Each lane clock drives only its own region beside its pins, with about 315 flops. The root multiplexer (0.33 ns)
 and two buffer levels come to about 1.4 ns, against 3.0 ns of insertion and 0.5 ns of skew. The tree builder
-makes these trees below a delay cell (clkdlybuf4s50_2) at each root. In shift, scan_clk reaches the core registers
-about 3.9 ns after its pin, and the port registers of one clock must lie within 1.5 ns of their mean. Without the
-delay the lane input registers came 2.0 ns early. In route09 the lane trees reach 2.50 to 2.88 ns of insertion
-with 0.11 to 0.19 ns of skew at ss.
+makes these trees below each lane's multiplexer. In route10 they reach 1.23 to 1.69 ns of insertion with 0.11 to
+0.18 ns of skew at ss.
+
+The lane ports are timed against their lane clock at the pin, so the lane registers are not balanced against the
+core registers. In shift, scan_clk reaches the core registers about 3.9 ns after its pin and the lane registers
+about 2 ns earlier, beyond the 1.5 ns that port registers of one clock may lie from their mean. The sign-off
+configuration lists the lane receivers and lane reset synchronizers as registers clocked apart for pin timing,
+because the lane ports carry no data in shift. route09 had instead put a delay cell at each lane root, which
+raised the lane insertion to 2.88 ns in functional mode as well (runs/route10_lane_roots.rst).
 
 In shift, scan_clk reaches every domain through the same multiplexers and trees. No chain crosses a domain, so the
 five domains need not be balanced against each other. scan_clk itself has a clkbuf_8 at its pin, because

@@ -117,31 +117,7 @@ foreach lane {0 1 2 3} {
     if {[llength $loads] != 1} break
     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-
-  # In shift scan_clk reaches the core registers about 3.9 ns after its pin and a lane's registers after about
-  # 1.9 ns, and the port registers of one clock must lie within 1.5 ns of their mean. A delay cell at each lane
-  # root moves the lane registers later by about 0.8 ns in both modes, which leaves the lane insertion under its
-  # 3.0 ns.
-  set root [[lindex [lmap iterm [$net getITerms] { if {[$iterm getIoType] ne "OUTPUT"} continue; set iterm }] 0] getInst]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_2] lane_clock_delay$lane]
-  set delayed_net [odb::dbNet_create $block lane_clock_delay${lane}_out]
-  $delayed_net setSigType CLOCK
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      $iterm disconnect
-      $iterm connect $delayed_net
-    }
-  }
-  [$delay findITerm A] connect $net
-  [$delay findITerm X] connect $delayed_net
-  $net setDoNotTouch $held
-  set root_box [$root getBBox]
-  free_site_place $delay [expr {double([$root_box xCenter]) / [$block getDbUnitsPerMicron]}] \
-    [expr {double([$root_box yCenter]) / [$block getDbUnitsPerMicron]}] PLACED
-  $delay setDoNotTouch 1
-  lappend clock_nets [$delayed_net getName]
+  lappend clock_nets [$net getName]
 }
 set tree_args [list -clk_nets $clock_nets \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \

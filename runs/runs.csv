@@ -40,3 +40,4 @@ route08,rtl,route,0.442,0.000,0.529,3,0,653898,48388,ECO balance on the extracte
 signoff02,rtl,signoff,0.626,0.000,0.053,n/a,0,653898,48388,make signoff from a clean checkout of aa916e0 (route08 layout): crossings unlisted; 4 pins over slew; port register spread in shift 1.97 ns
 route09,rtl,route,0.155,0.000,0.529,n/a,0,n/a,n/a,delay cell at each lane root for the port registers in shift: lanes 2.50-2.88 ns and 0.11-0.19 ns; core_clk 3.66 ns and 0.59 ns
 signoff03,rtl,signoff,0.272,0.000,0.099,n/a,0,655820,48535,make signoff from a clean checkout of 9183f88: SIGNOFF PASS in func shift and capture at ss tt and ff; every own script passes
+route10,rtl,route,0.442,0.000,0.535,n/a,0,653948,48400,lane root delay cells removed and lane registers listed as pin-timed offsets: lanes 1.23-1.69 ns; 153 hold buffers (208)

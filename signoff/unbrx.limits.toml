@@ -97,3 +97,8 @@ max = 4
 figure = "detection_margin"        # 32 new detections per symbol for each hypothesis per read
 value = "bench_new_detections - 32 * bench_hypotheses_per_read"
 min = 0
+
+[[goal]]
+figure = "die_area_um2"            # outline at 46% starting utilization, 1.6:1: 3,258.40 x 2,046.40 um, fixed at RTL freeze
+min = 6660000
+max = 6670000

@@ -77,6 +77,15 @@ reason = "each domain's reset enters the other domain of its lane through a two-
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM view's 0.04 ns slew limit on address and mask pins is met by no cell of the kit"
 
+# LANE PORT REGISTERS
+# The lane ports are timed against their own lane clock at the pin, so their registers sit on the lane trees,
+# about 1.2 ns after the pin at ss. In shift, scan_clk reaches them through those trees some 2 ns ahead of the
+# core registers that set its mean arrival, while the lane ports carry no data. The lane reset synchronizers
+# take lane_rst_nN on the same trees.
+[[timing.offset]]
+name = ["u_lane_rx*", "u_clock_reset.u_lane_reset_sync*"]
+reason = "lane port and lane reset registers, clocked by the lane trees for pin timing against their lane clocks"
+
 # CAPTURE PORTS
 # The tester drives the ports in capture as in functional operation, so capture keeps the functional budgets,
 # counted from the mean clock arrival as at the core ports.
