@@ -199,6 +199,14 @@ is sent when all three copies have finished their payload, or when at least TIME
 slot opened and no copy is still in its payload. The slot is free again once the frame's last beat has been
 accepted. Frames waiting to be sent leave in order of slot number, lowest first.
 
+A copy whose tracking is refused by window admission is dropped and counted in ENGINE_DROPPED. If it was in its
+payload, it counts as finished, and the values that it has already added stay in the slot. A refused symbol adds
+nothing to SOFT and is not counted in ENGINE_SYMBOLS.
+
+A burst's context is freed only while the detector holds no block that it has taken and not yet finished, so its
+bins stay masked until the detector has analysed or skipped the burst's last block. The burst is therefore not
+detected again from that block, and it stays counted in ENGINE_TRACKED until it is freed.
+
 Register port
 -------------
 

@@ -165,10 +165,11 @@ A search job for a queue entry (k, b) covers samples 512b to 512b + 2,047, the b
 tracking job for symbol n of a context with start block b covers samples 512b + 1,024n to 512b + 1,024n + 1,023.
 A job is ready once its last sample has been written (W > last sample). It is admitted only if its first sample
 s0 still has at least S words of slack, ``s0 + 3,072 - W >= S``, where S = ceil(job cycles / 813.8) + 1: 3 for
-tracking and 22, 12 and 7 for a search at P = 1, 2 and 4. A ready job that fails admission is dropped and counted;
-a dropped track frees its context. Tracking jobs go first, lowest context first, then the queue head. When the
-engine takes the queue head it checks the bin against its mask again, and drops and counts a masked one as
-suppressed.
+tracking and 22, 12 and 7 for a search at P = 1, 2 and 4. A ready job that fails admission is dropped and counted.
+A dropped track is still handed to the demodulator as an aborted symbol (symbol_abort, no symbol values and no
+datapath run), so that a copy in its payload ends in its slot, and its context is then freed. Tracking jobs go
+first, lowest context first, then the queue head. When the engine takes the queue head it checks the bin against
+its mask again, and drops and counts a masked one as suppressed.
 
 NCO, mixer and integrator, for one hypothesis h:
 
@@ -189,7 +190,18 @@ after the 2,048 samples, n = 2, the start block b, previous decision 0, header 0
 
 A tracking job runs the context's own hypothesis from its stored phase and frequency over symbol n, and hands
 the symbol values to the demodulator with the context. It writes back the new phase, frequency, n + 1 and the
-demodulator's result, or frees the context when the demodulator ends the burst.
+demodulator's result, or frees the context when the demodulator releases it.
+
+A context is freed only while the detector is idle, that is, while it holds no block that it has taken and not yet
+finished flagging. This applies to every release: the end of a burst, a copy dropped at its header, a bad header
+and a track refused by admission. Until then the context stays valid and its bins stay in the mask. We need the
+wait because a burst's last track becomes ready when its last block is written, which is also when the detector
+takes that block. Without it a short track would clear the burst's bins before the detector flags the block, whose
+second half still holds the burst, and the burst would be queued again at the cost of a failed search. The wait
+lasts at most one detector pass per block.
+
+The engine waits for the detector in a state of its own, where mask_busy is low. The detector stops at a flagged
+bin while mask_busy is high, so a wait in the write state that leads into a rebuild would deadlock the two.
 
 The context's current bin is ``((f + 2^14) >> 15) mod 512``. The engine's occupied-bin mask holds bins k-1, k
 and k+1 (modulo 512) of the current bin of every valid context and of the job in progress. It is rebuilt from the
@@ -209,6 +221,11 @@ For symbol n of a context with references R0 and R1 (8 bits per part) and previo
 Symbols 2 to 9 give header bits ``v < 0``, shifted in MSB first. After symbol 9 the header selects the slot, as the
 interface note describes. Symbols 10 to 41 add v into the slot's value 4i+j at SOFT word 8 tag + (n - 10) div 4,
 byte (n - 10) mod 4, with ``sat_8``. After symbol 41 the burst ends and the context is freed.
+
+An aborted symbol runs no arithmetic and adds nothing to SOFT. For n from 10 to 41 it ends the copy in its slot as
+symbol 41 does, so the values that the copy has already added stay and the frame is sent once the other copies
+have finished or the timeout has passed. For n below 10 no slot is touched. In both cases the result releases the
+context.
 
 Throughput
 ----------
@@ -260,11 +277,12 @@ Signals between units, all on core_clk or its gated copies unless stated. Widths
 - sample_buffer write ports from reg_port: window write (request, address[12], data[32], done) and append
   (request, data[32], done). Status out: sample_count[32] (W), written_count[12], block_done (pulse when W becomes
   a multiple of 512).
-- detector to engine: queue_valid, queue_bin[9], queue_block[32 - 9], queue_pop back; engine_mask[512] and
-  mask_busy to the detector. Configuration detector_enable, factor[8], floor[24]; status counters.
-- engine to demodulator: symbol_valid, context[6], symbol_index[6], s0_re, s0_im, s1_re, s1_im [16 each],
-  reference[32], previous_decision, header[8], and symbol_ready back; demodulator to engine: result_valid,
-  new_reference[32], decision, new_header[8], release (end of burst or dropped copy).
+- detector to engine: queue_valid, queue_bin[9], queue_block[32 - 9], analysing (from taking a block until its
+  flags are done), queue_pop back; engine_mask[512] and mask_busy to the detector. Configuration detector_enable,
+  factor[8], floor[24]; status counters.
+- engine to demodulator: symbol_valid, symbol_abort, context[6], symbol_index[6], s0_re, s0_im, s1_re, s1_im
+  [16 each], reference[32], previous_decision, header[8], and symbol_ready back; demodulator to engine:
+  result_valid, new_reference[32], decision, new_header[8], release (end of burst, dropped copy or aborted symbol).
 - register-port test access to FFT, CTX and SOFT: request, write, address, write data, and done with read data,
   one access at a time.
 

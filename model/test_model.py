@@ -339,6 +339,72 @@ def test_admission_drops_a_late_track():
     assert receiver.counters.admission_drops == 1 and not receiver.contexts[0].valid
 
 
+def test_burst_is_not_queued_again_after_its_last_track():
+    burst = model.Burst(0, 150, 3, 1, 20, [0] * 32, 30.0)
+    words, _ = model.compose([burst], (model.BURST_SYMBOLS * 2 + 4) * model.BLOCK, 4, None, 0.0)
+    last_block = 2 * model.BURST_SYMBOLS - 1
+    results = {}
+    for order in ("TDS", "DTS"):
+        receiver = model.Receiver(model.Settings(drift_step=4, frame_timeout=0), order)
+        receiver.append(words)
+        queued = [entry for entry in receiver.log if entry[0] == "queued"]
+        assert queued == [("queued", 0, 150)], order
+        assert receiver.counters.symbols == 40 and receiver.counters.searches == 1
+        assert not any(context.valid for context in receiver.contexts) and not receiver.held
+        results[order] = (receiver.counters, sorted(receiver.log), receiver.demodulator.frames)
+    assert results["TDS"] == results["DTS"]
+    assert any(entry[:2] == ("suppressed", last_block) for entry in results["TDS"][1])
+
+
+def test_track_refused_in_its_payload_ends_its_copy():
+    generator = random.Random(21)
+    payload = [generator.getrandbits(1) for _ in range(32)]
+    bursts = [model.Burst(0, bin_number, hypothesis, copy, 17, payload, 30.0, 0.8, 1.0, 0.4 * copy)
+              for bin_number, hypothesis, copy in ((100, 2, 1), (260, 5, 2), (420, 4, 3))]
+    words, _ = model.compose(bursts, (2 * model.BURST_SYMBOLS + 2) * model.BLOCK, 3,
+                             model.NoiseSource(random.Random(5)), 2.0)
+    receiver = model.Receiver(model.Settings(drift_step=3, soft_shift=12, frame_timeout=512))
+    refused = None
+    for block in range(len(words) // model.BLOCK):
+        receiver.append(words[block * model.BLOCK:(block + 1) * model.BLOCK])
+        # The refused copy's burst stays on the air, and the detector would find it again.
+        receiver.settings.detector_enable = receiver.counters.searches < 3
+        for number, context in enumerate(receiver.contexts):
+            if refused is None and context.valid and context.header >> 6 == 2 and context.next_symbol == 20:
+                # Six blocks further back, the next window lies beyond the admission slack.
+                context.start_block -= 6
+                refused = number
+    assert refused is not None
+    assert receiver.counters.searches_succeeded == 3 and receiver.counters.admission_drops == 1
+    assert not any(context.valid for context in receiver.contexts)
+    assert receiver.demodulator.slots[17] == model.Slot()
+    assert len(receiver.demodulator.frames) == 1
+    frame = receiver.demodulator.frames[0]
+    assert frame[0] == 17 << 26 | 7 << 23
+    sums = [0] * 32
+    for entry in receiver.log:
+        if entry[0] == "symbol" and entry[2] >= 10:
+            sums[entry[2] - 10] = model.saturate(sums[entry[2] - 10] + entry[3], 8)
+    added = [sum(1 for entry in receiver.log if entry[0] == "symbol" and entry[1] == refused and entry[2] == n)
+             for n in range(10, 42)]
+    assert added == [1] * 10 + [0] * 22
+    soft = [model.signed_byte(frame[1 + index // 4] >> (8 * (index % 4))) for index in range(32)]
+    assert soft == sums
+    assert [1 if value < 0 else 0 for value in soft] == payload
+
+
+def test_track_refused_before_its_payload_touches_no_slot():
+    context = model.Context(True, 10, 3, 5, 0, 10 << 15, 0, 0, 0, (10, 0, 0, 0))
+    receiver = model.Receiver(model.Settings(detector_enable=False), contexts=[context] +
+                              [model.Context() for _ in range(63)])
+    receiver.words = [0] * (5 * model.SYMBOL + 3072 + 512)
+    receiver.run_tracking()
+    assert receiver.counters.admission_drops == 1 and not receiver.contexts[0].valid
+    assert receiver.demodulator.slots == [model.Slot() for _ in range(model.SLOTS)]
+    receiver.demodulator.check_slots(1000)
+    assert receiver.demodulator.frames == []
+
+
 # CASES
 
 def test_committed_cases_are_current(tmp_path):

@@ -569,6 +569,8 @@ class Receiver:
         self.flag_log = {}
         self.search_slack = admission_slack(2048 * 8 // settings.hypotheses)
         self.track_slack = admission_slack(SYMBOL)
+        self.detector_ahead = False
+        self.held = set()
 
     @property
     def written(self):
@@ -599,11 +601,16 @@ class Receiver:
 
     def block_end(self):
         block = self.written // BLOCK - 1
+        self.detector_ahead = self.settings.detector_enable and "D" in self.order
         for step in self.order:
             if step == "T":
                 self.run_tracking()
             elif step == "D":
                 self.detect(block)
+                self.detector_ahead = False
+                for number in sorted(self.held):
+                    self.contexts[number] = Context()
+                self.held.clear()
             elif step == "S":
                 self.run_queue()
         self.run_tracking()
@@ -631,7 +638,7 @@ class Receiver:
         if not self.settings.engine_enable:
             return
         for number, context in enumerate(self.contexts):
-            if not context.valid:
+            if not context.valid or number in self.held:
                 continue
             first = context.start_block * BLOCK + context.next_symbol * SYMBOL
             if self.written < first + SYMBOL:
@@ -639,9 +646,17 @@ class Receiver:
             if not admitted(first, self.written, self.track_slack):
                 self.counters.admission_drops += 1
                 self.demodulator.end_copy(number)
-                self.contexts[number] = Context()
+                self.release(number)
                 continue
             self.track(number, context, first)
+
+    def release(self, number):
+        # A context released before the detector has seen this block end keeps its bins masked until it has,
+        # or the detector would queue the burst's last block again.
+        if self.detector_ahead:
+            self.held.add(number)
+        else:
+            self.contexts[number] = Context()
 
     def track(self, number, context, first):
         symbols, phase, frequency = integrate(self.window(first, SYMBOL), context.phase, context.frequency,
@@ -652,7 +667,7 @@ class Receiver:
         if context.next_symbol == 9:
             self.log.append(("header", number, context.header))
         if release:
-            self.contexts[number] = Context()
+            self.release(number)
         else:
             context.phase = phase
             context.frequency = frequency

@@ -8,6 +8,7 @@ module demodulator (
 
   // SYMBOLS FROM THE ENGINE
   input  logic        symbol_valid,
+  input  logic        symbol_abort,
   input  logic [5:0]  symbol_context,
   input  logic [5:0]  symbol_index,
   input  logic [15:0] s0_re,
@@ -156,7 +157,10 @@ module demodulator (
     next_state = state;
     case (state)
       IDLE: begin
-        if (symbol_valid) begin
+        // An aborted copy in its payload ends in its slot as after symbol 41, and adds nothing to SOFT.
+        if (symbol_valid && symbol_abort) begin
+          next_state = (symbol_index >= 6'd10 && symbol_index <= 6'd41) ? COUNT : RESULT;
+        end else if (symbol_valid) begin
           next_state = MULTIPLY;
         end
       end
@@ -243,7 +247,8 @@ module demodulator (
             previous <= previous_decision;
             new_reference <= reference;
             new_header <= header;
-            release_context <= 1'b0;
+            slot_index <= header[5:0];
+            release_context <= symbol_abort;
           end
         end
         MULTIPLY: begin

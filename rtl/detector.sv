@@ -20,6 +20,7 @@ module detector (
   // ENGINE
   input  logic [511:0] engine_mask,
   input  logic         mask_busy,
+  output logic         analysing,
   output logic         queue_valid,
   output logic [8:0]   queue_bin,
   output logic [22:0]  queue_block,
@@ -154,6 +155,7 @@ module detector (
 
   // PHASES
   assign scan_end = position == 13'(SCAN_END);
+  assign analysing = phase != IDLE;
 
   always_comb begin
     phase_next = phase;

@@ -25,9 +25,11 @@ module engine #(
   output logic         queue_pop,
   output logic [511:0] engine_mask,
   output logic         mask_busy,
+  input  logic         detector_analysing,
 
   // DEMODULATOR
   output logic         symbol_valid,
+  output logic         symbol_abort,
   output logic [5:0]   symbol_context,
   output logic [5:0]   symbol_index,
   output logic [15:0]  s0_re,
@@ -93,6 +95,7 @@ module engine #(
     TRACK_RUN,
     OFFER,
     RESULT,
+    RELEASE,
     WRITE
   } state_t;
 
@@ -193,6 +196,7 @@ module engine #(
   logic                 scan_request;
   logic [63:0]          valid;
   logic                 tracking;
+  logic                 aborting;      // the job hands a refused track to the demodulator
   logic                 allocating;
   logic                 write_free;
   logic                 rebuild_after;
@@ -310,6 +314,7 @@ module engine #(
       load_request <= 1'b0;
       scan_request <= 1'b0;
       tracking <= 1'b0;
+      aborting <= 1'b0;
       allocating <= 1'b0;
       write_free <= 1'b0;
       rebuild_after <= 1'b0;
@@ -364,16 +369,12 @@ module engine #(
           if (hit) begin
             job_context <= scan_slot;
             step <= '0;
-            if (admission_admitted) begin
-              tracking <= 1'b1;
-              state <= FETCH;
-            end else begin
+            tracking <= 1'b1;
+            aborting <= !admission_admitted;
+            if (!admission_admitted) begin
               dropped <= dropped + 16'd1;
-              write_free <= 1'b1;
-              rebuild_after <= 1'b1;
-              allocating <= 1'b0;
-              state <= WRITE;
             end
+            state <= FETCH;
           end else if (sweep_done) begin
             step <= '0;
             sweep_index <= '0;
@@ -479,8 +480,14 @@ module engine #(
         end
 
         FETCH: begin
+          // A refused track still goes to the demodulator, without symbol values, so its copy ends in its slot.
           if (step == 8'd5) begin
-            state <= TRACK_RUN;
+            if (aborting) begin
+              symbol_valid <= 1'b1;
+              state <= OFFER;
+            end else begin
+              state <= TRACK_RUN;
+            end
           end
         end
 
@@ -500,10 +507,21 @@ module engine #(
 
         RESULT: begin
           if (result_valid) begin
-            symbols <= symbols + 32'd1;
+            if (!aborting) begin
+              symbols <= symbols + 32'd1;
+            end
             allocating <= 1'b0;
             write_free <= release_context;
             rebuild_after <= release_context || (bin_of(frequencies[0]) != bin_before);
+            step <= '0;
+            state <= release_context ? RELEASE : WRITE;
+          end
+        end
+
+        RELEASE: begin
+          // Free only while the detector is idle, so that a block still holding the burst is flagged with its
+          // bins masked. The wait is made here, where mask_busy is low, because the detector stops on mask_busy.
+          if (!detector_analysing) begin
             step <= '0;
             state <= WRITE;
           end
@@ -532,11 +550,9 @@ module engine #(
   // VALID TABLE
   logic allocate;
   logic release_track;
-  logic drop_track;
 
   assign allocate = (state == SEARCH_END) && (step != 8'd0) && threshold_met && free_any;
-  assign release_track = (state == RESULT) && result_valid && release_context;
-  assign drop_track = hit && !admission_admitted;
+  assign release_track = (state == RELEASE) && !detector_analysing;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -550,9 +566,6 @@ module engine #(
     end else if (allocate) begin
       valid[free_index] <= 1'b1;
       contexts_in_use <= contexts_in_use + 7'd1;
-    end else if (drop_track) begin
-      valid[scan_slot] <= 1'b0;
-      contexts_in_use <= contexts_in_use - 7'd1;
     end else if (release_track) begin
       valid[job_context] <= 1'b0;
       contexts_in_use <= contexts_in_use - 7'd1;
@@ -617,6 +630,7 @@ module engine #(
     end
   end
 
+  assign symbol_abort = aborting;
   assign symbol_context = job_context;
   assign symbol_index = job_word[17:12];
   assign s0_re = symbol_values[0][15:0];
@@ -629,7 +643,7 @@ module engine #(
 
   // DATAPATHS
   // A search runs every datapath over one pass; a track runs datapath 0 alone.
-  assign reader_start = (state == SEARCH_LOAD) || (state == FETCH && step == 8'd5);
+  assign reader_start = (state == SEARCH_LOAD) || (state == FETCH && step == 8'd5 && !aborting);
 
   engine_reader u_reader (
     .clock          (clock),

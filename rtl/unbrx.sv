@@ -337,6 +337,7 @@ module unbrx #(
   logic [23:0]  floor;
   logic [511:0] engine_mask;
   logic         mask_busy;
+  logic         detector_analysing;
   logic [8:0]   queue_bin;
   logic [22:0]  queue_block;
   logic         queue_pop;
@@ -362,6 +363,7 @@ module unbrx #(
     .floor           (floor),
     .engine_mask     (engine_mask),
     .mask_busy       (mask_busy),
+    .analysing       (detector_analysing),
     .queue_valid     (queue_valid),
     .queue_bin       (queue_bin),
     .queue_block     (queue_block),
@@ -384,6 +386,7 @@ module unbrx #(
   // ENGINE
   logic [7:0]  drift_step;
   logic [15:0] search_threshold;
+  logic        symbol_abort;
   logic [5:0]  symbol_context;
   logic [5:0]  symbol_index;
   logic [15:0] s0_re;
@@ -429,7 +432,9 @@ module unbrx #(
     .queue_pop         (queue_pop),
     .engine_mask       (engine_mask),
     .mask_busy         (mask_busy),
+    .detector_analysing (detector_analysing),
     .symbol_valid      (symbol_valid),
+    .symbol_abort      (symbol_abort),
     .symbol_context    (symbol_context),
     .symbol_index      (symbol_index),
     .s0_re             (s0_re),
@@ -477,6 +482,7 @@ module unbrx #(
     .soft_shift        (soft_shift),
     .frame_timeout     (frame_timeout),
     .symbol_valid      (symbol_valid),
+    .symbol_abort      (symbol_abort),
     .symbol_context    (symbol_context),
     .symbol_index      (symbol_index),
     .s0_re             (s0_re),

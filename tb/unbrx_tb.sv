@@ -1495,6 +1495,8 @@ module unbrx_tb;
       check_status(5, "status after the frame");
     end
     test_frame_order(control & ~DETECTOR_ON);
+    test_refused_copies(control & ~DETECTOR_ON);
+    test_last_track(control & ~DETECTOR_ON);
   endtask
 
   // FRAME ORDER
@@ -1594,6 +1596,170 @@ module unbrx_tb;
              frames.captured[27] >> 26);
     expect_register(FRAMES_SENT, 32'd4, 32'hFFFF_FFFF, "frame order: FRAMES_SENT");
     expect_register(FRAME_DROPS, 32'h0, 32'hFFFF_FFFF, "frame order: FRAME_DROPS");
+  endtask
+
+  // COPY ENDS
+  // Contexts are loaded at a chosen symbol over zero words, as for the frame order. A track whose window starts
+  // six blocks behind the write pointer is refused by window admission. The tags are even, so a header loaded
+  // before symbol 9 ends in the 0 bit that the zero words decide.
+  localparam int REFUSED_TAG = 20;
+  localparam int COMBINED_TAG = 36;
+  localparam int ENDING_TAG = 48;
+  localparam int ENDING_BIN = 150;
+
+  function automatic logic [31:0] track_context_word(input int bin, input int copy, input int tag, input int symbol,
+                                                     input int start_block, input int word);
+    int header;
+
+    header = copy << 6 | tag;
+    case (word)
+      0: return 32'h8000_0000 | 32'(bin) << 21 | 32'(symbol) << 12 | 32'(start_block % 4096);
+      1: return 32'(bin) << 23 | 32'(symbol <= 9 ? header >> 1 : header);
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic load_track(input int context_index, input int bin, input int copy, input int tag, input int symbol,
+                            input int start_block);
+    for (int word = 0; word < 4; word++) begin
+      write_register(CONTEXT_WINDOW + 14'(4 * context_index + word),
+                     track_context_word(bin, copy, tag, symbol, start_block, word));
+    end
+  endtask
+
+  // Enables the engine until the counter has risen by count, then disables it again.
+  task automatic run_tracks(input logic [31:0] control, input logic [13:0] address, input logic [31:0] mask,
+                            input int count, input string what);
+    logic [31:0] value;
+
+    read_register(address, value);
+    write_register(CONTROL, control);
+    wait_at_least(address, mask, (value & mask) + count, 20000, what);
+    wait_units_idle(0, 1'b0);
+    write_register(CONTROL, control & ~ENGINE_ON);
+  endtask
+
+  task automatic expect_empty_frame(input int index, input int tag, input logic [2:0] copies, input string what);
+    logic [31:0] expected;
+    longint      start;
+
+    expected_frames = index + 1;
+    start = cycle;
+    while (frames.frame_count <= index && cycle - start < 20000) begin
+      wait_cycles(64);
+    end
+    if (frames.frame_count <= index) begin
+      fail($sformatf("%s: expected frame %0d (tag %0d, copies %03b), none left the block within 20000 cycles",
+                     what, index, tag, copies));
+      return;
+    end
+    for (int beat = 0; beat < 9; beat++) begin
+      expected = beat == 0 ? 32'(tag) << 26 | 32'(copies) << 23 : 32'h0;
+      if (frames.captured[9 * index + beat] !== expected) begin
+        fail($sformatf("%s: beat %0d of frame %0d is 0x%08h, expected 0x%08h", what, beat, index,
+                       frames.captured[9 * index + beat], expected));
+      end
+    end
+  endtask
+
+  // A track refused in its payload ends its copy. Tag 20 has one copy, refused at symbol 20, and its frame leaves
+  // on the timeout of 0. Its slot then takes the same copy again. Tag 36 has copy 1 refused at symbol 10 while
+  // copies 2 and 3 finish, and with the timeout at 512 blocks its frame leaves only if all three have finished.
+  task automatic test_refused_copies(input logic [31:0] control);
+    logic [31:0] value;
+    logic [31:0] dropped;
+    int          blocks;
+    int          first;
+
+    write_register(CONTROL, control & ~ENGINE_ON);
+    read_register(BUFFER_SAMPLE, value);
+    blocks = int'(value) / 512;
+    read_register(ENGINE_DROPPED, dropped);
+    first = frames.frame_count;
+
+    write_register(FRAME_TIMEOUT, 32'd0);
+    load_track(0, 120, 1, REFUSED_TAG, 9, blocks - 20);
+    run_tracks(control, ENGINE_SYMBOLS, 32'hFFFF_FFFF, 1, "refused copy: header tracked");
+    expect_register(ENGINE_TRACKED, 32'd1, 32'h7F, "refused copy: context kept after the header");
+    load_track(0, 120, 1, REFUSED_TAG, 20, blocks - 46);
+    run_tracks(control, ENGINE_DROPPED, 32'hFFFF, 1, "refused copy: track at symbol 20 refused by window admission");
+    expect_register(ENGINE_TRACKED, 32'd0, 32'h7F, "refused copy: refused track frees its context");
+    expect_empty_frame(first, REFUSED_TAG, 3'b001, "refused copy: copy 1 of tag 20 refused at symbol 20 must end");
+
+    read_register(FRAME_DROPS, value);
+    load_track(0, 120, 1, REFUSED_TAG, 9, blocks - 20);
+    run_tracks(control, ENGINE_SYMBOLS, 32'hFFFF_FFFF, 1, "refused copy: header tracked again");
+    expect_register(FRAME_DROPS, value, 32'hFFFF_FFFF, "refused copy: the sent slot is free, so copy 1 opens it again");
+    expect_register(ENGINE_TRACKED, 32'd1, 32'h7F, "refused copy: copy 1 taken again");
+    load_track(0, 120, 1, REFUSED_TAG, 41, blocks - 84);
+    run_tracks(control, ENGINE_SYMBOLS, 32'hFFFF_FFFF, 1, "refused copy: copy 1 tracked to symbol 41");
+    expect_empty_frame(first + 1, REFUSED_TAG, 3'b001, "refused copy: tag 20 sent from its freed slot");
+
+    write_register(FRAME_TIMEOUT, 32'd512);
+    for (int copy = 1; copy <= 3; copy++) begin
+      load_track(copy - 1, 100 + 100 * copy, copy, COMBINED_TAG, 9, blocks - 20);
+    end
+    run_tracks(control, ENGINE_SYMBOLS, 32'hFFFF_FFFF, 3, "refused copy: three headers of tag 36 tracked");
+    expect_register(ENGINE_TRACKED, 32'd3, 32'h7F, "refused copy: three copies of tag 36 in their payload");
+    load_track(0, 200, 1, COMBINED_TAG, 10, blocks - 26);
+    load_track(1, 300, 2, COMBINED_TAG, 41, blocks - 84);
+    load_track(2, 400, 3, COMBINED_TAG, 41, blocks - 84);
+    run_tracks(control, ENGINE_SYMBOLS, 32'hFFFF_FFFF, 2,
+               "refused copy: copies 2 and 3 of tag 36 tracked to symbol 41");
+    expect_register(ENGINE_DROPPED, dropped + 2, 32'hFFFF, "refused copy: both refused tracks counted");
+    expect_register(ENGINE_TRACKED, 32'd0, 32'h7F, "refused copy: every context of tag 36 freed");
+    expect_empty_frame(first + 2, COMBINED_TAG, 3'b111,
+                       "refused copy: copy 1 of tag 36 refused at symbol 10 must end beside the two finished copies");
+    expect_register(FRAMES_SENT, first + 3, 32'hFFFF_FFFF, "refused copy: FRAMES_SENT");
+    write_register(FRAME_TIMEOUT, 32'd0);
+  endtask
+
+  // The last track of a burst, symbol 41, becomes ready with the write of the burst's last block, as the detector
+  // takes that block. The burst's bin must stay masked until the detector has flagged the block, so the burst is
+  // neither queued again nor searched once its window is written.
+  task automatic test_last_track(input logic [31:0] control);
+    logic [31:0] value;
+    logic [31:0] analysed;
+    logic [31:0] queued;
+    logic [31:0] suppressed;
+    logic [31:0] searches;
+    int          blocks;
+    int          first;
+
+    write_register(CONTROL, control & ~ENGINE_ON);
+    write_register(DRIFT_STEP, 32'h0);
+    read_register(BUFFER_SAMPLE, value);
+    blocks = int'(value) / 512;
+    first = frames.frame_count;
+
+    load_track(0, ENDING_BIN, 1, ENDING_TAG, 9, blocks - 20);
+    run_tracks(control, ENGINE_SYMBOLS, 32'hFFFF_FFFF, 1, "last track: header tracked");
+    load_track(0, ENDING_BIN, 1, ENDING_TAG, 41, blocks - 82);
+    read_register(DETECT_BLOCKS, analysed);
+    read_register(DETECT_QUEUED, queued);
+    read_register(DETECT_SUPPRESSED, suppressed);
+    read_register(ENGINE_SEARCHES, searches);
+
+    write_register(CONTROL, control | DETECTOR_ON);
+    append_tone_block(ENDING_BIN, 0);
+    wait_at_least(DETECT_BLOCKS, 32'hFFFF_FFFF, analysed + 1, 100000,
+                  "last track: detector analyses the burst's block 82");
+    append_tone_block(ENDING_BIN, 1);
+    wait_at_least(DETECT_BLOCKS, 32'hFFFF_FFFF, analysed + 2, 100000,
+                  "last track: detector analyses the burst's block 83");
+    wait_units_idle(0, 1'b0);
+    write_register(CONTROL, control);
+    append_zeros(3 * 512);
+    wait_units_idle(0, 1'b0);
+
+    expect_register(ENGINE_TRACKED, 32'd0, 32'h7F, "last track: context freed after symbol 41");
+    expect_register(DETECT_SUPPRESSED, suppressed + 2, 32'hFFFF_FFFF,
+                    "last track: bin 150 flagged and masked in the burst's blocks 82 and 83");
+    expect_register(DETECT_QUEUED, queued, 32'hFFFF_FFFF, "last track: burst not queued again from its block 83");
+    expect_register(ENGINE_SEARCHES, searches, 32'hFFFF_FFFF,
+                    "last track: no search and no failed search once the burst has ended");
+    expect_register(DETECT_QUEUE, 32'h0, 32'h7F, "last track: queue empty");
+    expect_empty_frame(first, ENDING_TAG, 3'b001, "last track: tag 48 sent after symbol 41");
   endtask
 
   // TEST: WORKLOAD

@@ -15,6 +15,7 @@ module demodulator_tb;
   logic [3:0]  soft_shift;
   logic [9:0]  frame_timeout;
   logic        symbol_valid;
+  logic        symbol_abort;
   logic [5:0]  symbol_context;
   logic [5:0]  symbol_index;
   logic [15:0] s0_re;
@@ -61,6 +62,7 @@ module demodulator_tb;
     .soft_shift        (soft_shift),
     .frame_timeout     (frame_timeout),
     .symbol_valid      (symbol_valid),
+    .symbol_abort      (symbol_abort),
     .symbol_context    (symbol_context),
     .symbol_index      (symbol_index),
     .s0_re             (s0_re),
@@ -259,6 +261,7 @@ module demodulator_tb;
 
     // handshake
     symbol_valid = 1'b1;
+    symbol_abort = 1'b0;
     symbol_context = 6'(ctx);
     symbol_index = 6'(n);
     s0_re = 16'(samples[0]);
@@ -309,6 +312,51 @@ module demodulator_tb;
     context_previous[ctx] = expect_decision;
     context_header[ctx] = expect_header;
     context_index[ctx] = n + 1;
+  endtask
+
+  // Hands a context back without symbol values, as the engine does with a track that window admission refuses.
+  // A copy in its payload ends in its slot and keeps the values it has added. Before the payload no slot is
+  // touched.
+  task automatic send_abort(input int ctx);
+    int n = context_index[ctx];
+    int tag = context_header[ctx][5:0];
+    int wait_cycles;
+
+    if (n >= 10 && n <= 41 && slot_active[tag] > 0) begin
+      slot_active[tag]--;
+    end
+
+    symbol_valid = 1'b1;
+    symbol_abort = 1'b1;
+    symbol_context = 6'(ctx);
+    symbol_index = 6'(n);
+    s0_re = 16'($urandom);
+    s0_im = 16'($urandom);
+    s1_re = 16'($urandom);
+    s1_im = 16'($urandom);
+    reference = $urandom;
+    previous_decision = 1'($urandom);
+    header = context_header[ctx];
+    do begin
+      @(negedge core_clock);
+    end while (!symbol_ready);
+    cycle();
+    symbol_valid = 1'b0;
+    symbol_abort = 1'($urandom);
+    wait_cycles = 0;
+    do begin
+      @(negedge core_clock);
+      wait_cycles++;
+      if (wait_cycles > 200) begin
+        fail($sformatf("context %0d aborted at symbol %0d: no result", ctx, n));
+        return;
+      end
+    end while (!result_valid);
+    if (release_context !== 1'b1) begin
+      fail($sformatf("context %0d aborted at symbol %0d: release %b, expected 1", ctx, n, release_context));
+    end
+    cycle();
+    context_index[ctx] = 63;
   endtask
 
   function automatic logic [7:0] frame_header(input int copy, input int tag);
@@ -445,7 +493,11 @@ module demodulator_tb;
       end
     end
     if (pending) begin
-      fail("frames still expected");
+      for (int slot = 0; slot < 64; slot++) begin
+        if (frame_expected[slot]) begin
+          fail($sformatf("frame of slot %0d expected, none sent within 20000 cycles", slot));
+        end
+      end
     end
     repeat (5) cycle();
   endtask
@@ -555,6 +607,7 @@ module demodulator_tb;
     soft_shift = 4'd8;
     frame_timeout = 10'd512;
     symbol_valid = 1'b0;
+    symbol_abort = 1'b0;
     test_request = 1'b0;
     test_write = 1'b0;
     test_address = '0;
@@ -719,6 +772,58 @@ module demodulator_tb;
     wait (background_accesses == 0);
     settle();
     ready_mode = 0;
+    wait_frames_out();
+    frame_timeout = 10'd512;
+    check_counters();
+
+    // copies aborted in their payload end in their slots, and earlier aborts touch no slot
+    $display("aborted copies");
+    soft_shift = 4'd7;
+    contexts = '{43, 44, 45};
+    headers = '{frame_header(1, 50), frame_header(2, 50), frame_header(3, 50)};
+    foreach (contexts[position]) begin
+      context_start(contexts[position]);
+    end
+    run_symbols(contexts, headers, 1, 19);
+    send_abort(44);
+    settle();
+    check_slot_words(50);
+    contexts = '{43, 45};
+    headers = '{frame_header(1, 50), frame_header(3, 50)};
+    run_symbols(contexts, headers, 1, 41);
+    settle();
+    wait_frames_out();
+
+    frame_timeout = 10'd0;
+    contexts = '{46};
+    headers = '{frame_header(2, 51)};
+    context_start(46);
+    run_symbols(contexts, headers, 1, 9);
+    send_abort(46);
+    settle();
+    wait_frames_out();
+    contexts = '{47};
+    headers = '{frame_header(3, 52)};
+    context_start(47);
+    run_symbols(contexts, headers, 0, 40);
+    send_abort(47);
+    settle();
+    wait_frames_out();
+
+    contexts = '{48};
+    headers = '{frame_header(1, 53)};
+    context_start(48);
+    run_symbols(contexts, headers, 1, 15);
+    for (int n = 0; n <= 9; n++) begin
+      context_start(49);
+      context_header[49] = frame_header(2, 53);
+      context_index[49] = n;
+      send_abort(49);
+    end
+    settle();
+    check_slot_words(53);
+    run_symbols(contexts, headers, 1, 41);
+    settle();
     wait_frames_out();
     frame_timeout = 10'd512;
     check_counters();

@@ -22,6 +22,7 @@ module detector_tb;
   logic [23:0]  floor = 24'd256;
   logic [511:0] engine_mask = '0;
   logic         mask_busy = 1'b0;
+  logic         analysing;
   logic         queue_valid;
   logic [8:0]   queue_bin;
   logic [22:0]  queue_block;
@@ -79,6 +80,7 @@ module detector_tb;
     .floor           (floor),
     .engine_mask     (engine_mask),
     .mask_busy       (mask_busy),
+    .analysing       (analysing),
     .queue_valid     (queue_valid),
     .queue_bin       (queue_bin),
     .queue_block     (queue_block),
@@ -431,6 +433,40 @@ module detector_tb;
     end
   endtask
 
+  // ANALYSING FLAG
+  // The flag rises in the cycle after a block_done that the detector takes and falls in the cycle that the block
+  // is counted, waits for mask_busy included. A block skipped while it is high leaves it high.
+  logic        analysing_last = 1'b0;
+  logic        take_last = 1'b0;
+  logic [31:0] blocks_last = '0;
+  int          analysing_rises = 0;
+  int          analysing_errors = 0;
+
+  always @(negedge clock) begin
+    if (reset_n && analysing_errors < 5) begin
+      if (analysing !== 1'b0 && analysing !== 1'b1) begin
+        fail("analysing unknown");
+        analysing_errors++;
+      end else if (analysing && !analysing_last && !take_last) begin
+        fail($sformatf("analysing rose without a block taken (block count %0d)", blocks));
+        analysing_errors++;
+      end else if (!analysing && take_last) begin
+        fail($sformatf("block taken but analysing low (block count %0d)", blocks));
+        analysing_errors++;
+      end else if (!analysing && analysing_last && blocks == blocks_last) begin
+        fail($sformatf("analysing fell before the block was counted (block count %0d)", blocks));
+        analysing_errors++;
+      end else if (analysing && analysing_last && blocks != blocks_last) begin
+        fail($sformatf("analysing still high after the block was counted (block count %0d)", blocks));
+        analysing_errors++;
+      end
+      analysing_rises += int'(analysing && !analysing_last);
+    end
+    take_last      = reset_n && block_done && detector_enable && !analysing;
+    analysing_last = analysing;
+    blocks_last    = blocks;
+  end
+
   // Random register-port reads of the FFT memory while the detector runs; their data is not checked.
   always @(negedge clock) begin
     logic [31:0] ignored;
@@ -600,6 +636,9 @@ module detector_tb;
     repeat (100) @(negedge clock);
     if (clock_request !== 1'b0 || gated_edges != edges) begin
       fail($sformatf("clock still running when idle: %0d edges", gated_edges - edges));
+    end
+    if (analysing !== 1'b0 || analysing_rises != int'(blocks)) begin
+      fail($sformatf("analysing %b when idle, raised %0d times for %0d blocks", analysing, analysing_rises, blocks));
     end
 
     if (errors == 0) begin

@@ -32,7 +32,9 @@ module engine_tb;
   logic         queue_pop;
   logic [511:0] engine_mask;
   logic         mask_busy;
+  logic         detector_analysing = 1'b0;
   logic         symbol_valid;
+  logic         symbol_abort;
   logic [5:0]   symbol_context;
   logic [5:0]   symbol_index;
   logic [15:0]  s0_re;
@@ -99,7 +101,9 @@ module engine_tb;
     .queue_pop         (queue_pop),
     .engine_mask       (engine_mask),
     .mask_busy         (mask_busy),
+    .detector_analysing (detector_analysing),
     .symbol_valid      (symbol_valid),
+    .symbol_abort      (symbol_abort),
     .symbol_context    (symbol_context),
     .symbol_index      (symbol_index),
     .s0_re             (s0_re),
@@ -137,6 +141,7 @@ module engine_tb;
   int errors = 0;
   bit workload = 1'b0;                 // full grants and no symbol checks
   int offered = 0;                     // symbols taken by the demodulator model
+  int aborted = 0;                     // refused tracks handed to it without symbol values
   int pops_before_offer = 0;
 
   task automatic check(input bit condition, input string what);
@@ -402,17 +407,34 @@ module engine_tb;
   logic [31:0] answer_reference;
   logic        answer_decision;
   logic [7:0]  answer_header;
-  logic        answer_release;
+  logic        answer_release = 1'b0;
+  logic        answer_abort = 1'b0;
   int          answer_delay = 0;
+  logic [5:0]  abort_context;
+  logic [5:0]  abort_index;
+  logic [7:0]  abort_header;
 
+  // An aborted symbol is answered with release, as the demodulator does.
   always @(posedge core_clock) begin
     result_valid <= 1'b0;
     symbol_ready <= ($urandom % 3) != 0 && answer_delay == 0;
-    if (symbol_valid && symbol_ready && workload) begin
+    if (symbol_valid && symbol_ready && symbol_abort === 1'b1) begin
+      aborted++;
+      check(symbol_context == abort_context, $sformatf("aborted symbol context %0d, expected %0d", symbol_context,
+                                                       abort_context));
+      check(symbol_index == abort_index, $sformatf("aborted symbol index %0d, expected %0d", symbol_index,
+                                                   abort_index));
+      check(header == abort_header, $sformatf("aborted symbol header %h, expected %h", header, abort_header));
+      answer_abort <= 1'b1;
+      answer_delay <= 3 + ($urandom % 6);
+      symbol_ready <= 1'b0;
+    end else if (symbol_valid && symbol_ready && workload) begin
+      check(symbol_abort === 1'b0, "symbol_abort not low on a tracked symbol");
       offered++;
       answer_delay <= 3 + ($urandom % 6);
       symbol_ready <= 1'b0;
     end else if (symbol_valid && symbol_ready) begin
+      check(symbol_abort === 1'b0, "symbol_abort not low on a tracked symbol");
       offered++;
       check(symbol_context == expected_context, $sformatf("symbol context %0d", symbol_context));
       check(symbol_index == expected_index, $sformatf("symbol index %0d", symbol_index));
@@ -430,7 +452,8 @@ module engine_tb;
       new_reference <= answer_reference;
       decision <= answer_decision;
       new_header <= answer_header;
-      release_context <= answer_release;
+      release_context <= answer_release || answer_abort;
+      answer_abort <= 1'b0;
       answer_delay <= 0;
     end else if (answer_delay > 1) begin
       answer_delay <= answer_delay - 1;
@@ -498,6 +521,29 @@ module engine_tb;
   task automatic check_mask(input logic [511:0] expected, input string what);
     wait (!mask_busy);
     check(engine_mask == expected, $sformatf("%s: mask differs", what));
+  endtask
+
+  // While the detector analyses, a released context stays valid and masked. The engine waits with mask_busy
+  // low, since the detector stops on mask_busy and would never finish.
+  task automatic check_release_waits(input int answers, input int number, input int in_use,
+                                     input logic [511:0] mask, input string what);
+    int busy_cycles;
+    busy_cycles = 0;
+    while (offered + aborted < answers || answer_delay != 0 || result_valid) begin
+      tick();
+    end
+    repeat (300) begin
+      tick();
+      busy_cycles += int'(mask_busy);
+    end
+    check(busy_cycles == 0, $sformatf("%s: mask_busy high for %0d cycles while waiting for the detector", what,
+                                      busy_cycles));
+    check(busy, $sformatf("%s: engine idle while the detector still analyses", what));
+    check(dut.u_context_memory.u_macro.memory[4 * number][31] === 1'b1 && contexts_in_use == 7'(in_use),
+          $sformatf("%s: context %0d freed while the detector analyses (%0d in use)", what, number, contexts_in_use));
+    check(engine_mask == mask, $sformatf("%s: bins of context %0d left the mask before the detector was idle", what,
+                                         number));
+    detector_analysing = 1'b0;
   endtask
 
   // MASK MONITOR
@@ -665,12 +711,12 @@ module engine_tb;
     pops_before_offer = 0;
     fork
       begin
-        // A test read of word 0 raised in the cycle the engine writes it back (state 11 is WRITE) waits for
-        // the write and returns the new word.
+        // A test read of word 0 raised in the cycle the engine writes it back waits for the write and returns
+        // the new word.
         logic [31:0] data;
         do begin
           tick();
-        end while (dut.state != 4'd11);
+        end while (!dut.engine_write);
         context_read(0, data);
         check(data == {2'b10, 9'd100, 3'(first.best), 6'd3, 12'd10}, $sformatf("read meeting the write-back: %h", data));
       end
@@ -711,13 +757,21 @@ module engine_tb;
     watch_mask = 1'b0;
 
     // Symbol 3 of context 0 is one word past its window when the engine is enabled again, and is dropped, as
-    // is the waiting queue head.
+    // is the waiting queue head. The track goes to the demodulator as an aborted symbol, and its context is
+    // freed once the detector is idle.
     engine_enable = 1'b0;
     advance_to(512 * 10 + 3 * 1024 + 3072 - 3 + 1);
+    abort_context = 6'd0;
+    abort_index = 6'd3;
+    abort_header = 8'hA5;
+    detector_analysing = 1'b1;
     engine_enable = 1'b1;
     repeat (10) tick();
+    check_release_waits(2, 0, 1, neighbours(current_bin(end_frequency)), "refused track");
     wait_idle();
     check(dropped == 16'd4 && contexts_in_use == 7'd0, "stale track and queue head dropped");
+    check(aborted == 1 && offered == 1 && symbols == 32'd1,
+          $sformatf("refused track offered as an aborted symbol (%0d aborted, %0d symbols)", aborted, symbols));
     words = '{32'd0, {24'(end_frequency), 8'hA5}, {8'd1, 24'(end_phase)}, 32'h1122_3344};
     check_context(0, words, "dropped track");
     check_mask('0, "after the dropped track");
@@ -744,7 +798,9 @@ module engine_tb;
     expected_decision = 1'b0;
     expected_header = 8'd0;
     answer_release = 1'b1;
+    detector_analysing = 1'b1;
     engine_enable = 1'b1;
+    check_release_waits(3, 9, 1, neighbours(current_bin(second.frequency)), "released context");
     wait_idle();
     check(offered == 2 && symbols == 32'd2, "loaded context tracked");
     check(contexts_in_use == 7'd0, "released context freed");
@@ -806,11 +862,14 @@ module engine_tb;
       context_write(4 * c, (c == 5) ? {2'b10, 9'd7, 3'd0, 6'd0, 12'd4095} : 32'd0);
     end
     context_write(4 * 5 + 1, 32'd0);
+    abort_context = 6'd5;
+    abort_index = 6'd0;
+    abort_header = 8'd0;
     engine_enable = 1'b1;
     repeat (10) tick();
     wait_idle();
     check(dropped == 16'd1 && contexts_in_use == 7'd0, "track from before the reset dropped");
-    check(offered == 2, "no symbol offered for it");
+    check(offered == 2 && aborted == 2, "no symbol values offered for it, only an aborted symbol");
   endtask
 
 endmodule
