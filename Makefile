@@ -16,7 +16,7 @@ RTL_PARAMETERS ?=
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 # The hooks source further scripts of flow/, so every layout script counts for both stages, but for the
 # reports, which run on the stage's result.
-REPORT_SCRIPTS := flow/report.tcl flow/image.tcl flow/check_floorplan.tcl flow/gray_buses.tcl
+REPORT_SCRIPTS := flow/report.tcl flow/image.tcl flow/check_floorplan.tcl flow/gray_buses.tcl flow/mode_sdc.tcl
 TREE_SCRIPTS := flow/cts.tcl flow/clock_gates.tcl flow/clock_local.tcl flow/clock_fit.tcl flow/after_cts.tcl flow/clock_skew.tcl \
   flow/cts_report.tcl flow/check_placed.tcl
 STAGE_SCRIPTS := flow/before_global_route.tcl flow/after_global_route.tcl flow/before_detail_route.tcl \

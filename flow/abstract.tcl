@@ -5,6 +5,11 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_DB)
+
+# The port budgets pick their reference pins from the propagated arrivals, so the parasitics come first, and
+# again after the SDC's loads.
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)

@@ -107,8 +107,28 @@ $(HANDOFF)/$(TOP)_%.spef: $(FINAL)/$(TOP)_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(addprefix $(HANDOFF)/$(TOP),.gds .v _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef)
-	@ls -l $(HANDOFF)
+# The func SDC comes with the slow timing model; shift and capture are written in sessions of their own.
+$(HANDOFF)/$(TOP)_func.sdc: $(HANDOFF)/$(TOP)_ss.lib
+
+$(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_ss.lib
+
+$(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)_capture.sdc: $(HANDOFF)/$(TOP)_%.sdc: $(CTS_RESULTS)/6_final.odb \
+  $(FINAL)/$(TOP)_ss.spef flow/mode_sdc.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	STAGE_DB=$< SPEF=$(FINAL)/$(TOP)_ss.spef SDC=constraints/$(TOP)_$*.sdc LIBS="$(SLOW_LIB) $(MACRO_LIBS)" \
+	  OUTPUT_SDC=$@ TIMING_VIEW=1 \
+	  $(PNR_COMMAND) flow/mode_sdc.tcl > $(HANDOFF)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$*.log; exit 1; }
+
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef \
+  _func.sdc _shift.sdc _capture.sdc)
+
+# MANIFEST
+# Each view with its size and checksum, the commit it was built from and the sign-off run in this build.
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/manifest.sh FORCE
+	bash flow/manifest.sh $@ build/signoff/full/report.json $(HANDOFF_FILES)
+
+handoff: $(HANDOFF)/MANIFEST
+	@cat $(HANDOFF)/MANIFEST
 
 .PHONY: handoff
 
