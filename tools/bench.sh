@@ -3,6 +3,8 @@
 #   tools/bench.sh                          all runs, in Verilator
 #   tools/bench.sh test=align,seed=3        one run
 #   SIMULATOR=poppy tools/bench.sh          the same runs in the four-state simulator
+#   BENCH_TOP=unbrx_gates_tb BENCH_EXTRA=tb/unbrx_gates_tb.sv tools/bench.sh ...   another top around the bench
+#   BENCH_RTL=DIR tools/bench.sh            the RTL of another folder, such as a hand-made mutant
 set -u
 cd "$(git rev-parse --show-toplevel)"
 out=${BENCH_BUILD:-build/bench}
@@ -23,12 +25,14 @@ done
 cells=$pdk/sky130_fd_sc_hd/verilog
 libraries=(-DFUNCTIONAL -DUNIT_DELAY= -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v")
 mapfile -t bench_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
-sources=("$out"/macros/*.v rtl/*.sv "${bench_files[@]}")
+top=${BENCH_TOP:-unbrx_tb}
+read -r -a extra_files <<< "${BENCH_EXTRA:-}"
+sources=("$out"/macros/*.v "${BENCH_RTL:-rtl}"/*.sv "${bench_files[@]}" "${extra_files[@]}")
 
 simulator=${SIMULATOR:-verilator}
 if [ "$simulator" = verilator ]; then
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 --top-module unbrx_tb \
-    "${libraries[@]}" -Mdir "$out/obj" -o unbrx_tb "${sources[@]}" > "$out/logs/build.log" 2>&1 \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 --top-module "$top" \
+    "${libraries[@]}" -Mdir "$out/obj" -o "$top" "${sources[@]}" > "$out/logs/build.log" 2>&1 \
     || { tail -30 "$out/logs/build.log"; exit 1; }
 fi
 
@@ -38,9 +42,9 @@ for run in "${runs[@]}"; do
   log="$out/logs/$name.log"
   start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
-    "$out/obj/unbrx_tb" $run +period_ns=12.0 > "$log" 2>&1
+    "$out/obj/$top" $run +period_ns=12.0 > "$log" 2>&1
   else
-    poppy sim --threads 4 --timescale 1ns/1ps --top unbrx_tb "${libraries[@]}" "${sources[@]}" $run \
+    poppy sim --threads 4 --timescale 1ns/1ps --top "$top" "${libraries[@]}" "${sources[@]}" $run \
       +period_ns=12.0 > "$log" 2>&1
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)

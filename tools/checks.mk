@@ -17,7 +17,7 @@ SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 CHECK_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(SRAM_NAMES:%=$(SRAM_HOME)/lef/%.lef)
 
-.PHONY: scan-sim floorplan-check gray-check marker-latency unit-tests
+.PHONY: scan-sim floorplan-check gray-check marker-latency unit-tests align-seeds align-seeds-ci
 
 # PLACED NETLIST AND DEF
 $(CHECK_BUILD)/unbrx_place.v $(CHECK_BUILD)/unbrx_place.def &: $(PLACED_DB)
@@ -180,3 +180,65 @@ marker-latency: $(SIM_MODELS) $(UNIT_SOURCES) tests/unit/lane_tb.sv
 	    result = (failed == 0 && NR == runs && worst <= limit) ? "pass" : "FAIL"; \
 	    printf "marker latency: %s, %d of %d runs failed\n", result, failed, runs; exit (result != "pass") }' \
 	  $(SIM_BUILD)/marker/figures.txt
+
+# ALIGN EXIT CRITERION
+# test=align of the top-level bench at many seeds, each with its own skews of 0 to 6 words, lane phases and lane
+# clocks within 100 ppm, and then at directed extremes from +skews= and +ppm=: one lane at 0 words against the
+# rest at 6 and the reverse, lane clocks at +100 and -100 ppm against each other, and both together. Every run
+# must pass and finish its capture within ALIGN_LIMIT core cycles of the first marker. The runs go to Poppy,
+# which starts in seconds where a Verilator build of the bench takes minutes. CI takes the first 16 seeds.
+ALIGN_SEEDS ?= $(shell seq 1 64)
+ALIGN_SIMULATOR ?= poppy
+ALIGN_DIRECTED_SEEDS ?= 1 2
+ALIGN_DIRECTED ?= skews=0:6:6:6 skews=6:0:0:0 ppm=100:-100:100:-100 ppm=-100:100:-100:100 \
+  skews=0:6:6:6,ppm=100:-100:-100:-100 skews=0:6:6:6,ppm=-100:100:100:100 \
+  skews=6:0:0:0,ppm=100:-100:-100:-100 skews=6:0:0:0,ppm=-100:100:100:100
+ALIGN_LIMIT ?= 50000
+ALIGN_BUILD := $(OWN_BUILD)/align
+comma := ,
+ALIGN_RUNS := $(ALIGN_SEEDS:%=test=align$(comma)seed=%) \
+  $(foreach seed,$(ALIGN_DIRECTED_SEEDS),$(ALIGN_DIRECTED:%=test=align$(comma)seed=$(seed)$(comma)%))
+
+align-seeds: $(UNIT_SOURCES) tb/unbrx_tb.sv
+	@mkdir -p $(ALIGN_BUILD)
+	@BENCH_BUILD=$(ALIGN_BUILD) SIMULATOR=$(ALIGN_SIMULATOR) tools/bench.sh $(ALIGN_RUNS) > $(ALIGN_BUILD)/bench.txt; \
+	  grep -E '^test=align.* (PASS|FAIL) ' $(ALIGN_BUILD)/bench.txt > $(ALIGN_BUILD)/runs.txt; \
+	  grep -v -E '^test=align.* (PASS|FAIL) | passed, ' $(ALIGN_BUILD)/bench.txt; \
+	  rm -f $(ALIGN_BUILD)/figures.txt; failed=0; count=0; \
+	  while read -r name result seconds unit; do \
+	    count=$$((count + 1)); log=$(ALIGN_BUILD)/logs/$$name.log; \
+	    cycles=$$(sed -n 's/^align: capture done \([0-9]*\) cycles after the first marker$$/\1/p' $$log); \
+	    skews=$$(sed -n 's/^align: skews \(.*\) words$$/\1/p' $$log); \
+	    clocks=$$(sed -n 's/^align: lane clocks \(.*\) ppm$$/\1/p' $$log); \
+	    if [ "$$result" != PASS ] || [ -z "$$cycles" ] || [ "$$cycles" -gt $(ALIGN_LIMIT) ]; then \
+	      result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%-52s %-4s %6s cycles  skews %-8s  clocks %-27s ppm %5s s\n' $$name $$result "$${cycles:--}" \
+	      "$$skews" "$$clocks" $$seconds; \
+	    [ $$result = PASS ] || grep -m3 'BENCH FAIL' $$log | sed 's/^/  /'; \
+	    [ -z "$$cycles" ] || [ "$$cycles" -le $(ALIGN_LIMIT) ] || echo "  over the limit of $(ALIGN_LIMIT) cycles"; \
+	    [ -z "$$cycles" ] || echo "$$name $$cycles $$seconds" >> $(ALIGN_BUILD)/figures.txt; \
+	  done < $(ALIGN_BUILD)/runs.txt; \
+	  failed=$$((failed + $(words $(ALIGN_RUNS)) - count)); \
+	  [ -s $(ALIGN_BUILD)/figures.txt ] || { echo "align seeds: FAIL, no run gave a figure"; exit 1; }; \
+	  awk -v limit=$(ALIGN_LIMIT) -v runs=$(words $(ALIGN_RUNS)) -v failed=$$failed ' \
+	    { seconds += $$3; if (NR == 1 || $$2 > worst) { worst = $$2; name = $$1 } } \
+	    END { \
+	      printf "align seeds: worst %d cycles after the first marker at %s, limit %d\n", worst, name, limit; \
+	      result = (failed == 0 && worst <= limit) ? "pass" : "FAIL"; \
+	      printf "align seeds: %s, %d of %d runs failed, %.1f s a run\n", result, failed, runs, seconds / NR; \
+	      exit (result != "pass") }' $(ALIGN_BUILD)/figures.txt
+
+align-seeds-ci:
+	@$(MAKE) --no-print-directory align-seeds ALIGN_SEEDS="$(shell seq 1 16)"
+
+# CLOCK GATES
+# A top around the bench that reads each gated unit's idle condition and gate enable inside the design, in the
+# four-state simulator. The sign-off mutant check cannot take it, because it builds on a flattened netlist.
+GATE_RUNS ?= test=frames,seed=8 test=admission,seed=6
+
+gate-check:
+	BENCH_BUILD=$(OWN_BUILD)/gates BENCH_TOP=unbrx_gates_tb BENCH_EXTRA=tb/unbrx_gates_tb.sv SIMULATOR=poppy \
+	  tools/bench.sh $(GATE_RUNS)
+
+.PHONY: gate-check
