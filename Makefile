@@ -136,8 +136,8 @@ early: $(BUILD)/$(TOP)_place.def
 	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
 
 # BENCH
-# The testbench, the lock and the design description; mutants once every run passes.
-BENCH_CHECKS ?= lock,design,bench,mutants
+# The testbench, the lock and the design description, coverage since RTL freeze, and mutants.
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run signoff/$(TOP).toml --only $(BENCH_CHECKS) --out build/signoff/bench
 
@@ -161,8 +161,8 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Each check runs in turn with its log in build/ci; the last line counts them.
-CI_CHECKS ?= model-test hypotheses-check unit-tests marker-latency sim-four-state bench place placed-check early \
-  floorplan-check scan-sim eqcheck
+CI_CHECKS ?= model-test hypotheses-check unit-tests marker-latency align-seeds-ci gate-check sim-four-state bench place \
+  placed-check early floorplan-check scan-sim eqcheck
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
@@ -197,8 +197,8 @@ FINAL_CHECKS := build/flow/final/checks
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which the record check holds later runs to.
 SIGNOFF_ARGS ?=
-OWN_CHECKS ?= route-clocks gray-check marker-latency scan-sim-final sim-four-state floorplan-check-final \
-  eqcheck-final
+OWN_CHECKS ?= route-clocks gray-check marker-latency align-seeds gate-check scan-sim-final sim-four-state \
+  floorplan-check-final eqcheck-final
 
 scan-sim-final: $(FINAL_DB)
 	$(MAKE) --no-print-directory scan-sim PLACED_DB=$(FINAL_DB) CHECK_BUILD=$(FINAL_CHECKS)

@@ -976,6 +976,43 @@ clock 24 mW (an estimate, since the SRAMs have typical views only). Fed at the 7
 the static drop is 0.77 mV, 0.04% of the supply. A chip top that feeds the straps only at their ends would see
 more, which the integration notes leave to its own budget.
 
+Clock gates
+~~~~~~~~~~~
+
+The detector, the engine and the demodulator run on copies of core_clk behind latch-based gates (``clock_gate``,
+an sdlclkp_4). A gate's enable is its unit's registered ``clock_request`` together with the events that wake the
+unit from the free-running side, and scan_en forces every gate open. The top level also holds the engine's gate
+open whenever CONTROL bit 2 is set, so the engine's clock stops only while the engine is disabled.
+
+A unit is idle when every condition of its row below holds. Once it has been idle for three core cycles, its gate
+enable must be low, so that no clock edge reaches it until a wake event comes. The demodulator needs all three
+cycles, because its open-slot flag and its clock request each follow the slot ring by one register.
+
+.. list-table:: Idle conditions of the gated units
+   :header-rows: 1
+
+   * - unit
+     - idle when
+     - wake events
+   * - detector
+     - phase IDLE, detection queue empty, no FFT test access under way, no wake event
+     - block_done, an FFT test request
+   * - engine
+     - CONTROL bit 2 low, and low in the top level's and the engine's copies of it, state IDLE, no CTX reload
+       pending, no CTX test access under way, detection queue empty, no wake event
+     - CONTROL bit 2 set or changed, queue_valid, a CTX test request
+   * - demodulator
+     - state IDLE, every slot free (so no copy is open and no frame waits or is being sent), no SOFT test access
+       under way, no wake event
+     - symbol_valid, a SOFT test request
+
+A gate that stays open while its unit is idle changes nothing at the ports and costs only power. The gate check
+(tb/unbrx_gates_tb.sv) is a top around the testbench that reads these conditions and the three enables inside the
+design at every falling edge of core_clk, and fails the run on an enable that is high after three idle cycles.
+``make gate-check`` runs it with ``+test=frames +seed=8`` and ``+test=admission +seed=6``. Sign-off cannot take
+it as an extra bench, because its mutant check simulates a flattened netlist that keeps none of the names that
+the gate check reads.
+
 Timing-critical paths
 ---------------------
 

@@ -18,7 +18,7 @@ the ports or registers show, and they stay.
      - ``received[40][0]`` reads as 1 where ``open_next`` is formed, so the demodulator's clock gate never closes
        once it has opened
      - no, power only
-     - survives
+     - caught by the gate check, which sign-off cannot run
    * - 10 (all)
      - ``scanning`` is set instead of cleared when the frame output takes a slot
      - frame order
@@ -29,7 +29,7 @@ the ports or registers show, and they stay.
      - survives
    * - 97 (control)
      - the case match for SEARCH_END is inverted in the logic of ``free_index``
-     - no, equivalent
+     - no, equivalent by reasoning, not proved
      - survives
    * - 106 (control)
      - ``high_running`` in the CIC comb loses its asynchronous reset but still clocks
@@ -73,8 +73,8 @@ Mutant 97 is named in the report by the ``step == 8'd0`` branch, but the mutated
 the state case. With it, ``free_index`` takes the lowest free context whenever ``step`` is 0 outside SEARCH_END and
 holds it in SEARCH_END. The last such cycle before an allocation is the first cycle of the search's last
 SEARCH_POST pass. The valid table changes only in SWEEP, in RESULT and at the allocation itself, so the value is
-the one that the design computes in SEARCH_END. The mutant is equivalent. The check's proof did not finish on a
-design of this size.
+the one that the design computes in SEARCH_END. The mutant is equivalent by this reasoning alone. It is not proved,
+because the check's proof did not finish on a design of this size, so it stays a survivor.
 
 Mutant 90 is covered twice over since r19. The top level opens the engine's gate whenever CONTROL bit 2 is set and
 while the bit differs from its one-cycle-late copy, so every change of the enable reaches ``enabled`` on the next
@@ -89,7 +89,49 @@ The one effect at the ports is where the slot ring stands when the demodulator w
 header symbol, the end of a copy's last payload symbol and the first beat of a waiting frame by up to 63 cycles.
 Neither the interface note nor the plan states these latencies. The one timing figure that the specification
 gives, symbol_cycles of the workload run, is 614,140 with and without the mutant. What is left is power, which
-the bench cannot see, so no check was added.
+the testbench cannot see from the ports.
+
+Gate check
+----------
+
+The plan now states when each gated unit is idle and that its gate enable must be low after three idle cycles
+(UNBRX plan, section Clock gates). A second top, ``unbrx_gates_tb``, holds the testbench and reads those
+conditions and the three enables inside ``dut`` at every falling edge of core_clk. A violation fails the run
+through the testbench's own BENCH FAIL line, and the run stops on ``$error``.
+
+We applied mutant 0 by hand to a copy of the RTL: in ``demodulator_slots``, ``open_next`` takes ``received[40]``
+with bit 0 forced to 1. On the RTL of commit 039f216 the frames run then fails as soon as the demodulator has
+finished its first symbol::
+
+    BENCH FAIL frames: gates: demodulator clock gate enable high after 3 idle cycles (1141836.0 ns, cycle 95153)
+    [1141836.0 ns] %Error: unbrx_gates_tb.sv:67: Assertion failed in unbrx_gates_tb.unnamedblk2: demodulator clock gate open while the unit is idle
+
+The admission run passes with the mutant, because the demodulator never works in it. It still checks the
+detector's gate, and the engine's gate while the run holds the engine off.
+
+The same runs pass on the unchanged RTL. In the frames run each of the three gates is seen to close after its unit
+has worked::
+
+    gates: engine clock gate closed 3 cycles into an idle spell (cycle 31)
+    gates: demodulator clock gate closed 3 cycles into an idle spell (cycle 95153)
+    gates: detector clock gate closed 3 cycles into an idle spell (cycle 110019)
+    frames: 580529 core cycles, 50398 register accesses
+    BENCH PASS
+
+Sign-off cannot take the gate check as an ``[[extra_bench]]``. Its design and bench checks pass with the entry,
+but its mutant check simulates a flattened netlist in which ``u_demodulator`` and every other name that the gate
+check reads are gone, so the build fails and the whole check with it (``signoff run signoff/unbrx.toml --only
+mutants`` with the entry in place)::
+
+    ERROR mutants      0 of 1 items passed, 151 s
+            error run: the bench does not build: %Error: tb/unbrx_gates_tb.sv:21:44: Can't find definition of 'u_demodulator' in dotted scope/variable: 'bench.dut.u_demodulator'
+
+The entry is therefore left out, and mutant 0 stays a survivor of the sign-off check. The gate check runs as
+``make gate-check`` in the four-state simulator, in CI and among the project's own scripts of ``make signoff``.
+With the mutant's RTL copy (``BENCH_RTL=`` on the bench script) it fails the same way there::
+
+    test=frames,seed=8           FAIL    2.4 s
+    BENCH FAIL frames: gates: demodulator clock gate enable high after 3 idle cycles (1141836.0 ns, cycle 95153)
 
 Figures
 -------

@@ -765,17 +765,79 @@ module unbrx_tb;
   endfunction
 
   // TEST: ALIGN
+  // Four signed integers, one for each lane, separated by commas or colons
+  function automatic bit lane_list(input string text, output int values [4]);
+    int  count;
+    int  value;
+    bit  negative;
+    bit  digits;
+    byte character;
+
+    count = 0;
+    value = 0;
+    negative = 1'b0;
+    digits = 1'b0;
+    for (int i = 0; i <= text.len(); i++) begin
+      character = i < text.len() ? text[i] : ",";
+      if (character >= "0" && character <= "9") begin
+        value = 10 * value + (character - "0");
+        digits = 1'b1;
+      end else if (character == "-" && !digits && !negative) begin
+        negative = 1'b1;
+      end else if ((character == "," || character == ":") && digits && count < 4) begin
+        values[count] = negative ? -value : value;
+        count++;
+        value = 0;
+        negative = 1'b0;
+        digits = 1'b0;
+      end else begin
+        return 1'b0;
+      end
+    end
+    return count == 4;
+  endfunction
+
+  function automatic bit in_range(input int values [4], input int low, input int high);
+    foreach (values[n]) begin
+      if (values[n] < low || values[n] > high) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // +skews= sets each lane's skew in words and +ppm= each lane clock's offset from LANE_PERIOD, positive for a
+  // faster clock. The seed's draws are made in any case, so the other lanes and the phases stay as without them.
   task automatic test_align();
     localparam int SAMPLES = 512;
     longint first_marker_cycle;
     longint latency;
+    string  text;
+    int     lane_ppm [4];
 
     watchdog_cycles = 120000;
     fill_stream_random();
     randomize_lane_clocks();
     randomize_lane_skews();
+    if ($value$plusargs("skews=%s", text)) begin
+      if (!lane_list(text, lane_skew) || !in_range(lane_skew, 0, 6)) begin
+        fail($sformatf("+skews=%s is not four skews of 0 to 6 words", text));
+      end
+    end
+    if ($value$plusargs("ppm=%s", text)) begin
+      if (!lane_list(text, lane_ppm) || !in_range(lane_ppm, -100, 100)) begin
+        fail($sformatf("+ppm=%s is not four clock offsets of -100 to 100 ppm", text));
+      end else begin
+        for (int n = 0; n < 4; n++) begin
+          lane_clock_period[n] = LANE_PERIOD * (1.0 - lane_ppm[n] * 1.0e-6);
+        end
+      end
+    end
     clear_lane_events();
     $display("align: skews %0d %0d %0d %0d words", lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3]);
+    $display("align: lane clocks %0.1f %0.1f %0.1f %0.1f ppm", 1.0e6 * (1.0 - lane_clock_period[0] / LANE_PERIOD),
+             1.0e6 * (1.0 - lane_clock_period[1] / LANE_PERIOD), 1.0e6 * (1.0 - lane_clock_period[2] / LANE_PERIOD),
+             1.0e6 * (1.0 - lane_clock_period[3] / LANE_PERIOD));
 
     write_register(CONTROL, CONTROL_RESET & ~CONDITIONER_ON);
     start_streams(0, 32'h7FFF_FFFF);
