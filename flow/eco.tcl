@@ -89,13 +89,15 @@ unset_case_analysis $scan_controls
 # loses its wires and is routed again, with the rest of the routing kept.
 set setup_margin 0.05
 set hold_margin 0.05
-repair_design
+set slew_margin 10
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 # A hold buffer on a long net can break the slew limit (0.88 ns into a register port flop in the first clean
-# sign-off), so slew is repaired once more, and hold again after it.
-repair_design
+# sign-off), so slew is repaired once more, and hold again after it. Sign-off's own extraction read a scan output
+# net's slew 6% above this session's, so slew and capacitance keep a 10% margin.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
