@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements
-and the plan. Each finding below was worked through as a concrete case, and the plan now carries its fix. A second
-reading of the plan found six more cases (S1 to S6), entered the same way.
+The findings R1 to R12 come from a review of the plan against the requirements before design work. Each was
+worked through as a concrete case, and the plan now carries its fix. A second reading of the plan found six more
+cases (S1 to S6), entered the same way. A reading of the signed-off build found two functional weaknesses (S7 and
+S8), each first shown failing on the frozen RTL and then fixed after the freeze.
 
 Bench runs are named by their plusargs (``test=align`` and so on, see tb/README.rst). Runs of the flow and of
 sign-off are named by their make target or sign-off check.
@@ -140,3 +141,22 @@ sign-off are named by their make target or sign-off check.
        with scan_mode high, so resets stay on the pin.
      - scan shift simulation; the capture mode (constraints/unbrx_capture.sdc) timed at placement and in every
        sign-off run
+   * - S7
+     - A tracking job refused by window admission during its payload freed its context but never ended its copy at
+       the demodulator, so the frame's SOFT slot stayed held and the frame was never sent.
+     - high
+     - The engine hands a refused track to the demodulator as an aborted symbol, which ends a copy in its payload
+       as symbol 41 does, without writing soft bits (UNBRX interface note, section Bursts and frames; UNBRX plan,
+       sections Engine and Demodulator).
+     - ``test=frames``, refused copy case (failed on the frozen RTL: the frame did not leave within 20,000
+       cycles); model test of a track refused in its payload; the engine and demodulator unit benches
+   * - S8
+     - A burst whose last track ended before the detector analysed that block was queued again and cost a failed
+       search of 8,192 cycles; many tracks ending in one symbol could break the 833,000-cycle budget at 64 tracked
+       bursts.
+     - high
+     - The engine frees a context only while the detector holds no block, so the block's analysis still sees the
+       burst's bins masked (UNBRX plan, sections Engine and Unit boundaries).
+     - ``test=frames``, last track case (failed on the frozen RTL: the burst was queued again from its block 83
+       and searched); model test of a burst not queued again after its last track; the detector and engine unit
+       benches

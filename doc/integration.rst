@@ -1,14 +1,15 @@
 UNBRX integration notes
 =======================
 
-UNBRX is a flat hard block for sky130hd (top module ``unbrx``) with a die of 3,258.40 x 2,046.40 um. It takes four
-16-bit lanes on the west edge, each on the clock of its own PHY, and sends frames east on a 32-bit valid/ready
-stream, with a request/acknowledge register port beside it. The core clock, reset and scan pins sit at the
-south-west corner, and the supply comes in on met5. What is seen at the ports and registers is specified in the
-interface note (doc/interface.rst), and the floorplan and clocking in the plan (doc/plan.rst).
+UNBRX is a flat hard block for sky130hd (top module ``unbrx``). It takes four 16-bit lanes on the west edge, each
+on the clock of its own PHY, and sends frames east on a 32-bit valid/ready stream, with a request/acknowledge
+register port beside it. The core clock, reset and scan pins sit at the south-west corner, and the supply comes in
+on met5. What is seen at the ports and registers is specified in the interface note (doc/interface.rst), and the
+floorplan and clocking in the plan (doc/plan.rst).
 
-The views below come from the routed database of the flow (``make handoff``). The block is not signed off yet:
-the README lists what is open.
+The views below are built by ``make handoff`` from the routed database of the signed-off build. Figures are from
+run signoff04 (``make signoff`` from a clean checkout, runs/signoff04_closure.rst) unless another run is named; the
+release run repeats that layout exactly (runs/release_1_0.rst).
 
 Hand-off views
 --------------
@@ -24,125 +25,154 @@ Hand-off views
      - the SRAMs' GDS merged in, pin shapes on datatypes 16 and 20
    * - LEF abstract
      - unbrx.lef
-     - occupied layers bloated, pins on met2, met3 and met5
-   * - Liberty timing model
+     - every layer up to met5 obstructed over the whole die, signal pins on met2 and met3, supply pins on met5
+   * - Liberty timing models
      - unbrx_ss.lib, unbrx_tt.lib, unbrx_ff.lib
-     - functional mode, one session per corner with that corner's extracted wires, without port drivers; the SRAMs'
-       paths rest on their typical-only view and are estimates
+     - functional mode only, one session per corner with that corner's extracted wires, without port drivers; the
+       SRAMs' paths rest on their typical-only view and are estimates
    * - routed netlist, with the scan chains
      - unbrx.v
      - filler, tap and diode cells left out
    * - SPEF
      - unbrx_ss.spef, unbrx_tt.spef, unbrx_ff.spef
      - the kit's max, nominal and min rules
-   * - SDC, functional mode
-     - unbrx_func.sdc
-     - written by the timer, with the port budgets' reference pins resolved and without port drivers
+   * - SDC
+     - unbrx_func.sdc, unbrx_shift.sdc, unbrx_capture.sdc
+     - one per mode, written by the timer after the tree with the port budgets' reference pins resolved and without
+       port drivers
+   * - manifest
+     - MANIFEST
+     - each file's size and SHA-256, the commit and the sign-off run of the build
 
-The committed SDCs (constraints/unbrx_func.sdc, unbrx_shift.sdc, unbrx_capture.sdc) source
-constraints/unbrx_common.tcl and, in functional mode, unbrx_ports.tcl and unbrx_crossings.tcl. Their port
-budgets call ``at_mean_arrival`` from the sign-off command's SDC procedures (/opt/signoff/sdc.tcl), which is why
-the hand-off SDC is the timer's flattened copy.
+The Liberty models are written with the functional SDC, where scan_mode and scan_en are held low, so they hold the
+functional arcs alone. Shift and capture must be timed flat at the chip top, with unbrx.v, the SPEF of each corner
+and unbrx_shift.sdc or unbrx_capture.sdc. The committed SDCs under constraints/ call the sign-off command's SDC
+procedures for their port budgets, so the chip top reads the written copies instead.
 
-Pins
-----
+Outline and pins
+----------------
 
-Signal pins are on met3 on the west and east edges and on met2 on the south edge. Coordinates are pin centres in
-r12, in um from the die's lower-left corner.
+The die is 3,258.40 x 2,046.40 um (6.668 mm2), fixed at RTL freeze, and the core 3,237.94 x 2,023.68 um from
+(10.12, 10.88) um. Signals use met1 to met4. The abstract obstructs met1 to met5 over the whole die, so the chip
+top routes nothing across the block and meets it only at its pins. The SRAMs lie inside the core with 10 um
+placement keep-outs, and no blockage reaches outside the die. Coordinates below are pin centres in um from the die's
+lower-left corner.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - pins, from south to north or west to east
+     - layer
      - span
      - pitch
    * - west, lane 0
      - lane_rst_n0, lane_data0[0] to [7], lane_valid0, lane_clk0, lane_marker0, lane_data0[8] to [15]
-     - y 529.4 to 681.0
-     - 8 um
-   * - west, lane 1
-     - the same for lane 1
-     - y 812.9 to 965.3
-     - 8 um
-   * - west, lane 2
-     - the same for lane 2
-     - y 1,097.2 to 1,248.8
-     - 8 um
-   * - west, lane 3
-     - the same for lane 3
-     - y 1,380.7 to 1,533.1
-     - 8 um
+     - met3
+     - y 527.34 to 679.66
+     - 7.48 um
+   * - west, lanes 1 to 3
+     - the same for each lane
+     - met3
+     - y 808.18 to 959.82, 1,088.34 to 1,240.66 and 1,369.18 to 1,520.82
+     - 7.48 um
    * - east, register port
      - reg_ack, reg_rdata[31] to [0], reg_wdata[31] to [0], reg_addr[13] to [0], reg_write, reg_req
-     - y 41.1 to 748.3
+     - met3
+     - y 41.14 to 748.34
      - 8.84 um
    * - east, frame stream
      - frame_ready, frame_last, frame_valid, frame_data[31] to [0]
-     - y 757.2 to 1,057.7
+     - met3
+     - y 757.18 to 1,057.74
      - 8.84 um
    * - south
      - core_clk, scan_clk, core_rst_n, scan_mode, scan_en, scan_in[0] to [11], scan_out[0] to [11]
-     - x 25.1 to 153.9
-     - 4.6 um
-
-The pin positions are set by the floorplan script from the macro rows, so they move if the die is resized. The
-chip top should take them from the LEF of the released run, not from this table.
+     - met2
+     - x 25.07 to 153.87
+     - 4.60 um
 
 Supplies
 --------
 
 The block has one supply pair, VDD and VSS, at 1.8 V. The SRAM macros' own supply pins (vccd1, vssd1) are tied to
-them inside the block, and at the chip top VDD and VSS join the 1.8 V core supply (vccd1, vssd1).
+them inside the block, and at the chip top VDD and VSS join the 1.8 V core supply.
 
-- The supply pins are the met5 straps, 1.6 um wide, running east-west over the whole core from x 10.12 to
-  3,271.52 um. VSS straps lie at y 24.48 um and every 27.2 um above it (75 straps), VDD straps 13.6 um above each
-  VSS strap (74 straps).
-- Below them the block has met4 straps every 27.14 um and met1 rails. Signals use met1 to met4 only.
-- sky130 has no layer above met5, so the chip top connects on met5 itself, either with straps laid exactly over the
-  block's (same net, same track) or at their east and west ends, about 10 um inside the die edge. The plan's
-  estimate of the grid (section Power) assumes that every strap is fed at both ends.
+- The supply pins are the 74 VDD and 74 VSS met5 straps, 1.6 um wide, running east-west over the whole core from
+  x 10.12 to 3,248.06 um. VSS straps lie at y 24.48 um and every 27.2 um above it, VDD straps 13.6 um above each
+  VSS strap.
+- Below them the block has met4 straps every 27.14 um and met1 rails.
+- sky130 has no layer above met5, so the chip top joins the straps on met5 itself, over their whole length or at
+  their ends.
 
-Static IR drop in the block is limited to 3% per rail, measured from these pins, with 4 mW for each of the nine
-SRAMs. In a hierarchy the limit is shared out between the levels, because their drops add. The block is flat, so
-its 3% covers its whole grid, and the chip top's drop up to the pins comes on top of it. The chip must fit that
-drop into what remains of its own budget. The block's grid check has not run yet.
+The static drop within the block is limited to 3% of the supply per rail. The sign-off run measured 0.77 mV (0.04%)
+with each rail fed along all 74 of its met5 pin shapes, which is how the check feeds a block. A chip top that feeds
+fewer points sees more. The plan's strap figures (section Power) give the met5 share alone: a strap of 58.1 ohm
+carrying its 1/74 share of the workload's 136 mW (about 1.0 mA) drops about 7 mV at its middle when fed at both
+ends, and about 30 mV at its far end when fed at one end only. These are estimates by hand, not a measured run, and
+come on top of the 0.77 mV below met5. The chip top must fit them into its own budget beside its drop up to the
+pins.
 
 Clocks
 ------
 
-.. list-table::
+Insertion is from the clock pin to the registers, on the extracted wires with the SDC's 5% derates
+(``make route-clocks``).
+
+.. list-table:: Clock insertion and skew (ns)
    :header-rows: 1
 
    * - clock
      - period
-     - insertion in the block
-     - skew in the block
+     - ss
+     - tt
+     - ff
+     - skew at ss, tt, ff
    * - core_clk
-     - 12.0 ns
-     - at most 3.8 ns at ss
-     - at most 0.7 ns
-   * - lane_clk0 to lane_clk3
-     - 38.14 ns, the fast end of 26.2144 MHz +/-100 ppm
-     - at most 3.0 ns
-     - at most 0.5 ns
+     - 12.0
+     - 2.88 to 3.65
+     - 1.60 to 2.04
+     - 1.09 to 1.39
+     - 0.66, 0.38, 0.26
+   * - lane_clk0
+     - 38.14
+     - 1.24 to 1.45
+     - 0.68 to 0.79
+     - 0.45 to 0.53
+     - 0.16, 0.08, 0.06
+   * - lane_clk1
+     - 38.14
+     - 1.09 to 1.31
+     - 0.59 to 0.71
+     - 0.40 to 0.47
+     - 0.17, 0.09, 0.06
+   * - lane_clk2
+     - 38.14
+     - 1.03 to 1.21
+     - 0.56 to 0.66
+     - 0.38 to 0.44
+     - 0.13, 0.08, 0.05
+   * - lane_clk3
+     - 38.14
+     - 1.49 to 1.81
+     - 0.81 to 0.99
+     - 0.54 to 0.65
+     - 0.23, 0.12, 0.08
    * - scan_clk
-     - 50.0 ns, shift only
+     - 50.0, shift only
+     - about 3.9 to the core registers
+     -
      -
      -
 
-Every core port budget counts from the mean arrival of core_clk at the registers on each side, because the packet
-processor's clock has matching insertion. The chip top must therefore drive the core_clk pin of this block and the
-clock root of the packet processor with equal delay, so that both register clocks arrive together. Any difference
-between them comes straight out of the port budgets below.
-
-On the routed and extracted database (route08 and the sign-off build from a clean checkout), core_clk reaches its
-registers after 2.92 to 3.64 ns at ss, 1.63 to 2.04 ns at tt and 1.10 to 1.39 ns at ff, with the SDC's 5% derates.
-The timing views (make handoff) carry these latencies in their arcs.
+The core port budgets count from the mean arrival of core_clk at the registers, because the packet processor's
+clock has matching insertion. The chip top must drive this block's core_clk pin and the packet processor's clock
+root so that both register clocks arrive together; any difference comes straight out of the port budgets below.
+The SDC's reference pins (one register at the mean arrival) carry this into the written constraints.
 
 The lane clocks are forwarded by the PHYs with their data, and each lane's budget counts from its clock's edge at
-the block's pin. The chip top routes each lane's clock and data with matched delay, so that this relation holds at
-the pins.
+the block's pin, so the lane insertion above only has to fit inside the lane's input window. The chip top routes
+each lane's clock and data with matched delay, so that this relation holds at the pins.
 
 Ports
 -----
@@ -169,12 +199,7 @@ of 0.0 means that the block meets hold against zero external delay.
      -
      - 4.8 and 0.0 ns
      - mean core_clk arrival at the registers
-   * - frame_ready
-     - core_clk
-     - 6.0 and 0.0 ns
-     -
-     - mean core_clk arrival
-   * - reg_req
+   * - frame_ready, reg_req
      - core_clk
      - 6.0 and 0.0 ns
      -
@@ -205,8 +230,10 @@ of 0.0 means that the block meets hold against zero external delay.
      -
      -
 
-In shift mode every input gets 10.0 ns and every output 10.0 ns on scan_clk. The scan ports are held constant in
-functional mode, and their functional budgets only keep every path constrained.
+In capture the ports keep these budgets, each on its own functional clock, with the lane inputs counted from the
+mean arrival of their lane clock. In shift every input and every output gets 10.0 ns (and 0.0 ns minimum) on
+scan_clk, from its mean arrival at the core registers. The scan ports are held constant in functional mode, and
+their functional budgets only keep every path constrained.
 
 Every input is assumed to be driven by sky130_fd_sc_hd__buf_4, and every output to drive 20 fF, with a slew limit of
 0.75 ns. A stronger driver or a smaller load is safe. A longer wire at the chip top needs a buffer near the pin, or
@@ -218,28 +245,62 @@ Register port
 reg_addr, reg_write and reg_wdata must be stable from two core cycles before reg_req rises until reg_ack rises. The
 block's constraints give these inputs two cycles for setup and keep their hold check at the launching edge, and
 the testbench asserts the rule. The chip top must keep the same two-cycle multicycle path on its side of these
-signals. reg_req itself is timed as a single-cycle input.
+signals and hold them until the acknowledge. reg_req itself is timed as a single-cycle input.
 
 Resets
 ------
 
-- core_rst_n is asserted and released asynchronously. It must stay low for at least 160 ns with the lane clocks
-  running, so that every lane's write side is cleared before the core's read side leaves reset.
-- lane_rst_nN comes from lane N's PHY at any time, with no order against the core reset. It resets that lane only,
-  which then becomes absent and rejoins at its first marker while the other lanes go on.
-- reg_ack and frame_valid stay low during a core reset, and a request that is high in the first cycle after it ends
-  is answered normally.
+.. list-table::
+   :header-rows: 1
 
-The cycle counts of each reset are in the interface note, section Resets. In scan_mode every domain takes its reset
-from core_rst_n and the lane reset pins are ignored, so the tester holds core_rst_n high while it shifts.
+   * - domain
+     - reset pin
+     - sequence
+   * - core
+     - core_rst_n
+     - Asserted asynchronously, released through a two-flop synchronizer on core_clk. Hold it low for at least
+       160 ns (four lane cycles) with the lane clocks running, so that every lane's write side is cleared before
+       the core's read side leaves reset. reg_ack and frame_valid stay low during the reset, and a request that is
+       high in the first cycle after it is answered normally. Memory contents are kept.
+   * - lane N
+     - lane_rst_nN
+     - From lane N's PHY at any time, in any order against the core reset. Asserted asynchronously, released on
+       lane_clkN through a two-flop synchronizer. The lane becomes absent and rejoins at its first marker two core
+       and two lane cycles after both sides are out of reset, while the other lanes go on.
+
+The cycle counts are in the interface note, section Resets. In scan_mode every domain takes its reset from
+core_rst_n and the lane reset pins are ignored, so the tester holds core_rst_n high while it shifts and captures.
 
 Scan
 ----
 
-The scan ports are scan_clk, scan_mode, scan_en, scan_in[11:0] and scan_out[11:0], all at the south-west corner.
-In functional use scan_mode and scan_en are tied low, and scan_in may be tied to either level.
+The scan ports are scan_clk, scan_mode, scan_en, scan_in[11:0] and scan_out[11:0], all on the south edge. In
+functional use scan_mode and scan_en are tied low, and scan_in may be tied to either level.
 
-.. list-table::
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - domain and functional clock
+     - flops
+   * - 0 to 3
+     - scan_in[N], scan_out[N]
+     - lane N, lane_clkN
+     - 315 each
+   * - 4
+     - scan_in[4], scan_out[4]
+     - core, core_clk
+     - 1,295
+   * - 5 to 11
+     - scan_in[N], scan_out[N]
+     - core, core_clk
+     - 1,296 each
+
+Every chain shifts on scan_clk, which the clock multiplexers select in all five domains with scan_mode and scan_en
+high. No chain crosses a domain. Loading the longest chain takes 65 us at 20 MHz (scan_clk's 50 ns period).
+
+.. list-table:: Test modes
    :header-rows: 1
 
    * - mode
@@ -253,18 +314,34 @@ In functional use scan_mode and scan_en are tied low, and scan_in may be tied to
    * - shift
      - 1
      - 1
-     - scan_clk in all five domains, at up to 20 MHz
+     - scan_clk in all five domains
    * - capture
      - 1
      - 0
      - one functional clock pulsed at a time
 
-There are 12 chains. Chains 0 to 3 hold lanes 0 to 3 (315 flops each in r12) and chains 4 to 11 the core domain
-(1,379 or 1,380 flops). No chain crosses a domain. Loading the longest chain takes 69 us at 20 MHz.
+The capture procedure is:
 
-- scan_mode and scan_en may change only while all clocks are stopped, because the clock multiplexers can pulse when
-  their select changes.
-- Capture must pulse one functional clock at a time, because the paths between domains are timed only as
-  crossings.
-- Capture is timed as a mode of its own (constraints/unbrx_capture.sdc); shift-mode timing has not been checked
-  at the layout yet.
+1. With all clocks stopped and core_rst_n high, set scan_mode and scan_en high and shift the pattern in on
+   scan_clk.
+2. Stop scan_clk and set scan_en low. scan_mode stays high.
+3. Pulse one functional clock once: core_clk, or one of lane_clk0 to lane_clk3. The other clocks stay stopped.
+4. Stop the clocks, set scan_en high and shift the result out on scan_clk while the next pattern shifts in.
+
+scan_mode and scan_en may change only while all clocks are stopped, because the clock multiplexers can pulse when
+their select changes. Capture must pulse one functional clock at a time, because paths between domains are timed
+only as crossings. The shift simulation on the routed netlist passes all 12 chains (``make scan-sim-final``).
+
+Left to the chip top
+--------------------
+
+The block-level sign-off did not cover these, and the chip top must:
+
+- The SRAM macros' insides. drc and lvs take the kit's SRAMs as black boxes and check only their pins and the
+  spacing to their metal.
+- SRAM timing and power beyond their typical-only views. Every path through an SRAM carries a 10% derate on its
+  typical view, and the timing and power figures that touch the SRAMs are estimates.
+- Metal fill and density. The block carries no fill, and its sign-off runs without the kit's density rules. Fill
+  is left to the chip top, because the density rules are judged in windows that cross the block's edge and its
+  neighbours, and the chip's own fill and density run covers the block in place. The block's met1 to met4 use is
+  low over the SRAMs, so the fill there must keep off the SRAMs' own obstructions.
