@@ -8,8 +8,8 @@ on met5. What is seen at the ports and registers is specified in the interface n
 floorplan and clocking in the plan (doc/plan.rst).
 
 The views below are built by ``make handoff`` from the routed database of the signed-off build. Figures are from
-run signoff04 (``make signoff`` from a clean checkout, runs/signoff04_closure.rst) unless another run is named; the
-release run repeats that layout exactly (runs/release_1_0.rst).
+run signoff04 (``make signoff`` from a clean checkout of commit ``1e91007``, runs/signoff04_closure.rst) unless
+another run is named.
 
 Hand-off views
 --------------

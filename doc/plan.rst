@@ -194,8 +194,8 @@ demodulator's result, or frees the context when the demodulator releases it.
 
 A context is freed only while the detector is idle, that is, while it holds no block that it has taken and not yet
 finished flagging. This applies to every release: the end of a burst, a copy dropped at its header, a bad header
-and a track refused by admission. Until then the context stays valid and its bins stay in the mask. We need the
-wait because a burst's last track becomes ready when its last block is written, which is also when the detector
+and a track refused by admission. Until then the context stays valid and its bins stay in the mask. The wait is
+needed because a burst's last track becomes ready when its last block is written, which is also when the detector
 takes that block. Without it a short track would clear the burst's bins before the detector flags the block, whose
 second half still holds the burst, and the burst would be queued again at the cost of a failed search. The wait
 lasts at most one detector pass per block.
@@ -476,7 +476,7 @@ earliest, so the array's path has more than 17 ns to spare under the same bound.
 
 The bits of each Gray bus must also arrive within 1.5 ns of each other. Only one bit changes per step, and steps
 are at least 24 ns apart (the write side advances at most once a lane cycle, the read side at most every second
-core cycle), so a spread of 1.5 ns keeps every change clear of the next. Our own script reports the delay and
+core cycle), so a spread of 1.5 ns keeps every change clear of the next. The project's own script reports the delay and
 spread of each bus per corner from the routed database.
 
 The read pointer breaks the one-bit rule in one case. A flush after an overflow moves it to the synchronized write
@@ -698,8 +698,8 @@ Macros
 Logic band
 ~~~~~~~~~~
 
-The logic lies in the band between the rows, y 463.10 to 1,599.06 um (1,136 um high). We place the lane
-receivers, the deskew and the conditioner at its west end, the buffer controller and read multiplexer at the
+The logic lies in the band between the rows, y 463.10 to 1,599.06 um (1,136 um high). The lane
+receivers, the deskew and the conditioner sit at its west end, the buffer controller and read multiplexer at the
 banks' centre, the engine along the north row towards CTX, the detector above FFT, and the demodulator, frame
 output and register port at the east end below SOFT.
 
@@ -816,7 +816,7 @@ Clock structure
 ---------------
 
 core_clk enters at the south-west corner, far from most of its sinks, and its insertion may not exceed 3.8 ns at ss,
-which matches the packet processor's. We follow the multi-tap scheme of the reference document "Structured Clocks:
+which matches the packet processor's. The structure follows the multi-tap scheme of the reference document "Structured Clocks:
 H-Tree & Multi-Tap" (sections Multi-Tap Clock Flow and Building an Early Clock). A fixed trunk and H-tree carry the
 clock to 32 taps, and a local tree below each tap, rebuilt on every run, reaches the sinks. The trunk and H-tree are
 built by script right after the floorplan (flow/clock_trunk.tcl) and marked do-not-touch.
@@ -947,7 +947,9 @@ Scan is full. After the floorplan every flop is rebuilt as its scan twin with SC
 - No chain ends on a synchronizer's first stage, which would put a metastable flop on scan_out.
 - The reset synchronizers stay on their chains, which the scan_mode bypass of the resets makes safe.
 
-The longest chain takes 1,380 x 50 ns = 69 us to load at 20 MHz.
+The longest chain took 1,380 x 50 ns = 69 us to load at 20 MHz in r12. In the signed-off build (run signoff04) the
+core chains hold 1,295 (chain 4) and 1,296 flops (chains 5 to 11) and the lane chains 315 each, so loading takes
+1,296 x 50 ns = 65 us.
 
 The shift simulation (make scan-sim, and make scan-sim-final on the routed netlist) runs in shift mode with the
 lane resets asserted. It floods every chain with zeros, ones and zeros, measures each chain's length, and then

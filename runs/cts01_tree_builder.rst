@@ -26,7 +26,7 @@ gate output it was given, even for 16 flops in a 60 um cluster, and it also put 
 Trials
 ------
 
-We tried the builder's own options on the same database before giving up on it (its options and messages are
+The builder's own options were tried on the same database before it was set aside (its options and messages are
 in ``tools/clock_tree.rst``). None of these trials is part of the flow.
 
 .. list-table:: core_clk at ss, 5% derates (ns)

@@ -1,7 +1,7 @@
 Early clock on the first floorplan
 ==================================
 
-We built the core_clk trunk and H-tree by script on the floorplan of the RTL at P = 2 (12,294 flops) and ran
+The core_clk trunk and H-tree were built by script on the floorplan of the RTL at P = 2 (12,294 flops) and ran
 the flow on through detailed placement. The insertion report is written in the floorplan step
 (``2_early_clock.rpt`` among the flow's reports). It propagates core_clk in functional mode at ss_100C_1v60
 with the SDC's 5% late derate, from placement parasitics, with the trunk and H-tree nets taken on met3 and met4
@@ -102,7 +102,7 @@ The local trees therefore get 1.10 ns at ss. That is the tap buffer (0.22 ns) an
 Trial of the local trees
 ------------------------
 
-To see whether the leaves fit, we let the tree builder grow trees below the loaded tap nets and the three gate
+To see whether the leaves fit, the tree builder grew trees below the loaded tap nets and the three gate
 outputs of the placed database (clkbuf_16, _8 and _4, clusters of 16). This trial is not part of the flow.
 
 .. list-table:: Latency at ss after the trial trees, functional mode (ns)

@@ -2,9 +2,9 @@ Surviving mutants after r21
 ===========================
 
 The sign-off mutant check on the r21 RTL caught 28 of 30 mutants over all modules and 17 of 20 in control logic.
-Five survived. For each we looked up the mutated bit in the check's netlist (``mutated.v``), because the report
-line names the statement around it and not always the bit itself, and then worked out what it changes at the
-ports. Two survivors break behaviour that the specification states and are now caught. Three change nothing that
+Five survived. For each, the mutated bit was looked up in the check's netlist (``mutated.v``), because the report
+line names the statement around it and not always the bit itself, and what it changes at the
+ports was worked out. Two survivors break behaviour that the specification states and are now caught. Three change nothing that
 the ports or registers show, and they stay.
 
 .. list-table::
@@ -99,7 +99,7 @@ The plan now states when each gated unit is idle and that its gate enable must b
 conditions and the three enables inside ``dut`` at every falling edge of core_clk. A violation fails the run
 through the testbench's own BENCH FAIL line, and the run stops on ``$error``.
 
-We applied mutant 0 by hand to a copy of the RTL: in ``demodulator_slots``, ``open_next`` takes ``received[40]``
+Mutant 0 was applied to a copy of the RTL: in ``demodulator_slots``, ``open_next`` takes ``received[40]``
 with bit 0 forced to 1. On the RTL of commit 039f216 the frames run then fails as soon as the demodulator has
 finished its first symbol::
 

@@ -1,8 +1,8 @@
 Own checks: Gray buses, marker latency, scan shift and unit benches
 ===================================================================
 
-Four targets of the specification are not measured by the sign-off command, so we check them with scripts of
-our own: the delay and spread of the eight Gray pointer buses per corner, the marker-to-aligned-sample latency,
+Four targets of the specification are not measured by the sign-off command, so the project checks them with scripts of
+its own: the delay and spread of the eight Gray pointer buses per corner, the marker-to-aligned-sample latency,
 the scan shift through every chain with both values through the reset synchronizers (design review finding R8),
 and the unit testbenches. Each is a make target, and each was seen to fail on a bad input.
 
@@ -45,7 +45,7 @@ counted from the late clock arrival at its own source, so the launch skew within
 check fails on a delay over 6.0 ns, a spread over 1.5 ns, fewer or more than 8 buses, a bus without all 5 bits,
 a bus net without parasitics, a missing SPEF, or any input that cannot be read.
 
-No routed database or extracted SPEF exists yet. We ran the check on the tree stage's ``4_cts.odb`` with
+No routed database or extracted SPEF exists yet. The check ran on the tree stage's ``4_cts.odb`` with
 ``PARASITICS=placement``, which the report states in its heading, so every figure below is a placement
 estimate::
 
@@ -82,7 +82,7 @@ Almost all of the delay is the source flop's clock to Q, because each first stag
 For lane 0 bit 3 the timer's own path report gave 0.91 ns at ss, and the script 0.912 ns.
 
 The SPEF path was tried with the same estimates written as SPEF (``estimate_parasitics -spef_file``), one file
-for all three corners. It gave the same figures. We then made three bad inputs:
+for all three corners. It gave the same figures. Three bad inputs followed:
 
 - The SPEF with 15 kOhm and 0.2 pF added to the net of lane 2 ``write_gray[1]``. That bit took 4.152 ns at ss
   against 0.885 to 0.944 ns for the others, and the bus failed on its spread at every corner::
@@ -188,8 +188,8 @@ passed, and every flop held 0 and 1. The reset_sync flops are these:
     flops that held 0 and 1: 11626 of 11626
     scan shift: 12 passed, 0 failed
 
-The routed netlist does not exist yet. As a stand-in for another layout we wrote the netlist of ``4_cts.odb`` and
-ran it with ``SCAN_NETLIST`` and the same chain list. All 12 chains passed, so the tree stage left the chains as
+The routed netlist does not exist yet. As a stand-in for another layout, the netlist of ``4_cts.odb`` was written and
+run with ``SCAN_NETLIST`` and the same chain list. All 12 chains passed, so the tree stage left the chains as
 they were stitched. Three bad chain lists failed:
 
 .. list-table:: Bad chain lists on the placed netlist

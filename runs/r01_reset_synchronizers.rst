@@ -17,7 +17,7 @@ The synchronizer sat at (19, 193) um, beside the south-west reset pin. Its outpu
 domain wherever the driver stands, so only the pin net pulled it, and the 6 ns bound on core_rst_n held it
 there. The lane synchronizers sat in the same corner, far from their lanes.
 
-We now fix the synchronizers in the floorplan where their resets fan out: the core one inside the band and
+The synchronizers are now fixed in the floorplan where their resets fan out: the core one inside the band and
 each lane one beside its lane's pins (``flow/floorplan.tcl``, reset synchronizers).
 
 .. list-table::

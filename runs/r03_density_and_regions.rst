@@ -9,10 +9,10 @@ their pins, and the core reset synchronizer, fixed in the middle of the band, wa
     u_clock_reset.u_core_reset_sync.stage2$_DFF_PN0_/RESET_B    6.38    5.58    0.81 (MET)
     u_lane_rx3.u_lane_reset_copy.stage1$_DFF_PP0_/D              5.67    4.56    1.11 (MET)
 
-We tried two changes, each from the same floorplan:
+Two changes were tried, each from the same floorplan:
 
 - A lower density (0.35, r04) spread the cells over the band. The wires grew, repair added 1,700 cells and
-  the setup slack fell to 0.01 ns. We keep 0.55.
+  the setup slack fell to 0.01 ns. The density stays at 0.55.
 - A region per lane beside its pins (r05), holding that lane's registers. The reset copies came down to
   2.5 ns and the lanes, deskew and conditioner moved to the west end as planned. The core reset synchronizer
   in the middle of the band then missed its 6 ns bound (6.82 ns).

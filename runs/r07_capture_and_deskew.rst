@@ -9,7 +9,7 @@ macros' own load limit, and slew misses behind them::
 
 The bank capture registers had been placed in the logic cluster, up to 1.5 mm from banks 0 and 3, with
 three buffers on each read bit. Read data leaves a macro after the falling edge, so the capture register
-belongs beside the read pins. We added a region 10 to 40 um beyond each macro's read edge that holds its
+belongs beside the read pins. A region was added 10 to 40 um beyond each macro's read edge that holds its
 wrapper's read_data registers (r08). Every macro's read path then had 3.9 ns or more to spare at ss, and
 only the bank 0 and 3 bit 0 pins stayed over the limit.
 

@@ -9,7 +9,7 @@ placement. The placed setup WNS at ss fell to -9.21 ns, all on the lane chains' 
 
 The functional SDC gave every scan port half the core period on core_clk. Chains 0 to 3 end on lane
 registers, so their scan outputs were timed from a lane clock to core_clk, and the second line is a lane
-storage array register reaching scan_out[2] under the crossing bound. We now budget each scan port on its
+storage array register reaching scan_out[2] under the crossing bound. Each scan port is now budgeted on its
 own chain's clock: scan_in and scan_out 0 to 3 get half the lane period (19.07 ns) on lane_clk0 to 3, and
 the core chains and scan control pins half the core period on core_clk.
 

@@ -6,7 +6,7 @@ The floorplan check failed its keep-out rule on r15: repair buffers stood within
     FAIL keep-outs: _26665_ within 5 um of u_demodulator.u_soft_memory.u_macro; rebuffer11293 within 5 um ...
 
 Tap insertion cuts the rows beside each macro, but not a row that already holds a fixed cell, and the lane
-reset synchronizers are fixed before taps go in. We put a hard placement blockage of 10 um around every macro
+reset synchronizers are fixed before taps go in. A hard placement blockage of 10 um now lies around every macro
 (r16). Detailed placement then stopped on two taps of those uncut rows that lay under a blockage
 (DPL-0033); the tap script now removes taps under a hard blockage, since no cell can be placed beside them (r17).
 

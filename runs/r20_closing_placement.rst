@@ -2,8 +2,8 @@ Placed timing closed at ss (r20, r21)
 =====================================
 
 r19 missed setup by 0.166 ns on paths from the detector's bin under decision, through its comparison with all 64
-queue entries, into the suppressed counter. We registered the comparison before the decision and gave the
-decision a tenth step per bin, 512 cycles more per 416,667-cycle block (r20). core_clk then held 0.75 ns of slack,
+queue entries, into the suppressed counter. The comparison is now registered before the decision, and the
+decision has a tenth step per bin, 512 cycles more per 416,667-cycle block (r20). core_clk then held 0.75 ns of slack,
 and the only miss left was the 6.0 ns bound from lane 1's storage array into the deskew's head register:
 
     u_deskew.view_head[33]$_DFFE_PP_/D (sky130_fd_sc_hd__sedfxtp_1)    4.95    5.12   -0.17 (VIOLATED)
