@@ -9,7 +9,9 @@ floorplan and clocking in the plan (doc/plan.rst).
 
 The views below are built by ``make handoff`` from the routed database of the signed-off build. Figures are from
 run signoff04 (``make signoff`` from a clean checkout of commit ``1e91007``, runs/signoff04_closure.rst) unless
-another run is named.
+another run is named. Release 1.0 is commit ``3c5b9b6``: its run release_1_0 passed the sign-off command's release
+bars with the same layout and figures, and built the views below, whose sizes and checksums its manifest lists
+(runs/release_1_0.rst).
 
 Hand-off views
 --------------

@@ -43,3 +43,4 @@ signoff03,rtl,signoff,0.272,0.000,0.099,n/a,0,655820,48535,make signoff from a c
 route10,rtl,route,0.442,0.000,0.535,n/a,0,653948,48400,lane root delay cells removed and lane registers listed as pin-timed offsets: lanes 1.23-1.69 ns; 153 hold buffers (208)
 route11,rtl,route,0.700,0.000,0.025,n/a,0,n/a,n/a,after the RTL fix (36861 cells); slew and capacitance repaired with a 10% margin in the ECO: worst slew 0.505 ns at ss (a scan output net read 0.771 ns over 0.75 without); signoff --only slack clocks sdc electrical pass
 signoff04,rtl,signoff,0.700,0.000,0.025,n/a,0,653926,49190,make signoff --record from a clean checkout of 1e91007: SIGNOFF PASS in func shift and capture at ss tt and ff; every own script passes; lock not compared (clone outside the parent folder)
+release_1_0,rtl,signoff,0.700,0.000,0.025,n/a,0,653926,49190,make signoff --release and make handoff from a clean checkout of 3c5b9b6: SIGNOFF PASS with the release bars (30 passed; lock and record pass); layout equal to signoff04

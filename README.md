@@ -17,13 +17,22 @@ are left out of the picture.
 
 ## Release 1.0
 
-Release 1.0 is to be built from a clean checkout with the sign-off command's release bars and `make handoff`,
-and recorded in runs/release_1_0.rst. Until that record lands, the signed-off build is signoff04 below.
+Release 1.0 is commit `3c5b9b6`. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--release` (the sign-off
+command with its release bars) gave SIGNOFF PASS with 30 checks passed, the lock and record checks among them, and
+every own script passing; `make handoff` then built every hand-off view and the manifest (run release_1_0,
+runs/release_1_0.rst). Its layout is byte for byte that of signoff04, and its figures are the table's below.
+
+Closed: every target of the requirements in the table below, in the func, shift and capture modes at ss, tt and
+ff, with DRC, LVS and antennas clean; the hand-off views for the chip top (doc/integration.rst). Open: the items
+listed under "What is closed and what is open", none of which fails a check: SRAM figures are estimates, fill and
+density are the chip top's, 41 RTL compare points rest on random cycles, three mutants survive, and the worst hold
+slack is +0.025 ns.
 
 ## Targets and results
 
 Figures come from run signoff04: `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit `1e91007`
-(runs/signoff04_closure.rst), which gave SIGNOFF PASS, at HYPOTHESES = 1. Timing is from extracted parasitics with
+(runs/signoff04_closure.rst), which gave SIGNOFF PASS, at HYPOTHESES = 1. The release run release_1_0 at commit
+`3c5b9b6` measured the same figures (runs/release_1_0.rst). Timing is from extracted parasitics with
 5% OCV and the specification's uncertainty: max RC at ss_100C_1v60, min RC at ff_n40C_1v95, nominal at
 tt_025C_1v80. SRAM timing and power rest on the kit's typical-only Liberty, with a 10% derate on its cells, and are
 estimates. The own scripts named in the last column ran in the same build.
@@ -102,7 +111,8 @@ Open:
 - The worst hold slack is +0.025 ns, on reg_wdata[21] in shift at ff; it passes but has little margin.
 - SRAM timing and power rest on typical-only views and are estimates. Metal fill is not inserted and density is
   not checked in the block: fill is left to the chip top (doc/integration.rst, section Left to the chip top).
-- The lock check was not compared in signoff04 (the clone lay outside the project's parent folder).
+- The lock check had nothing to compare in signoff04 (the clone lay outside the project's parent folder); the
+  release run compared it and passed.
 
 ## RTL freeze
 
@@ -134,7 +144,7 @@ checks. A run of `.ci/run` with an empty HOME in a fresh clone of commit `aa7b1e
 | `make cts` | the clock tree stage, with the clock insertion and skew check on placement parasitics |
 | `make final` | routing, the ECO stage, fill and the final database, DEF, netlist and GDS in build/flow/final |
 | `make spef`, `make route-report` | extraction at ss, tt and ff, and routed timing at each corner |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC in build/handoff |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, the func, shift and capture SDC and a MANIFEST in build/handoff |
 | `make signoff` | everything above from the committed files, the project's own scripts, then `signoff run` in every mode and corner |
 | `make own-checks` | the project's own scripts on the routed database: clocks, Gray buses, marker latency, the align criterion over 64 seeds and 8 directed cases, the clock gate check, scan shift, four-state bench, floorplan targets, equivalence |
 | `make bench`, `make early` | `signoff run --only lock,design,bench,coverage,mutants`, and `signoff run --early` on the placed DEF |
