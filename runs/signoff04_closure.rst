@@ -29,7 +29,7 @@ Own scripts::
 Sign-off::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the locked limits were not beside the clone, so nothing was compared)
     N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 9 s
