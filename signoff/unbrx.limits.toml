@@ -8,6 +8,8 @@ ir_drop_pct = 3.0                  # per rail
 [power]
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
+from_ns = "symbol_start_ns"        # power over the symbol at full load: 64 tracked bursts and the new detections
+to_ns = "symbol_end_ns"
 
 [routing]
 top_layer = "met4"                 # signals met1-met4
@@ -102,3 +104,14 @@ min = 0
 figure = "die_area_um2"            # outline at 46% starting utilization, 1.6:1: 3,258.40 x 2,046.40 um, fixed at RTL freeze
 min = 6660000
 max = 6670000
+
+# POWER RECOVERY (release 1.1): the standard cells' power over the symbol at full load, about a quarter below the
+# 65.6 mW that release 1.0 draws over the same window (71.5 mW of SRAMs), with the SRAMs' share not raised
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 50.0
+
+[[goal]]
+figure = "macro_power_mw"
+max = 72.0
