@@ -2,6 +2,7 @@
 module conditioner (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,          // opens every clock gate of the unit for scan
   input  logic        sample_valid,
   input  logic [63:0] sample_data,
   input  logic        sample_block_start,
@@ -30,13 +31,18 @@ module conditioner (
   logic [63:0] sample;
   logic [4:0]  active;                 // integrator stage k is adding in active[k]
   logic [7:1]  decimation_step;
-  logic [3:0]  slot;                   // free-running, paces the rings
+  logic [3:0]  slot;                   // free-running, indexes the delay and history arrays
   logic        decimation_ends_block;
 
   logic [19:0] chain_low [2];
   logic [19:0] chain_high [2];
   logic [19:0] decimated_low [CHANNELS];
   logic [19:0] decimated_high [CHANNELS];
+  logic        sample_clock;
+  logic        decimated_low_write;
+  logic        decimated_low_clock;
+  logic        decimated_high_write;
+  logic        decimated_high_clock;
 
   logic        cic_valid;
   logic [71:0] cic_values;
@@ -81,7 +87,14 @@ module conditioner (
     end
   end
 
-  always_ff @(posedge clock) begin
+  clock_gate u_sample_clock_gate (
+    .clock       (clock),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gated_clock (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
     if (accept) begin
       sample <= sample_data;
     end
@@ -95,7 +108,9 @@ module conditioner (
     conditioner_integrator u_integrator (
       .clock       (clock),
       .reset_n     (reset_n),
+      .test_enable (test_enable),
       .active      (active),
+      .phase       (slot[0]),
       .sample      (sample[32 * g + 16 * slot[0] +: 16]),
       .low_result  (chain_low[g]),
       .high_result (chain_high[g])
@@ -103,12 +118,34 @@ module conditioner (
   end
 
   // DECIMATION
-  always_ff @(posedge clock) begin
-    for (int g = 0; g < 2; g++) begin
-      if (decimation_step[5] | decimation_step[6]) begin
+  assign decimated_low_write = decimation_step[5] | decimation_step[6];
+  assign decimated_high_write = decimation_step[6] | decimation_step[7];
+
+  clock_gate u_decimated_low_clock_gate (
+    .clock       (clock),
+    .enable      (decimated_low_write),
+    .test_enable (test_enable),
+    .gated_clock (decimated_low_clock)
+  );
+
+  clock_gate u_decimated_high_clock_gate (
+    .clock       (clock),
+    .enable      (decimated_high_write),
+    .test_enable (test_enable),
+    .gated_clock (decimated_high_clock)
+  );
+
+  always_ff @(posedge decimated_low_clock) begin
+    if (decimated_low_write) begin
+      for (int g = 0; g < 2; g++) begin
         decimated_low[2 * g + int'(slot[0])] <= chain_low[g];
       end
-      if (decimation_step[6] | decimation_step[7]) begin
+    end
+  end
+
+  always_ff @(posedge decimated_high_clock) begin
+    if (decimated_high_write) begin
+      for (int g = 0; g < 2; g++) begin
         decimated_high[2 * g + int'(!slot[0])] <= chain_high[g];
       end
     end
@@ -118,6 +155,7 @@ module conditioner (
   conditioner_comb u_comb (
     .clock          (clock),
     .reset_n        (reset_n),
+    .test_enable    (test_enable),
     .slot           (slot),
     .start          (decimation_step[7]),
     .block_end      (decimation_ends_block),
@@ -132,6 +170,7 @@ module conditioner (
   conditioner_fir u_fir (
     .clock         (clock),
     .reset_n       (reset_n),
+    .test_enable   (test_enable),
     .slot          (slot),
     .cic_valid     (cic_valid),
     .cic_values    (cic_values),
@@ -145,6 +184,7 @@ module conditioner (
   conditioner_output u_output (
     .clock        (clock),
     .reset_n      (reset_n),
+    .test_enable  (test_enable),
     .dc_enable    (dc_enable),
     .output_shift (output_shift),
     .fir_valid    (fir_valid),

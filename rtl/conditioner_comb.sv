@@ -2,7 +2,8 @@
 module conditioner_comb (
   input  logic        clock,
   input  logic        reset_n,
-  input  logic [3:0]  slot,             // free-running, paces the delay rings
+  input  logic        test_enable,
+  input  logic [3:0]  slot,             // free-running, indexes the delay arrays
   input  logic        start,
   input  logic        block_end,
   input  logic [79:0] decimated_low,    // integrator bits 19:0 of channels 0 to 3
@@ -28,11 +29,16 @@ module conditioner_comb (
   logic [19:0] high_input;
   logic [20:0] low_difference;
   logic [19:0] high_difference;
+  logic        low_clock;
+  logic        high_clock;
+  logic        cic_values_write;
+  logic        cic_values_clock;
 
-  // The delays of the sixteen combs (channel in slot bits 3:2, comb in bits
-  // 1:0) turn through a ring every cycle, so the delay of comb s passes the
-  // subtractor in slot s. A decimation waits for slot 0 and then runs once
-  // round. The high half follows one cycle behind the low half.
+  // The sixteen combs (channel in slot bits 3:2, comb in bits 1:0) pass the
+  // subtractor in turn, comb s in slot s. A decimation waits for slot 0 and
+  // then runs once round. The high half follows one cycle behind the low
+  // half. Each half keeps its delays in a static array that is read and
+  // written at entry slot, so it is clocked only while a decimation runs.
 
   // SEQUENCE
   always_ff @(posedge clock or negedge reset_n) begin
@@ -61,42 +67,73 @@ module conditioner_comb (
 
   // LOW HALF
   assign low_input = (slot[1:0] == 2'd0) ? decimated_low[20 * slot[3:2] +: 20] : low_value;
-  assign low_difference = {1'b0, low_input} - {1'b0, low_delay[0]};
+  assign low_difference = {1'b0, low_input} - {1'b0, low_delay[slot]};
 
-  always_ff @(posedge clock) begin
-    low_value <= low_difference[19:0];
-    borrow <= low_difference[20];
+  clock_gate u_low_delay_clock_gate (
+    .clock       (clock),
+    .enable      (low_running),
+    .test_enable (test_enable),
+    .gated_clock (low_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
+    if (low_running) begin
+      low_value <= low_difference[19:0];
+      borrow <= low_difference[20];
+    end
   end
 
-  // HIGH HALF
-  assign high_input = (high_slot[1:0] == 2'd0) ? decimated_high[20 * high_slot[3:2] +: 20] : high_value;
-  assign high_difference = high_input - high_delay[0] - {19'd0, borrow};
-
-  always_ff @(posedge clock) begin
-    high_value <= high_difference;
-  end
-
-  // DELAY RINGS
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge low_clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int i = 0; i < STEPS; i++) begin
         low_delay[i] <= '0;
+      end
+    end else if (low_running) begin
+      low_delay[slot] <= low_input;
+    end
+  end
+
+  // HIGH HALF
+  // The array is indexed by slot as well, so comb s of the high half, which
+  // passes in high slot s, sits in entry s + 1.
+  assign high_input = (high_slot[1:0] == 2'd0) ? decimated_high[20 * high_slot[3:2] +: 20] : high_value;
+  assign high_difference = high_input - high_delay[slot] - {19'd0, borrow};
+
+  clock_gate u_high_delay_clock_gate (
+    .clock       (clock),
+    .enable      (high_running),
+    .test_enable (test_enable),
+    .gated_clock (high_clock)
+  );
+
+  always_ff @(posedge high_clock) begin
+    if (high_running) begin
+      high_value <= high_difference;
+    end
+  end
+
+  always_ff @(posedge high_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int i = 0; i < STEPS; i++) begin
         high_delay[i] <= '0;
       end
-    end else begin
-      for (int i = 0; i < STEPS - 1; i++) begin
-        low_delay[i] <= low_delay[i + 1];
-        high_delay[i] <= high_delay[i + 1];
-      end
-      low_delay[STEPS - 1] <= low_running ? low_input : low_delay[0];
-      high_delay[STEPS - 1] <= high_running ? high_input : high_delay[0];
+    end else if (high_running) begin
+      high_delay[slot] <= high_input;
     end
   end
 
   // OUTPUT
   assign cic_block_end = pending_block_end;
+  assign cic_values_write = high_running & (high_slot[1:0] == 2'd3);
 
-  always_ff @(posedge clock) begin
+  clock_gate u_cic_values_clock_gate (
+    .clock       (clock),
+    .enable      (cic_values_write),
+    .test_enable (test_enable),
+    .gated_clock (cic_values_clock)
+  );
+
+  always_ff @(posedge cic_values_clock) begin
     for (int c = 0; c < 4; c++) begin
       if (high_running & (high_slot == 4'(4 * c + 3))) begin
         cic_values[18 * c +: 18] <= high_difference[19:2];

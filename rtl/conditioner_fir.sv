@@ -2,7 +2,8 @@
 module conditioner_fir (
   input  logic        clock,
   input  logic        reset_n,
-  input  logic [3:0]  slot,             // free-running, paces the history rings
+  input  logic        test_enable,
+  input  logic [3:0]  slot,             // free-running, indexes the history
   input  logic        cic_valid,
   input  logic [71:0] cic_values,       // outputs of channels 0 to 3
   input  logic        cic_block_end,
@@ -21,7 +22,7 @@ module conditioner_fir (
   logic [17:0]        history [CHANNELS][TAPS];
   logic               push_pending;
   logic               push;
-  logic [3:0]         oldest_slot;                // slot in which entry 0 holds the oldest output
+  logic [3:0]         oldest_slot;                // entry of the oldest output
   logic               running;
   logic [5:0]         tap_index;                  // channel in bits 5:4
   logic [3:0]         tap_age;                    // k of h[k] c(q - k)
@@ -49,26 +50,36 @@ module conditioner_fir (
   logic [1:0]         sum_channel;
   logic signed [29:0] accumulator;
 
+  logic               history_clock;
+  logic               multiply_enable;
+  logic               multiply_clock;
+  logic               fir_value_clock;
+
   // HISTORY
-  // Each channel's last sixteen outputs turn through a ring every cycle, with
-  // the oldest in entry 0 when slot equals oldest_slot. A new output takes the
-  // place of the oldest in that cycle, and oldest_slot moves on by one. A block
-  // end then reads the rings in the following 64 cycles, oldest first.
+  // Each channel keeps its last sixteen outputs in a static array that is
+  // read at entry slot, so the entries pass the multiplier in turn, the
+  // oldest when slot equals oldest_slot. A new output waits for that slot and
+  // takes the place of the oldest, and oldest_slot moves on by one. A block
+  // end then reads the history in the following 64 cycles, oldest first.
   assign push = push_pending & (slot == oldest_slot);
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  clock_gate u_history_clock_gate (
+    .clock       (clock),
+    .enable      (push),
+    .test_enable (test_enable),
+    .gated_clock (history_clock)
+  );
+
+  always_ff @(posedge history_clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
         for (int k = 0; k < TAPS; k++) begin
           history[c][k] <= '0;
         end
       end
-    end else begin
+    end else if (push) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        for (int k = 0; k < TAPS - 1; k++) begin
-          history[c][k] <= history[c][k + 1];
-        end
-        history[c][TAPS - 1] <= push ? cic_values[18 * c +: 18] : history[c][0];
+        history[c][oldest_slot] <= cic_values[18 * c +: 18];
       end
     end
   end
@@ -139,36 +150,63 @@ module conditioner_fir (
     end
   end
 
-  always_ff @(posedge clock) begin
-    operand <= history[tap_index[5:4]][0];
-    coefficient <= COEFFICIENTS[tap_age];
-    partial[0] <= operand * $signed({1'b0, coefficient[3:0]});
-    partial[1] <= operand * $signed({1'b0, coefficient[7:4]});
-    partial[2] <= operand * $signed(coefficient[9:8]);
-    product <= 28'(partial[0]) + (28'(partial[1]) <<< 4) + (28'(partial[2]) <<< 8);
+  // Each stage and the accumulator take a value only while one passes.
+  assign multiply_enable = running | operand_valid | partial_valid | product_valid;
+
+  clock_gate u_multiply_clock_gate (
+    .clock       (clock),
+    .enable      (multiply_enable),
+    .test_enable (test_enable),
+    .gated_clock (multiply_clock)
+  );
+
+  always_ff @(posedge multiply_clock) begin
+    if (running) begin
+      operand <= history[tap_index[5:4]][slot];
+      coefficient <= COEFFICIENTS[tap_age];
+    end
+    if (operand_valid) begin
+      partial[0] <= operand * $signed({1'b0, coefficient[3:0]});
+      partial[1] <= operand * $signed({1'b0, coefficient[7:4]});
+      partial[2] <= operand * $signed(coefficient[9:8]);
+    end
+    if (partial_valid) begin
+      product <= 28'(partial[0]) + (28'(partial[1]) <<< 4) + (28'(partial[2]) <<< 8);
+    end
   end
 
   // ACCUMULATE
-  always_ff @(posedge clock) begin
+  always_ff @(posedge multiply_clock) begin
     if (product_valid) begin
       accumulator <= (product_first ? 30'sd0 : accumulator) + 30'(product);
     end
   end
 
   // OUTPUT
+  clock_gate u_fir_value_clock_gate (
+    .clock       (clock),
+    .enable      (sum_done),
+    .test_enable (test_enable),
+    .gated_clock (fir_value_clock)
+  );
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       fir_valid <= 1'b0;
-      fir_channel <= '0;
     end else begin
       fir_valid <= sum_done;
-      if (sum_done) begin
-        fir_channel <= sum_channel;
-      end
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge fir_value_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fir_channel <= '0;
+    end else if (sum_done) begin
+      fir_channel <= sum_channel;
+    end
+  end
+
+  always_ff @(posedge fir_value_clock) begin
     if (sum_done) begin
       if (accumulator[29:28] == 2'b01) begin
         fir_value <= 18'h1ffff;

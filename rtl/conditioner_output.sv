@@ -2,6 +2,7 @@
 module conditioner_output (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
   input  logic        dc_enable,
   input  logic [3:0]  output_shift,
   input  logic        fir_valid,
@@ -26,25 +27,39 @@ module conditioner_output (
   logic signed [19:0] rounded;
   logic signed [19:0] shifted;
   logic [7:0]         saturated;
+  logic               error_clock;
+  logic               dc_level_clock;
+  logic               word_clock;
 
   // DC REMOVAL
   assign dc_mean = dc_level[0][27:10];
 
+  clock_gate u_error_clock_gate (
+    .clock       (clock),
+    .enable      (fir_valid),
+    .test_enable (test_enable),
+    .gated_clock (error_clock)
+  );
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       error_valid <= 1'b0;
-      error_dc <= 1'b0;
-      error_channel <= '0;
     end else begin
       error_valid <= fir_valid;
-      if (fir_valid) begin
-        error_dc <= dc_enable;
-        error_channel <= fir_channel;
-      end
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge error_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      error_dc <= 1'b0;
+      error_channel <= '0;
+    end else if (fir_valid) begin
+      error_dc <= dc_enable;
+      error_channel <= fir_channel;
+    end
+  end
+
+  always_ff @(posedge error_clock) begin
     if (fir_valid) begin
       if (dc_enable) begin
         error <= {{2{fir_value[17]}}, fir_value} - {{2{dc_mean[17]}}, dc_mean};
@@ -54,8 +69,16 @@ module conditioner_output (
     end
   end
 
+  clock_gate u_dc_level_clock_gate (
+    .clock       (clock),
+    .enable      (error_valid),
+    .test_enable (test_enable),
+    .gated_clock (dc_level_clock)
+  );
+
   // The four DC states turn once per block, one place per channel.
-  always_ff @(posedge clock or negedge reset_n) begin
+
+  always_ff @(posedge dc_level_clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
         dc_level[c] <= '0;
@@ -74,18 +97,23 @@ module conditioner_output (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       rounded_valid <= 1'b0;
-      rounded_channel <= '0;
-      rounded_shift <= '0;
     end else begin
       rounded_valid <= error_valid;
-      if (error_valid) begin
-        rounded_channel <= error_channel;
-        rounded_shift <= output_shift;
-      end
     end
   end
 
-  always_ff @(posedge clock) begin
+  // The rounding stage shares the gate of the DC states.
+  always_ff @(posedge dc_level_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      rounded_channel <= '0;
+      rounded_shift <= '0;
+    end else if (error_valid) begin
+      rounded_channel <= error_channel;
+      rounded_shift <= output_shift;
+    end
+  end
+
+  always_ff @(posedge dc_level_clock) begin
     if (error_valid) begin
       rounded <= error + $signed(half_step);
     end
@@ -112,7 +140,14 @@ module conditioner_output (
     end
   end
 
-  always_ff @(posedge clock) begin
+  clock_gate u_word_clock_gate (
+    .clock       (clock),
+    .enable      (rounded_valid),
+    .test_enable (test_enable),
+    .gated_clock (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (rounded_valid && rounded_channel == 2'(c)) begin
         word[8 * c +: 8] <= saturated;

@@ -199,6 +199,7 @@ module unbrx #(
   conditioner u_conditioner (
     .clock              (core_clock),
     .reset_n            (core_reset_n),
+    .test_enable        (scan_en),
     .sample_valid       (sample_valid),
     .sample_data        (sample_data),
     .sample_block_start (sample_block_start),

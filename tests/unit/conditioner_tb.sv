@@ -12,6 +12,7 @@ module conditioner_tb;
 
   logic        clock = 1'b0;
   logic        reset_n = 1'b0;
+  logic        test_enable = 1'b0;
   logic        sample_valid = 1'b0;
   logic [63:0] sample_data = '0;
   logic        sample_block_start = 1'b0;
