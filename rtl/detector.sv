@@ -1,6 +1,9 @@
 // Block detector with the FFT of both antennas, bin power flags and the detection queue.
 module detector (
   input  logic         clock,
+  input  logic         core_clock,            // ahead of the unit's clock gate
+  input  logic         clock_enable,          // the unit's clock gate enable
+  input  logic         test_enable,
   input  logic         reset_n,
 
   // SAMPLE BUFFER
@@ -434,6 +437,9 @@ module detector (
   // QUEUE
   detector_queue u_queue (
     .clock         (clock),
+    .core_clock    (core_clock),
+    .clock_enable  (clock_enable),
+    .test_enable   (test_enable),
     .reset_n       (reset_n),
     .push          (push_valid),
     .push_bin      (scan_bin),

@@ -1,6 +1,9 @@
 // Detection queue of 64 entries that also tells whether a bin lies next to a queued one.
 module detector_queue (
   input  logic        clock,
+  input  logic        core_clock,
+  input  logic        clock_enable,
+  input  logic        test_enable,
   input  logic        reset_n,
   input  logic        push,
   input  logic [8:0]  push_bin,
@@ -25,6 +28,7 @@ module detector_queue (
   logic        accept_push;
   logic        accept_pop;
   logic [6:0]  count_next;
+  logic        storage_clock;
 
   function automatic logic adjacent(input logic [8:0] bin, input logic [8:0] probe);
     logic [8:0] distance;
@@ -43,7 +47,16 @@ module detector_queue (
   assign head_block    = entry_block[head];
 
   // STORAGE
-  always_ff @(posedge clock) begin
+  // The entries change only on a push. Their gate takes the free clock and the unit's enable, so that it is
+  // never behind the unit's own gate, and the clock stops on every other cycle.
+  clock_gate u_storage_clock_gate (
+    .clock       (core_clock),
+    .enable      (clock_enable & accept_push),
+    .test_enable (test_enable),
+    .gated_clock (storage_clock)
+  );
+
+  always_ff @(posedge storage_clock) begin
     if (accept_push) begin
       entry_bin[tail]   <= push_bin;
       entry_block[tail] <= push_block;

@@ -3,6 +3,9 @@ module engine #(
   parameter int HYPOTHESES = 1
 ) (
   input  logic         clock,
+  input  logic         core_clock,            // ahead of the unit's clock gate
+  input  logic         clock_enable,          // the unit's clock gate enable
+  input  logic         test_enable,
   input  logic         reset_n,
   input  logic [31:0]  sample_count,
 
@@ -760,12 +763,14 @@ module engine #(
   end
 
   engine_mask u_mask (
-    .clock   (clock),
-    .reset_n (reset_n),
-    .clear   (mask_clear),
-    .set     (mask_set),
-    .bin     (mask_bin),
-    .mask    (engine_mask)
+    .core_clock   (core_clock),
+    .clock_enable (clock_enable),
+    .test_enable  (test_enable),
+    .reset_n      (reset_n),
+    .clear        (mask_clear),
+    .set          (mask_set),
+    .bin          (mask_bin),
+    .mask         (engine_mask)
   );
 
   // CONTEXT MEMORY

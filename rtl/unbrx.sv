@@ -351,6 +351,9 @@ module unbrx #(
 
   detector u_detector (
     .clock           (detector_clock),
+    .core_clock      (core_clock),
+    .clock_enable    (detector_wake),
+    .test_enable     (scan_en),
     .reset_n         (core_reset_n),
     .block_done      (block_done),
     .sample_count    (sample_count),
@@ -417,6 +420,9 @@ module unbrx #(
     .HYPOTHESES (HYPOTHESES)
   ) u_engine (
     .clock             (engine_clock),
+    .core_clock        (core_clock),
+    .clock_enable      (engine_wake),
+    .test_enable       (scan_en),
     .reset_n           (core_reset_n),
     .sample_count      (sample_count),
     .engine_enable     (engine_enable),

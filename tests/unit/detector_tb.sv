@@ -67,6 +67,9 @@ module detector_tb;
   // DESIGN
   detector dut (
     .clock           (detector_clock),
+    .core_clock      (clock),
+    .clock_enable    (clock_request || block_done || test_request),
+    .test_enable     (1'b0),
     .reset_n         (reset_n),
     .block_done      (block_done),
     .sample_count    (sample_count),

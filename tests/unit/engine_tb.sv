@@ -85,6 +85,9 @@ module engine_tb;
     .HYPOTHESES (HYPOTHESES)
   ) dut (
     .clock             (gated_clock),
+    .core_clock        (core_clock),
+    .clock_enable      (clock_request | queue_valid | test_request | enable_event),
+    .test_enable       (1'b0),
     .reset_n           (reset_n),
     .sample_count      (sample_count),
     .engine_enable     (engine_enable),
