@@ -1,6 +1,9 @@
 // DBPSK demodulator: symbol decisions, header decision, soft-bit combining in SOFT and frame output.
 module demodulator (
   input  logic        clock,
+  input  logic        core_clock,           // ahead of the unit's clock gate
+  input  logic        clock_enable,         // the unit's clock gate enable
+  input  logic        test_enable,
   input  logic        reset_n,
   input  logic [31:0] sample_count,
   input  logic [3:0]  soft_shift,
@@ -354,6 +357,9 @@ module demodulator (
 
   sram_512x32 u_soft_memory (
     .clock         (clock),
+    .core_clock    (core_clock),
+    .clock_enable  (clock_enable),
+    .test_enable   (test_enable),
     .write_enable  (soft_write_enable),
     .write_mask    (soft_write_mask),
     .write_address (soft_write_address),

@@ -351,6 +351,9 @@ module detector (
 
   sram_512x32 u_fft_memory (
     .clock         (clock),
+    .core_clock    (core_clock),
+    .clock_enable  (clock_enable),
+    .test_enable   (test_enable),
     .write_enable  (fft_write_enable),
     .write_mask    (fft_write_mask),
     .write_address (fft_write_address),

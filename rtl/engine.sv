@@ -266,7 +266,9 @@ module engine #(
   // SWEEPS
   // A sweep reads one word of each context, one a cycle: word 0 of all contexts to reload the valid table,
   // word 1 of valid contexts to rebuild the mask, or word 0 of valid contexts to find the lowest ready track.
-  assign sweep_issue = (state == SWEEP) && !sweep_index[6] && (sweep_kind == SWEEP_VALID || valid[sweep_index[5:0]]);
+  // A hit ends the sweep, so it issues no read in its own cycle. The two reads still in flight are lost.
+  assign sweep_issue = (state == SWEEP) && !hit && !sweep_index[6]
+                       && (sweep_kind == SWEEP_VALID || valid[sweep_index[5:0]]);
   assign sweep_done = sweep_index[6] && !sweep_read1 && !sweep_read2 && !admission_decided && !mask_set;
   assign hit = (state == SWEEP) && (sweep_kind == SWEEP_SCAN) && admission_decided && admission_ready && enabled;
 
@@ -599,7 +601,8 @@ module engine #(
   end
 
   // TRACKED CONTEXT
-  // Words 0 to 3 of the context come back in FETCH steps 2 to 5.
+  // Words 0 to 3 of the context come back in FETCH steps 2 to 5. A refused track reads only words 0 and 1, since
+  // the demodulator takes no more than its index and header, and its context is then freed.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       job_word <= '0;
@@ -615,10 +618,10 @@ module engine #(
         job_header <= context_read_data[7:0];
         bin_before <= bin_of(context_read_data[31:8]);
       end
-      if (state == FETCH && step == 8'd4) begin
+      if (state == FETCH && step == 8'd4 && !aborting) begin
         job_decision <= context_read_data[24];
       end
-      if (state == FETCH && step == 8'd5) begin
+      if (state == FETCH && step == 8'd5 && !aborting) begin
         job_reference <= context_read_data;
       end
       if (state == RESULT && result_valid) begin
@@ -669,7 +672,7 @@ module engine #(
     logic [2:0] number;
 
     assign load_frequency = (state == SEARCH_LOAD) || (slot == 0 && state == FETCH && step == 8'd3);
-    assign load_phase = (state == SEARCH_LOAD) || (slot == 0 && state == FETCH && step == 8'd4);
+    assign load_phase = (state == SEARCH_LOAD) || (slot == 0 && state == FETCH && step == 8'd4 && !aborting);
     assign number = tracking ? job_word[20:18] : 3'(pass * 3'(HYPOTHESES) + 3'(slot));
 
     engine_datapath u_datapath (
@@ -775,7 +778,7 @@ module engine #(
 
   // CONTEXT MEMORY
   always_comb begin
-    engine_read = sweep_issue || (state == FETCH && step < 8'd4);
+    engine_read = sweep_issue || (state == FETCH && step < (aborting ? 8'd2 : 8'd4));
     engine_read_address = (state == FETCH) ? {job_context, step[1:0]} : {sweep_index[5:0], 1'b0, sweep_kind == SWEEP_MASK};
     engine_write = (state == WRITE);
     engine_write_address = {job_context, step[1:0]};
@@ -810,6 +813,9 @@ module engine #(
 
   sram_256x32 u_context_memory (
     .clock         (clock),
+    .core_clock    (core_clock),
+    .clock_enable  (clock_enable),
+    .test_enable   (test_enable),
     .write_enable  (context_write_enable),
     .write_mask    (4'hF),
     .write_address (context_write_address),

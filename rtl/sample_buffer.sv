@@ -1,6 +1,7 @@
 // Circular 3,072-word sample buffer in six banks with write arbitration and a shared read port.
 module sample_buffer (
   input  logic        clock,
+  input  logic        test_enable,
   input  logic        reset_n,
   input  logic        append_valid,
   input  logic [31:0] append_data,
@@ -177,6 +178,9 @@ module sample_buffer (
   // BANKS
   sram_512x32 u_bank0 (
     .clock         (clock),
+    .core_clock    (clock),
+    .clock_enable  (1'b1),
+    .test_enable   (test_enable),
     .write_enable  (bank_write[0]),
     .write_mask    (4'hf),
     .write_address (bank_write_address),
@@ -188,6 +192,9 @@ module sample_buffer (
 
   sram_512x32 u_bank1 (
     .clock         (clock),
+    .core_clock    (clock),
+    .clock_enable  (1'b1),
+    .test_enable   (test_enable),
     .write_enable  (bank_write[1]),
     .write_mask    (4'hf),
     .write_address (bank_write_address),
@@ -199,6 +206,9 @@ module sample_buffer (
 
   sram_512x32 u_bank2 (
     .clock         (clock),
+    .core_clock    (clock),
+    .clock_enable  (1'b1),
+    .test_enable   (test_enable),
     .write_enable  (bank_write[2]),
     .write_mask    (4'hf),
     .write_address (bank_write_address),
@@ -210,6 +220,9 @@ module sample_buffer (
 
   sram_512x32 u_bank3 (
     .clock         (clock),
+    .core_clock    (clock),
+    .clock_enable  (1'b1),
+    .test_enable   (test_enable),
     .write_enable  (bank_write[3]),
     .write_mask    (4'hf),
     .write_address (bank_write_address),
@@ -221,6 +234,9 @@ module sample_buffer (
 
   sram_512x32 u_bank4 (
     .clock         (clock),
+    .core_clock    (clock),
+    .clock_enable  (1'b1),
+    .test_enable   (test_enable),
     .write_enable  (bank_write[4]),
     .write_mask    (4'hf),
     .write_address (bank_write_address),
@@ -232,6 +248,9 @@ module sample_buffer (
 
   sram_512x32 u_bank5 (
     .clock         (clock),
+    .core_clock    (clock),
+    .clock_enable  (1'b1),
+    .test_enable   (test_enable),
     .write_enable  (bank_write[5]),
     .write_mask    (4'hf),
     .write_address (bank_write_address),

@@ -240,6 +240,7 @@ module unbrx #(
 
   sample_buffer u_sample_buffer (
     .clock                   (core_clock),
+    .test_enable             (scan_en),
     .reset_n                 (core_reset_n),
     .append_valid            (append_valid),
     .append_data             (append_data),
@@ -484,6 +485,9 @@ module unbrx #(
 
   demodulator u_demodulator (
     .clock             (demodulator_clock),
+    .core_clock        (core_clock),
+    .clock_enable      (demodulator_wake),
+    .test_enable       (scan_en),
     .reset_n           (core_reset_n),
     .sample_count      (sample_count),
     .soft_shift        (soft_shift),

@@ -57,6 +57,9 @@ module demodulator_tb;
 
   demodulator dut (
     .clock             (gated_clock),
+    .core_clock        (core_clock),
+    .clock_enable      (clock_request | symbol_valid | test_request),
+    .test_enable       (1'b0),
     .reset_n           (reset_n),
     .sample_count      (sample_count),
     .soft_shift        (soft_shift),

@@ -5,6 +5,8 @@ module lane_wrappers_tb;
   localparam real PERIOD = 12.0;
 
   logic        clock;
+  logic        unit_enable;
+  logic        unit_clock;
   logic        write_enable;
   logic [3:0]  write_mask;
   logic [8:0]  write_address;
@@ -21,10 +23,23 @@ module lane_wrappers_tb;
   logic        muxed_clock;
   int          errors;
   int          gated_edges;
+  int          write_edges;
+  int          read_edges;
 
   // DESIGN
+  // The memories sit behind a unit clock gate, as in the detector, engine and demodulator.
+  clock_gate u_unit_gate (
+    .clock       (clock),
+    .enable      (unit_enable),
+    .test_enable (1'b0),
+    .gated_clock (unit_clock)
+  );
+
   sram_512x32 u_large (
-    .clock         (clock),
+    .clock         (unit_clock),
+    .core_clock    (clock),
+    .clock_enable  (unit_enable),
+    .test_enable   (1'b0),
     .write_enable  (write_enable),
     .write_mask    (write_mask),
     .write_address (write_address),
@@ -35,7 +50,10 @@ module lane_wrappers_tb;
   );
 
   sram_256x32 u_small (
-    .clock         (clock),
+    .clock         (unit_clock),
+    .core_clock    (clock),
+    .clock_enable  (unit_enable),
+    .test_enable   (1'b0),
     .write_enable  (write_enable),
     .write_mask    (write_mask),
     .write_address (write_address[7:0]),
@@ -79,6 +97,21 @@ module lane_wrappers_tb;
     gated_edges++;
   end
 
+  always @(posedge u_large.u_macro.clk0) begin
+    write_edges++;
+  end
+
+  always @(posedge u_large.u_macro.clk1) begin
+    read_edges++;
+  end
+
+  task automatic expect_edges(input string step, input int writes, input int reads);
+    if (write_edges != writes || read_edges != reads) begin
+      fail($sformatf("%s: %0d write and %0d read clock edges at the macro, expected %0d and %0d", step, write_edges,
+                     read_edges, writes, reads));
+    end
+  endtask
+
   task automatic fail(input string message);
     errors++;
     $display("BENCH FAIL %0t: %s", $realtime, message);
@@ -112,6 +145,9 @@ module lane_wrappers_tb;
   initial begin
     errors = 0;
     gated_edges = 0;
+    write_edges = 0;
+    read_edges = 0;
+    unit_enable = 1'b1;
     write_enable = 1'b0;
     read_enable = 1'b0;
     write_mask = 4'h0;
@@ -145,6 +181,44 @@ module lane_wrappers_tb;
       next_cycle();
     end
     expect_read("held", 32'h3000_0001, 32'h3000_0001);
+    expect_edges("one edge for each access", 5, 3);
+
+    // Memories behind a stopped unit clock: a read's data waits on the macro's pins for the capture, and a port
+    // whose enable stays high while the clock is stopped makes no further access
+    write_word(7, 4'hf, 32'h0bad_cafe);
+    read_enable = 1'b1;
+    read_address = 9'd7;
+    next_cycle();
+    unit_enable = 1'b0;
+    read_address = 9'd5;
+    repeat (4) begin
+      next_cycle();
+    end
+    expect_read("read before the stop not yet captured", 32'h3000_0001, 32'h3000_0001);
+    read_enable = 1'b0;
+    unit_enable = 1'b1;
+    next_cycle();
+    expect_read("read captured after the stop", 32'h0bad_cafe, 32'h0bad_cafe);
+    write_enable = 1'b1;
+    write_address = 9'd8;
+    write_mask = 4'hf;
+    write_data = 32'h8888_0001;
+    next_cycle();
+    unit_enable = 1'b0;
+    write_data = 32'h8888_0002;
+    repeat (3) begin
+      next_cycle();
+    end
+    write_enable = 1'b0;
+    unit_enable = 1'b1;
+    next_cycle();
+    read_enable = 1'b1;
+    read_address = 9'd8;
+    next_cycle();
+    read_enable = 1'b0;
+    next_cycle();
+    expect_read("write before the stop", 32'h8888_0001, 32'h8888_0001);
+    expect_edges("no edge while the unit clock is stopped", 7, 5);
 
     // Clock gate
     gated_edges = 0;

@@ -8,6 +8,7 @@ module sample_buffer_tb;
   localparam int LATENCY = 4;
 
   logic        clock = 1'b0;
+  logic        test_enable = 1'b0;
   logic        reset_n = 1'b0;
   logic        append_valid = 1'b0;
   logic [31:0] append_data = '0;
