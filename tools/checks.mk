@@ -242,3 +242,57 @@ gate-check:
 	  tools/bench.sh $(GATE_RUNS)
 
 .PHONY: gate-check
+
+# REGISTER GROUP GATES
+# A top around the bench that compares every register group gate's enable with its open condition at each
+# falling edge of core_clk, in the four-state simulator. The conditioner run opens the conditioner's gates and
+# the frames run the rest. A gate that no run opens is unchecked, so the target fails on it, as it does on a run
+# without its summary line.
+GROUP_GATE_RUNS ?= test=conditioner,seed=3 test=frames,seed=8
+GROUP_GATES := 64
+GROUP_GATE_BUILD := $(OWN_BUILD)/group_gates
+
+group-gate-check:
+	@rm -rf $(GROUP_GATE_BUILD)/logs
+	@BENCH_BUILD=$(GROUP_GATE_BUILD) BENCH_TOP=unbrx_group_gates_tb BENCH_EXTRA=tests/power/unbrx_group_gates_tb.sv \
+	  SIMULATOR=poppy tools/bench.sh $(GROUP_GATE_RUNS); status=$$?; \
+	  for run in $(GROUP_GATE_RUNS); do \
+	    log=$(GROUP_GATE_BUILD)/logs/$$run.log; \
+	    grep -E '^group gates |^group gate check:|^BENCH FAIL|^ERROR:' $$log | sed "s/^/$$run: /"; \
+	    grep -qE '^group gate check: $(GROUP_GATES) gates, [0-9]+ cycles, 0 faults$$' $$log \
+	      || { echo "group gate check: $$run has faults or no summary"; status=1; }; \
+	  done; \
+	  awk -v gates=$(GROUP_GATES) ' \
+	    $$1 == "group" && $$2 == "gate" && $$4 == "open" { \
+	      name = $$3; sub(/:$$/, "", name); if (!(name in opened)) order[++count] = name; opened[name] += $$5 } \
+	    END { \
+	      for (k = 1; k <= count; k++) \
+	        if (opened[order[k]] == 0) { never++; print "group gate check: never opened " order[k] } \
+	      printf "group gate check: %d of %d gates seen, %d never opened\n", count, gates, never; \
+	      exit (count != gates || never > 0) }' \
+	    $(GROUP_GATE_RUNS:%=$(GROUP_GATE_BUILD)/logs/%.log) || status=1; \
+	  exit $$status
+
+.PHONY: group-gate-check
+
+# SRAM ACCESSES
+# A top around the bench that counts, at each macro's pins, the writes and reads in the measured symbol of the
+# workload run, in the four-state simulator. The target fails on a missing count, on a window other than the
+# bench's and on a clock edge that reaches a macro without an access.
+SRAM_MACROS := SB0 SB1 SB2 SB3 SB4 SB5 FFT CTX SOFT
+
+sram-access:
+	@BENCH_BUILD=$(OWN_BUILD)/sram_access BENCH_TOP=sram_access_tb BENCH_EXTRA=tests/power/sram_access_tb.sv \
+	  SIMULATOR=poppy tools/bench.sh test=workload; status=$$?; \
+	  log=$(OWN_BUILD)/sram_access/logs/test=workload.log; \
+	  grep '^sram access:' $$log; \
+	  start=$$(sed -n 's/^FIGURE symbol_start_ns //p' $$log); end=$$(sed -n 's/^FIGURE symbol_end_ns //p' $$log); \
+	  grep -q "^sram access: window $$start to $$end ns" $$log \
+	    || { echo "sram access: window differs from the bench's"; status=1; }; \
+	  for name in $(SRAM_MACROS); do \
+	    line=$$(grep -E "^sram access: $$name +writes +[0-9]+ +reads +[0-9]+ +held [0-9]+ idle edges [0-9]+$$" $$log); \
+	    [ -n "$$line" ] || { echo "sram access: no count for $$name"; status=1; continue; }; \
+	    [ "$${line##* }" = 0 ] || { echo "sram access: $$name clocked without an access"; status=1; }; \
+	  done; exit $$status
+
+.PHONY: sram-access
