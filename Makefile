@@ -161,8 +161,8 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Each check runs in turn with its log in build/ci; the last line counts them.
-CI_CHECKS ?= model-test hypotheses-check unit-tests marker-latency align-seeds-ci gate-check sim-four-state bench place \
-  placed-check early floorplan-check scan-sim eqcheck
+CI_CHECKS ?= model-test hypotheses-check unit-tests marker-latency align-seeds-ci gate-check group-gate-check \
+  sram-access sim-four-state bench place placed-check early floorplan-check scan-sim eqcheck
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
@@ -193,12 +193,12 @@ sim-four-state:
 # every mode and corner. Each own script runs even when another fails. A miss that signoff/pending lists under
 # the script's name is open, any other fails the target.
 FINAL_DB := $(CTS_RESULTS)/6_final.odb
-FINAL_CHECKS := build/flow/final/checks
+FINAL_CHECKS ?= $(FINAL)/checks
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which the record check holds later runs to.
 SIGNOFF_ARGS ?=
-OWN_CHECKS ?= route-clocks gray-check marker-latency align-seeds gate-check scan-sim-final sim-four-state \
-  floorplan-check-final eqcheck-final
+OWN_CHECKS ?= route-clocks gray-check marker-latency align-seeds gate-check group-gate-check sram-access \
+  scan-sim-final sim-four-state floorplan-check-final eqcheck-final
 
 scan-sim-final: $(FINAL_DB)
 	$(MAKE) --no-print-directory scan-sim PLACED_DB=$(FINAL_DB) CHECK_BUILD=$(FINAL_CHECKS)

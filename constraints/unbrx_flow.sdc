@@ -23,12 +23,16 @@ source constraints/unbrx_common.tcl
 source constraints/unbrx_ports.tcl
 source constraints/unbrx_crossings.tcl
 
-# STORAGE ARRAY READS IN SHIFT
-# With scan_en high every scan flop takes SCD, so the lane storage arrays never reach the deskew's head
-# registers through D, and the hold check that scan_clk puts on those reads is false. The scan shift simulation
-# checks the output of every flop at each shift edge on the routed netlist. In functional mode the reads keep
-# their 6.0 ns bound, which hold buffers here would break.
+# CROSSINGS IN SHIFT
+# With scan_en high every scan flop takes SCD, so no data crosses between the lane and core domains through a D
+# pin in shift, and the hold checks that scan_clk puts on those D pins are false, as in the shift SDC. scan_clk
+# reaches the lane side about 2.4 ns ahead of the core side at ss, so repair would otherwise fill these paths
+# with delay cells (1.7 ns on a lane reset copy) that eat into their functional 6.0 ns bounds. The scan shift
+# simulation checks the output of every flop at each shift edge on the routed netlist.
 set_false_path -hold -from [get_pins u_lane_rx*.entries*/CLK] -to [get_pins u_deskew.view_head*/D]
+set synchronizer_inputs [get_pins {u_lane_rx*.u_write_gray_sync.stage1*/D u_lane_rx*.u_read_gray_sync.stage1*/D
+  u_lane_rx*.u_lane_reset_copy.stage1*/D u_lane_rx*.u_core_reset_copy.stage1*/D u_lane_rx*.u_drop_sync.stage1*/D}]
+set_false_path -hold -from [get_clocks scan_clk] -to $synchronizer_inputs
 
 # SCAN PORTS
 # Scan ports are timed for shift alone here. Functional mode holds them constant.
@@ -37,6 +41,18 @@ set_input_delay {*}$scan_clock_arrival -max 10.0 [get_ports {scan_in* scan_en sc
 set_input_delay {*}$scan_clock_arrival -min 0.0 [get_ports {scan_in* scan_en scan_mode}]
 set_output_delay {*}$scan_clock_arrival -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$scan_clock_arrival -min 0.0 [get_ports scan_out*]
+
+# CORE PORTS IN SHIFT
+# In shift the tester also drives and samples the register port and the frame stream on scan_clk, against the
+# mean arrival of all its registers. The early lane trees pull that mean ahead of the core registers, so these
+# ports have less hold slack in shift than on core_clk. Their shift minimum delays are added beside the
+# functional budgets so that hold repair sees both. The maximum delays are left out because shift setup on these
+# ports has 40 ns to spare, and with them synthesis gave a different netlist. The lane ports need none, because
+# their registers sit on the early lane trees.
+set core_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* frame_ready}]
+set core_outputs [get_ports {reg_rdata* reg_ack frame_data* frame_valid frame_last}]
+set_input_delay {*}$scan_clock_arrival -min 0.0 -add_delay $core_inputs
+set_output_delay {*}$scan_clock_arrival -min 0.0 -add_delay $core_outputs
 
 # RESET PINS
 # core_rst_n also feeds every reset directly in scan mode, where the tester drives it on scan_clk, so it is

@@ -94,6 +94,16 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
+# PORT HOLD
+# The chip top times the block flat, where hold reads a few picoseconds worse than in the block, and sign-off's
+# own extraction reads the port paths up to 0.03 ns below this session's. Paths from inputs and to outputs are
+# therefore repaired to a wider margin, in a pass that sets the hold checks between registers aside.
+set port_hold_margin 0.10
+set registers [all_registers]
+set_false_path -hold -from $registers -to $registers
+repair_timing -hold -hold_margin $port_hold_margin
+unset_path_exceptions -hold -from $registers -to $registers
+
 # A hold buffer on a long net can break the slew limit (0.88 ns into a register port flop in the first clean
 # sign-off), so slew is repaired once more, and hold again after it. Sign-off's own extraction read a scan output
 # net's slew 6% above this session's, so slew and capacitance keep a 10% margin.
