@@ -4,7 +4,8 @@ Design review
 The findings R1 to R12 come from a review of the plan against the requirements before design work. Each was
 worked through as a concrete case, and the plan now carries its fix. A second reading of the plan found six more
 cases (S1 to S6), entered the same way. A reading of the signed-off build found two functional weaknesses (S7 and
-S8), each first shown failing on the frozen RTL and then fixed after the freeze.
+S8), each first shown failing on the frozen RTL and then fixed after the freeze. A reading of release 1.0 found
+three more (S9 to S11), one in the documents and two in the flow.
 
 Bench runs are named by their plusargs (``test=align`` and so on, see tb/README.rst). Runs of the flow and of
 sign-off are named by their make target or sign-off check.
@@ -160,3 +161,26 @@ sign-off are named by their make target or sign-off check.
      - ``test=frames``, last track case (failed on the frozen RTL: the burst was queued again from its block 83
        and searched); model test of a burst not queued again after its last track; the detector and engine unit
        benches
+   * - S9
+     - The plan, README and integration notes gave 71 mW as the SRAMs' power, but only 35.4 mW of it came from the
+       macros' views on the workload. The other 36 mW is the 4 mW a macro that the sign-off configuration adds to
+       each of the nine for the IR drop assumption.
+     - low
+     - The documents give both parts. The port clock gates of release 1.1 take the views' part to about 2.5 mW
+       over the full-load symbol (UNBRX plan, sections Power and Chip selects and port clocks).
+     - sign-off power, macro_power_mw and the instance table summed by flow/power_report.py
+   * - S10
+     - The worst hold slack of release 1.0 was +0.025 ns, on reg_wdata[21] in shift at ff. The flow timed the core
+       ports against core_clk only, while sign-off times them in shift against scan_clk's mean arrival, about
+       0.1 ns earlier. A chip top that times the block flat reads a few picoseconds less.
+     - medium
+     - The flow SDC carries the core ports' shift minimum delays, and the ECO stage repairs port paths to a
+       0.10 ns hold margin, without moving a budget (runs/route12_port_hold.rst).
+     - sign-off slack: every port's hold slack at least +0.05 ns in every mode at ff
+   * - S11
+     - The worst func setup path at ss, the lane 2 reset crossing into u_lane_rx2.u_lane_reset_copy, carried two
+       hold cells (1.71 ns of its 6.0 ns bound), although no sign-off mode times hold on it.
+     - medium
+     - The flow SDC, which leaves scan_en free, falses scan_clk hold into the synchronizer inputs as the shift SDC
+       does, so repair no longer pads these paths (runs/route12_port_hold.rst).
+     - routed netlist without hold cells on the eight lane crossings; sign-off slack in every mode and corner

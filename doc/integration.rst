@@ -8,10 +8,9 @@ on met5. What is seen at the ports and registers is specified in the interface n
 floorplan and clocking in the plan (doc/plan.rst).
 
 The views below are built by ``make handoff`` from the routed database of the signed-off build. Figures are from
-run signoff04 (``make signoff`` from a clean checkout of commit ``1e91007``, runs/signoff04_closure.rst) unless
-another run is named. Release 1.0 is commit ``3c5b9b6``: its run release_1_0 passed the sign-off command's release
-bars with the same layout and figures, and built the views below, whose sizes and checksums its manifest lists
-(runs/release_1_0.rst).
+run signoff11 (``make signoff`` from a clean checkout of commit ``00abb3c``, runs/signoff11_power_recovery.rst),
+the release 1.1 build, unless another run is named. ``make handoff`` after the release run builds the views below,
+and its manifest lists their sizes and checksums. Release 1.0 is commit ``3c5b9b6`` (runs/release_1_0.rst).
 
 Hand-off views
 --------------
@@ -107,12 +106,18 @@ them inside the block, and at the chip top VDD and VSS join the 1.8 V core suppl
 - sky130 has no layer above met5, so the chip top joins the straps on met5 itself, over their whole length or at
   their ends.
 
-The static drop within the block is limited to 3% of the supply per rail. The sign-off run measured 0.77 mV (0.04%)
-with each rail fed along all 74 of its met5 pin shapes, which is how the check feeds a block. A chip top that feeds
-fewer points sees more. The plan's strap figures (section Power) give the met5 share alone: a strap of 58.1 ohm
-carrying its 1/74 share of the workload's 136 mW (about 1.0 mA) drops about 7 mV at its middle when fed at both
-ends, and about 30 mV at its far end when fed at one end only. These are estimates by hand, not a measured run, and
-come on top of the 0.77 mV below met5. The chip top must fit them into its own budget beside its drop up to the
+The block draws 77.2 mW over the symbol at full load at tt (run signoff11): 38.7 mW in the standard cells and
+38.5 mW for the SRAMs. Of the SRAMs' figure, 2.5 mW is what their views give on the workload, now that each port's
+clock runs only with an access, and 36.0 mW is the 4 mW a macro that the sign-off configuration adds for the IR
+drop assumption. The views are typical only, so the SRAM part is an estimate. Release 1.0 drew 137.1 mW over the
+same window (65.6 mW in the cells).
+
+The static drop within the block is limited to 3% of the supply per rail. The sign-off run measured 0.42 mV
+(0.023%) with each rail fed along all 74 of its met5 pin shapes, which is how the check feeds a block. A chip top
+that feeds fewer points sees more. The plan's strap figures (section Power) give the met5 share alone: a strap of
+58.1 ohm carrying its 1/74 share of 77.2 mW (about 0.58 mA) drops about 4 mV at its middle when fed at both ends,
+and about 17 mV at its far end when fed at one end only. These are estimates by hand, not a measured run, and come
+on top of the 0.42 mV below met5. The chip top must fit them into its own budget beside its drop up to the
 pins.
 
 Clocks
@@ -132,34 +137,34 @@ Insertion is from the clock pin to the registers, on the extracted wires with th
      - skew at ss, tt, ff
    * - core_clk
      - 12.0
-     - 2.88 to 3.65
-     - 1.60 to 2.04
-     - 1.09 to 1.39
-     - 0.66, 0.38, 0.26
+     - 2.92 to 3.69
+     - 1.63 to 2.08
+     - 1.10 to 1.42
+     - 0.65, 0.36, 0.24
    * - lane_clk0
      - 38.14
-     - 1.24 to 1.45
-     - 0.68 to 0.79
-     - 0.45 to 0.53
-     - 0.16, 0.08, 0.06
+     - 1.10 to 1.28
+     - 0.60 to 0.70
+     - 0.40 to 0.47
+     - 0.14, 0.07, 0.05
    * - lane_clk1
      - 38.14
-     - 1.09 to 1.31
-     - 0.59 to 0.71
-     - 0.40 to 0.47
-     - 0.17, 0.09, 0.06
+     - 1.13 to 1.36
+     - 0.62 to 0.74
+     - 0.41 to 0.49
+     - 0.18, 0.10, 0.06
    * - lane_clk2
      - 38.14
-     - 1.03 to 1.21
-     - 0.56 to 0.66
-     - 0.38 to 0.44
-     - 0.13, 0.08, 0.05
+     - 1.10 to 1.27
+     - 0.60 to 0.70
+     - 0.41 to 0.47
+     - 0.13, 0.07, 0.05
    * - lane_clk3
      - 38.14
-     - 1.49 to 1.81
-     - 0.81 to 0.99
-     - 0.54 to 0.65
-     - 0.23, 0.12, 0.08
+     - 1.46 to 1.75
+     - 0.80 to 0.96
+     - 0.53 to 0.64
+     - 0.20, 0.11, 0.08
    * - scan_clk
      - 50.0, shift only
      - about 3.9 to the core registers
@@ -181,7 +186,9 @@ Ports
 
 An input delay is the time after the reference edge at which the chip top delivers a signal at the pin, and an
 output delay is the time that the chip top needs after the pin. The block takes the rest of the period. A minimum
-of 0.0 means that the block meets hold against zero external delay.
+of 0.0 means that the block meets hold against zero external delay. The flow repairs the port paths to a hold
+margin of 0.10 ns, and at sign-off every port has at least +0.091 ns of hold at ff in every mode (reg_wdata[3] in
+shift), which covers the few picoseconds that a chip top timing the block flat reads below the block alone.
 
 .. list-table:: Port budgets, functional mode
    :header-rows: 1

@@ -323,6 +323,124 @@ read port ends in a capture register beside the macro's output pins. The sample 
 register (cycle 0), macro read (1), bank capture register (2), 6:1 select (3) and copies at the detector and engine
 inputs (4).
 
+Chip selects and port clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A chip select is asserted only in a cycle whose access is used: a write that is stored, or a read whose data a
+consumer takes. The table gives what drives each one. "Registered" selects come from a flop of the
+unit, "decoded" ones from its state in the same cycle. A test access goes out only in a cycle that the unit's own
+accesses leave free on that port.
+
+.. list-table:: Chip selects
+   :header-rows: 1
+
+   * - macro
+     - port
+     - driven by
+     - asserted for
+   * - SB0 to SB5
+     - write (csb0)
+     - ``bank_write[b]``, registered
+     - a conditioner append, a raw capture write, a register-port window write or append, whose address lies in
+       bank b (addresses 3,072 and above select no bank)
+   * - SB0 to SB5
+     - read (csb1)
+     - ``bank_read[b]``, registered
+     - the granted request of the register port, detector or engine, when its address lies in bank b. Each
+       requester asks only for the words it takes: one per register-port read, 512 per antenna of a detector
+       load, and 2,048 or 1,024 per pass of an engine job
+   * - FFT
+     - write (csb0)
+     - ``fft_write_enable``, registered
+     - each sample of a load, the A and B results of each butterfly, the power code of each bin after antenna 0's
+       transform, an FFT test write
+   * - FFT
+     - read (csb1)
+     - ``fft_read_enable``, registered
+     - the B and A operands of each butterfly, each bin in the power and sum passes, bins 0 to 511 and bin 0 again
+       in the scan, an FFT test read
+   * - CTX
+     - write (csb0)
+     - ``context_write_enable``, decoded
+     - the write-back of a track or a new context (4 words), word 0 alone when a context is freed, a CTX test
+       write
+   * - CTX
+     - read (csb1)
+     - ``context_read_enable``, decoded
+     - each sweep read (word 0 of all contexts after an enable, word 1 of the valid ones for a mask rebuild, word
+       0 of the valid ones to find a ready track), words 0 to 3 of a fetched track (0 and 1 for a refused one),
+       a CTX test read
+   * - SOFT
+     - write (csb0)
+     - ``soft_write_enable``, decoded
+     - the 8 words cleared for a new slot, the byte of each payload symbol, a SOFT test write
+   * - SOFT
+     - read (csb1)
+     - ``soft_read_enable``, decoded
+     - the word of each payload symbol before its byte is added, the 8 payload beats of a frame, a SOFT test read
+
+The scan needs bin 511 ahead of bin 0 as well. It does not read it again, because the capture register still
+holds it from the last read of the sum pass.
+
+A track sweep reads one context a cycle and learns whether a track is ready two cycles after each read. When one
+is, the sweep issues no read in that cycle, but the two reads issued since the ready context's own are lost (125
+CTX reads over the 64 tracks of the workload run). Stopping the sweep at each read would delay every track and was
+not done.
+
+The macros' Liberty gives each clock pin the same internal power per edge whatever the chip selects, so each
+wrapper puts a ``clock_gate`` on each port (``u_write_clock_gate`` on clk0, ``u_read_clock_gate`` on clk1). Both
+take core_clk ahead of every unit gate, so that no gate stands behind another, and open for the port's chip
+select together with the enable of the unit gate in front of the wrapper's clock (1 for the sample buffer). scan_en
+opens them in shift. A pin thus sees an edge only in the cycle of an access. The read capture register stays on
+the unit's clock, and the kit's model keeps the read data on dout1 while clk1 is stopped, until the capture takes
+it (tests/unit/lane_wrappers_tb.sv checks this and the edge counts).
+
+``make sram-access`` counts the accesses at the macro pins over the measured symbol of the workload run
+(tests/power/sram_access_tb.sv). It fails on a missing count and on an edge that reaches a pin without an access.
+In that symbol (614,168 core cycles at P = 1) it counts:
+
+.. list-table:: Macro accesses in the measured symbol
+   :header-rows: 1
+
+   * - macro
+     - writes
+     - reads
+     - pin edges before the port gates
+   * - SB0, SB1
+     - 0
+     - 0
+     - 1,228,336 each
+   * - SB2, SB3
+     - 0
+     - 131,072 each
+     - 1,228,336 each
+   * - SB4
+     - 0
+     - 163,840
+     - 1,228,336
+   * - SB5
+     - 0
+     - 164,864
+     - 1,228,336
+   * - FFT
+     - 10,752
+     - 10,753
+     - 1,194,374
+   * - CTX
+     - 256
+     - 6,621
+     - 1,228,336
+   * - SOFT
+     - 0
+     - 0
+     - 6,144
+
+The buffer is not written in that symbol because the workload loads it beforehand, and no tracked symbol of it is
+a payload symbol, so SOFT is idle. Before the change CTX took 6,682 reads, 61 of them in the cycle of a sweep hit.
+
+The pins take 619,230 edges in that symbol against 9,798,870 before, and the views' power there falls from
+35.5 mW to 2.5 mW (power00 and signoff11).
+
 Clocks, resets and modes
 ------------------------
 
@@ -841,7 +959,7 @@ The tree stage (flow/cts.tcl) builds the local trees below the taps, and the tre
 trees.
 
 - Each clock gate of the RTL is copied for every cluster of at most 8 of its flops within 60 um, and the copy
-  stands at the cluster's centre (1,111 copies). A gate copy is a leaf.
+  stands at the cluster's centre (1,561 copies of the 67 gates in release 1.1). A gate copy is a leaf.
 - Free flops and the macros' clock pins form leaves of at most 16 sinks, each with a clock buffer.
 - The leaves of a tap go in groups of at most 12 of one kind to tap drivers (clkbuf_16 at first) on the tap's
   H-tree arm. The tap buffer drives the group nearest to it. A heavy tap thus gets up to 18 drivers in parallel,
@@ -894,7 +1012,8 @@ Of the 0.7 ns skew budget, OCV takes its share first. Sinks under different taps
 output of the trunk's last inverter, about 1.1 ns. Below it, launch and capture may differ by 5% each way, which
 takes about 0.25 ns. The spread of the latest registers of the local tree groups takes the rest. In route08 it
 was 0.42 ns on the routed wires before the ECO's balance and 0.35 ns after it, which gives 0.61 ns of skew at ss,
-0.36 ns at tt and 0.25 ns at ff.
+0.36 ns at tt and 0.25 ns at ff. With the 1,561 gate copies of release 1.1 (run signoff11), core_clk reaches 3.69 ns
+of insertion with 0.65 ns of skew at ss, 2.08 and 0.36 ns at tt, 1.42 and 0.24 ns at ff.
 
 Routing moved the groups apart because the placement estimate of the wires is optimistic by 8 to 10% for the
 clock nets, and more where a short arm carries many drivers. The first routed runs also showed two causes that
@@ -972,11 +1091,55 @@ pins separately.
 The met5 straps carry the current across the block. A strap across the core has 0.0285 ohm/sq x 3,261.4 um / 1.6 um
 = 58.1 ohm. Fed at both ends and loaded evenly, it drops I R / 8 at its middle, so 48 mV allows 6.6 mA a strap,
 about 490 mA over the 74 VDD straps. That is a ceiling for the met5 level alone, because met4, the rails and the
-vias take their share of the 48 mV and the load is not even. The sign-off command takes the logic's power from
-the workload run's activity on the routed netlist: 136 mW at 83.3 MHz, of which the SRAMs take 71 mW and the
-clock 24 mW (an estimate, since the SRAMs have typical views only). Fed at the 74 met5 pin shapes of each rail,
-the static drop is 0.77 mV, 0.04% of the supply. A chip top that feeds the straps only at their ends would see
-more, which the integration notes leave to its own budget.
+vias take their share of the 48 mV and the load is not even.
+
+The sign-off command takes the power from the workload run's activity on the routed netlist at tt, over the
+symbol at full load (from the bench's symbol_start_ns to symbol_end_ns, 614,168 core cycles). It reports the
+macros' power as two parts: what the SRAM views give on the workload, and the fixed 4 mW a macro that the
+configuration adds to each of the nine for the IR drop assumption above. The goals hold the standard cells'
+power (power_mw less macro_power_mw) to 50.0 mW and the macros' figure to 72.0 mW.
+
+.. list-table:: Power over the full-load symbol at tt (mW)
+   :header-rows: 1
+
+   * - part
+     - release 1.0 (power00)
+     - release 1.1 (signoff11)
+   * - SRAM views on the workload
+     - 35.5
+     - 2.5
+   * - SRAM, 4 mW a macro added by the configuration
+     - 36.0
+     - 36.0
+   * - flops
+     - 36.0
+     - 13.7
+   * - clock gates and their leaf copies
+     - 9.7
+     - 7.4
+   * - clock buffers and inverters
+     - 14.7
+     - 11.5
+   * - logic
+     - 5.2
+     - 6.2
+   * - standard cells (cell_power_mw)
+     - 65.6
+     - 38.7
+   * - total (power_mw)
+     - 137.1
+     - 77.2
+
+Release 1.0 clocked nearly every flop on every edge, whether or not its value changed: a flop costs about 3 uW
+at 83.3 MHz, and a leaf of the clock tree about 1.1 uW more for each flop it drives. The register group gates
+(section Register group gates) stop the clock of the groups that hold, and the macro port gates (section Chip
+selects and port clocks) stop the SRAM clock pins, whose power in the views does not depend on the chip selects.
+flow/power_report.py sums the sign-off instance table by unit, register group and cell class, and runs/power
+holds its reports.
+
+The static drop is 0.42 mV (0.023% of the supply) in signoff11, fed at the 74 met5 pin shapes of each rail. A
+chip top that feeds the straps only at their ends would see more, which the integration notes leave to its own
+budget.
 
 Clock gates
 ~~~~~~~~~~~
@@ -984,7 +1147,8 @@ Clock gates
 The detector, the engine and the demodulator run on copies of core_clk behind latch-based gates (``clock_gate``,
 an sdlclkp_4). A gate's enable is its unit's registered ``clock_request`` together with the events that wake the
 unit from the free-running side, and scan_en forces every gate open. The top level also holds the engine's gate
-open whenever CONTROL bit 2 is set, so the engine's clock stops only while the engine is disabled.
+open whenever CONTROL bit 2 is set, so the engine's clock stops only while the engine is disabled. Each macro port
+has a gate of its own as well, which opens only for that port's accesses (section Chip selects and port clocks).
 
 A unit is idle when every condition of its row below holds. Once it has been idle for three core cycles, its gate
 enable must be low, so that no clock edge reaches it until a wake event comes. The demodulator needs all three
@@ -1014,6 +1178,115 @@ design at every falling edge of core_clk, and fails the run on an enable that is
 ``make gate-check`` runs it with ``+test=frames +seed=8`` and ``+test=admission +seed=6``. Sign-off cannot take
 it as an extra bench, because its mutant check simulates a flattened netlist that keeps none of the names that
 the gate check reads.
+
+Register group gates
+~~~~~~~~~~~~~~~~~~~~
+
+Most flops of release 1.0 held their value on most edges and still took the clock: a flop costs about 3 uW at
+83.3 MHz whether or not it changes. Each register group that changes on a minority of cycles now has a gate of its
+own, whose enable is the condition under which some register of the group can take a new value. The rules:
+
+- Every gate is a ``clock_gate`` whose clock is core_clk ahead of the unit gates, so that no gate stands behind
+  another. In a gated unit the enable includes the unit gate's enable (``detector_wake``, ``engine_wake`` or
+  ``demodulator_wake``), so the group's clock never runs while its unit's clock is stopped.
+- Every gated register keeps its own write condition and reset. A gate that stays open therefore costs only power,
+  as with the unit gates, and a gate is closed on exactly the cycles on which its group holds.
+- The test enable of every gate is scan_en, as for the unit gates. Every gate is open throughout shift, so every
+  gated flop shifts. In capture (scan_en low) a gate follows its functional enable, computed from the loaded
+  state, as the unit gates do.
+- A gate pays where its group has 16 flops or more and is open on a minority of cycles at full load.
+
+.. list-table:: Register group gates
+   :header-rows: 1
+
+   * - gate
+     - open on a cycle with
+     - registers
+     - flops
+   * - ``u_detector.u_queue.u_storage_clock_gate``
+     - ``detector_wake`` and a push taken by the queue (``accept_push``)
+     - entry_bin, entry_block
+     - 2,048
+   * - ``u_engine.u_mask.u_mask_clock_gate``
+     - ``engine_wake`` and a mask clear or set (``clear``, ``set``)
+     - mask
+     - 512
+   * - ``u_conditioner.u_fir.u_history_clock_gate``
+     - a push into the history (``push``)
+     - history (64 entries of 18 bits)
+     - 1,152
+   * - ``u_conditioner.u_fir.u_multiply_clock_gate``
+     - ``running`` or a valid operand, partial or product stage
+     - operand, coefficient, partial, product, accumulator
+     - 150
+   * - ``u_conditioner.u_fir.u_fir_value_clock_gate``
+     - ``sum_done``
+     - fir_value, fir_channel
+     - 20
+   * - ``u_conditioner.u_comb.u_low_delay_clock_gate``
+     - ``low_running``
+     - low_delay, low_value, borrow
+     - 341
+   * - ``u_conditioner.u_comb.u_high_delay_clock_gate``
+     - ``high_running``
+     - high_delay, high_value
+     - 340
+   * - ``u_conditioner.u_comb.u_cic_values_clock_gate``
+     - ``high_running`` with ``high_slot[1:0]`` = 3
+     - cic_values
+     - 72
+   * - ``u_conditioner.u_output.u_error_clock_gate``
+     - ``fir_valid``
+     - error, error_dc, error_channel
+     - 23
+   * - ``u_conditioner.u_output.u_dc_level_clock_gate``
+     - ``error_valid``
+     - dc_level and its rounding stage
+     - 138
+   * - ``u_conditioner.u_output.u_word_clock_gate``
+     - ``rounded_valid``
+     - word (append_data)
+     - 32
+   * - ``u_conditioner.u_sample_clock_gate``
+     - a sample taken (``accept``)
+     - sample
+     - 64
+   * - ``u_conditioner.u_decimated_low_clock_gate``, ``u_decimated_high_clock_gate``
+     - decimation steps 5 and 6, and 6 and 7
+     - decimated_low, decimated_high
+     - 80 each
+   * - ``u_conditioner.g_chain[g].u_integrator.g_stage[k].g_entry[i].u_low_state_clock_gate``, and
+       ``u_high_state_clock_gate`` (32 gates)
+     - ``active[k]`` (``active[k + 1]`` for the high half) in the cycles whose ``slot[0]`` is i
+     - one integrator entry each
+     - 20 each, 640 in all
+   * - ``u_write_clock_gate``, ``u_read_clock_gate`` of each SRAM wrapper (18 gates)
+     - the port's chip select, with the unit gate's enable for FFT, CTX and SOFT
+     - the macro's clk0 or clk1 pin
+     - 1 pin each
+
+The conditioner's FIR history and comb delays were rings that turned every cycle, paced by the free-running
+``slot`` counter, so they could not hold still. Because a ring has 16 places and ``slot`` advances once a cycle
+from the same reset, ring place k always equals a fixed array entry (k + slot) mod 16. The rings are now arrays
+read at entry ``slot`` and written only when a value enters, and the integrator's head and tail pairs are two
+entries selected by ``slot[0]`` in the same way. A sequential equivalence run (k-induction) proved the rebuilt
+conditioner equal to the old one at its ports. The arrays need read multiplexers and hold multiplexers, about
+3,900 cells.
+
+In the workload's measured symbol no lane samples arrive, so every conditioner gate stays closed. With lanes
+streaming, the history gate is open on 0.5% of cycles, the comb gates on 7.4%, the integrator entries on 30% each.
+
+Every gate of the RTL becomes leaves in the local trees, as the unit gates do (section Local trees): one copy for
+each cluster of at most 8 of its sinks, in place of a leaf buffer, so a gated branch has the same stages as a free
+one and the insertion does not grow. The 67 gates of the RTL have 1,561 copies. A closed copy still costs about
+2.3 uW at its clock pin and an open one about 10 uW, against about 17.7 uW for a leaf buffer of 16 flops.
+
+A gate placed higher, in place of a tap driver with leaf buffers below it, saves only where its copies are mostly
+closed, since an open gate driving leaf buffers costs about what its copies cost. Over the full-load symbol the
+mostly closed copies (detector queue storage, demodulator, engine mask and the conditioner's gates, about 1,100
+copies) take 2.6 mW of the 38.7 mW in the standard cells (signoff11), which bounds the gain. We kept every gate at
+leaf level, because a gate copy drives far less than the clkbuf_16 tap drivers, so a gated driver would need a
+stage more or a slower one on the heaviest taps, where core_clk has about 0.1 ns of insertion left at ss.
 
 Timing-critical paths
 ---------------------

@@ -169,7 +169,7 @@ def main():
     if before:
         out(f"compared with {args.before}")
     out("")
-    out("TOTALS (mW)" + ("                        before      now   change" if before else ""))
+    out("TOTALS (mW)" + ("                 now     before    change" if before else ""))
     for label, now, old in (("power_mw", total, before and before[0]),
                             ("macro_power_mw", macro, before and before[1]["macro"][1]),
                             ("  macros' views", macro - extra, before and before[1]["macro"][1] - before[5]),

@@ -195,3 +195,16 @@ follow it. In that order the first stop came at once, because the lane drivers s
 indices, and before reg_ack had fallen from the last register access. The reset then cleared reg_ack between two
 edges, and the register monitor, which had not seen the reset, reported that reg_ack fell while reg_req was high.
 The stops now wait for the new stream to start, and both monitors note a reset that falls between two edges.
+
+Release 1.1
+-----------
+
+The power recovery changed the RTL of the conditioner, the detector queue, the engine mask and the SRAM wrappers,
+so the mutant check drew its mutants again. In signoff11 it caught 29 of 30 (96.7%) and 18 of 20 in the control
+(90%), with 31 mutants set aside by rule (a RAM's idle pins, unused reads or order of words, or scan mode). The
+survivors are the same three as before (0, 90 and 97), with the same reasons. Three mutants fell on the new gates.
+Two close a gate when its group must change, and the bench caught them: mutant 25 inverts the engine's enable in
+the mask gate, mutant 28 holds the soft memory's write gate shut. Mutant 20 inverts an integrator gate's test
+enable, which holds that gate open in functional mode, and the check proved it equivalent at the ports. A gate
+held open changes nothing at the ports, as for the unit gates; ``make group-gate-check`` is the test that catches
+it (runs/own_checks.rst).

@@ -207,6 +207,42 @@ they were stitched. Three bad chain lists failed:
 A chain list from an earlier placement also failed against a newer netlist (all chains out of order), which is
 why a routed netlist must be checked with the chain list of its own run.
 
+Register group gates and SRAM accesses
+--------------------------------------
+
+``make group-gate-check`` runs tests/power/unbrx_group_gates_tb.sv, a top around the bench, in the four-state
+simulator on ``test=conditioner,seed=3`` and ``test=frames,seed=8``. On every falling edge of core_clk outside reset
+and shift it compares the enable of each of the 64 register group and macro port gates with the open condition
+that the plan states (section Register group gates), and it fails on a gate open while its group holds, on a gate
+closed while its group must take a value, and on a gate that no run opened. On the release 1.1 RTL::
+
+    test=conditioner,seed=3: group gate check: 64 gates, 100443 cycles, 0 faults
+    test=frames,seed=8: group gate check: 64 gates, 580513 cycles, 0 faults
+    group gate check: 64 of 64 gates seen, 0 never opened
+
+Three copies of the RTL with one gate changed each failed:
+
+.. list-table:: Bad gates
+   :header-rows: 1
+
+   * - change
+     - result
+   * - detector queue storage gate enable tied high
+     - ``u_detector.u_queue.u_storage_clock_gate open while its group holds (cycle 17)``, 580,510 faults in the
+       frames run
+   * - FIR history gate enable tied high
+     - ``u_conditioner.u_fir.u_history_clock_gate open while its group holds (cycle 17)``, 99,980 faults in the
+       conditioner run
+   * - engine mask gate without its clear term
+     - ``u_engine.u_mask.u_mask_clock_gate closed while its group must take a value (cycle 2450)``, 102 faults
+
+The conditioner run alone, with the frames run left out, fails with 18 gates never opened.
+
+``make sram-access`` runs tests/power/sram_access_tb.sv on ``test=workload`` and prints each macro's writes and
+reads at its pins over the full-load symbol, and its clock edges without an access. It fails on a missing count, on
+a window other than the bench's, and on an idle edge: on the release 1.0 RTL, whose macro clocks ran on every cycle,
+every macro failed with idle edges, and it failed on a macro name left out of its list.
+
 Not checked
 -----------
 

@@ -5,18 +5,19 @@ unbrx,bench_symbol_cycles,614140
 unbrx,bench_symbol_end_ns,8.72042e+06
 unbrx,bench_symbol_start_ns,1.3504e+06
 unbrx,bench_tracked_bursts,64
-unbrx,cell_area_um2,653926
+unbrx,cell_area_um2,710613
+unbrx,cell_power_mw,38.7388
 unbrx,core_area_um2,6.55255e+06
 unbrx,detection_margin,0
 unbrx,die_area_um2,6.66799e+06
 unbrx,excepted_endpoints,800
 unbrx,exceptions,25
-unbrx,hold_slack_ns,0.025436
+unbrx,hold_slack_ns,0.091444
 unbrx,max_delays_ns,6
 unbrx,multicycles,3
 unbrx,period_ns,12
-unbrx,power_mw,135.853
-unbrx,setup_slack_ns,0.699735
-unbrx,synth_cells,36852
-unbrx,timed_endpoints,100152
-unbrx,wire_length_um,3.0776e+06
+unbrx,power_mw,77.2423
+unbrx,setup_slack_ns,0.617285
+unbrx,synth_cells,40680
+unbrx,timed_endpoints,102183
+unbrx,wire_length_um,3.4331e+06

@@ -10,61 +10,82 @@ register port configures it and gives test access to all nine SRAM macros. It is
 
 ![Routed layout, sign-off build](runs/unbrx_route_small.png)
 
-The routed layout of the sign-off build (run signoff04, commit `1e91007`): six sample-buffer banks and the FFT
+The routed layout of the release 1.1 build (run signoff11, commit `00abb3c`): six sample-buffer banks and the FFT
 memory in the south row, three banks and the context memory in the north row, the soft-bit memory at the east end
 under the context memory, lanes on the west edge and the frame and register ports on the east edge. Supply straps
 are left out of the picture.
+
+## Release 1.1
+
+Release 1.1 cuts the power over the symbol at full load from 137.1 to 77.2 mW at the same function, timing and
+outline: the standard cells from 65.6 to 38.7 mW against the goal of 50.0 mW, and the SRAM figure from 71.5 to
+38.5 mW against 72.0 mW. Clock gates now stop each register group that holds and each SRAM port without an access
+(doc/plan.rst, sections Register group gates and Chip selects and port clocks), and the flow repairs port hold to a
+wider margin. The figures below are from run signoff11, the build of this release's code.
 
 ## Release 1.0
 
 Release 1.0 is commit `3c5b9b6`. From a clean checkout of it, `make signoff SIGNOFF_ARGS=--release` (the sign-off
 command with its release bars) gave SIGNOFF PASS with 30 checks passed, the lock and record checks among them, and
 every own script passing; `make handoff` then built every hand-off view and the manifest (run release_1_0,
-runs/release_1_0.rst). Its layout is byte for byte that of signoff04, and its figures are the table's below.
-
-Closed: every target of the requirements in the table below, in the func, shift and capture modes at ss, tt and
-ff, with DRC, LVS and antennas clean; the hand-off views for the chip top (doc/integration.rst). Open: the items
-listed under "What is closed and what is open", none of which fails a check: SRAM figures are estimates, fill and
-density are the chip top's, 41 RTL compare points rest on random cycles, three mutants survive, and the worst hold
-slack is +0.025 ns.
+runs/release_1_0.rst). Its figures are in runs/release_1_0.rst and in the 1.0 column of the power table below.
+It stays buildable from its commit.
 
 ## Targets and results
 
-Figures come from run signoff04: `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit `1e91007`
-(runs/signoff04_closure.rst), which gave SIGNOFF PASS, at HYPOTHESES = 1. The release run release_1_0 at commit
-`3c5b9b6` measured the same figures (runs/release_1_0.rst). Timing is from extracted parasitics with
-5% OCV and the specification's uncertainty: max RC at ss_100C_1v60, min RC at ff_n40C_1v95, nominal at
-tt_025C_1v80. SRAM timing and power rest on the kit's typical-only Liberty, with a 10% derate on its cells, and are
-estimates. The own scripts named in the last column ran in the same build.
+Figures come from run signoff11: `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit `00abb3c`
+(runs/signoff11_power_recovery.rst), which gave SIGNOFF PASS, at HYPOTHESES = 1. Timing is from extracted
+parasitics with 5% OCV and the specification's uncertainty: max RC at ss_100C_1v60, min RC at ff_n40C_1v95,
+nominal at tt_025C_1v80. SRAM timing and power rest on the kit's typical-only Liberty, with a 10% derate on its
+cells, and are estimates. The own scripts named in the last column ran in the same build.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| cells (synthesized) | about 37,000, at most 74,000 | 36,861 (sign-off count 36,838 without buffers and ties) | synthesis, sign-off size |
-| cells (placed, without fill and taps) | | 49,190, with 201 hold buffers | sign-off placement |
+| cells (synthesized) | about 37,000, at most 74,000 | 40,680 (sign-off count 40,666 without buffers and ties) | synthesis, sign-off size |
+| cells (placed, without fill and taps) | | 54,447, with 127 hold buffers | sign-off placement |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | sign-off goals |
 | die and aspect ratio | 1.6:1; die 6,660,000 to 6,670,000 um2 | 3,258.40 x 2,046.40 um (6,667,990 um2), 1.59:1, fixed at RTL freeze | sign-off placement and goals |
-| utilization | 46% at the start | 46% at freeze with taps, by which the outline was fixed (doc/plan.rst, section Floorplan); 48.6% routed | floorplan, sign-off placement |
-| setup slack, every mode | at least 0 | +0.70 ns worst (func, ss) | sign-off slack |
-| hold slack at ss and ff, every mode | at least 0 | +0.025 ns worst (shift, ff); +0.108 ns in func | sign-off slack |
-| core_clk insertion at ss | at most 3.8 ns | 3.65 ns (2.04 tt, 1.39 ff) | route-clocks |
-| core_clk skew at ss | at most 0.7 ns | 0.66 ns (0.38 tt, 0.26 ff) | route-clocks |
-| lane clock insertion at ss | at most 3.0 ns | 1.21 to 1.81 ns (0.66 to 0.99 tt) | route-clocks |
-| lane clock skew at ss | at most 0.5 ns | 0.13 to 0.23 ns | route-clocks |
-| clock pin slew at tt | at most 150 ps | 131.8 ps | sign-off clocks |
-| Gray buses, source to first synchronizer | at most 6.0 ns per corner | 0.97 ns ss, 0.50 ns tt, 0.32 ns ff | gray-check |
-| Gray bus bit spread | at most 1.5 ns per corner | 0.28 ns ss, 0.14 ns tt, 0.09 ns ff | gray-check |
+| utilization | 46% at the start | 46% at freeze with taps, by which the outline was fixed (doc/plan.rst, section Floorplan); 49.5% routed | floorplan, sign-off placement |
+| setup slack, every mode | at least 0 | +0.617 ns worst (func and capture, ss) | sign-off slack |
+| hold slack at ss and ff, every mode | at least 0 | +0.091 ns worst (shift, ff, reg_wdata[3]); +0.097 ns in func | sign-off slack |
+| port hold slack at ff, every mode | at least +0.05 ns (flat chip top) | +0.091 ns (shift, reg_wdata[3]); func and capture above +0.097 ns | sign-off slack reports |
+| core_clk insertion at ss | at most 3.8 ns | 3.69 ns (2.08 tt, 1.42 ff) | route-clocks |
+| core_clk skew at ss | at most 0.7 ns | 0.65 ns (0.36 tt, 0.24 ff) | route-clocks |
+| lane clock insertion at ss | at most 3.0 ns | 1.27 to 1.75 ns (0.70 to 0.96 tt) | route-clocks |
+| lane clock skew at ss | at most 0.5 ns | 0.13 to 0.20 ns | route-clocks |
+| clock pin slew at tt | at most 150 ps | 135.4 ps | sign-off clocks |
+| Gray buses, source to first synchronizer | at most 6.0 ns per corner | 0.97 ns ss, 0.48 ns tt, 0.31 ns ff | gray-check |
+| Gray bus bit spread | at most 1.5 ns per corner | 0.22 ns ss, 0.10 ns tt, 0.07 ns ff | gray-check |
 | marker to aligned sample | at most 3 lane + 5 core cycles (174.5 ns) | 107.6 ns worst over 64 seeds (seed 37) | marker-latency |
 | aligned samples bit-exact | within 50,000 cycles | 2,513 cycles worst over 80 runs (64 seeds and 8 directed cases, two seeds each; first at seed 1) | align-seeds |
 | symbol at full load | at most 833,000 cycles | 614,140 cycles | bench `test=workload` |
 | tracked bursts per symbol | at least 64 | 64 | bench `test=workload` |
 | new detections per symbol | at least 32 x P = 32 | 32 | bench `test=workload` |
 | hypotheses per read | 1 to 4 | 1 | bench `test=workload` |
-| static IR drop, per rail | at most 3% | 0.04% (0.77 mV), fed at the 74 met5 pin shapes of each rail | sign-off ir |
-| power, workload at 83.3 MHz | | 136 mW (71 mW SRAMs, 24 mW clock) | sign-off power |
-| signal layers | met1 to met4 | met1 to met4, 3.08 m of wire | sign-off routing |
+| standard-cell power over the full-load symbol | at most 50.0 mW | 38.7 mW (65.6 mW in release 1.0) | sign-off power, goals |
+| SRAM power over the full-load symbol | at most 72.0 mW | 38.5 mW: 2.5 mW from the views, 36.0 mW added by the configuration (71.5 mW in release 1.0) | sign-off power, goals |
+| static IR drop, per rail | at most 3% | 0.023% (0.42 mV), fed at the 74 met5 pin shapes of each rail | sign-off ir |
+| signal layers | met1 to met4 | met1 to met4, 3.43 m of wire | sign-off routing |
 | DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
-| RTL line and branch coverage | at least 90% | 98.5% and 97.9% | sign-off coverage |
+| RTL line and branch coverage | at least 90% | 98.5% and 95.9% | sign-off coverage |
 | mutants caught | 85% of all, 70% in control | 96.7% (29 of 30), 90% (18 of 20) | sign-off mutants |
+
+The power over the symbol at full load (614,168 core cycles of the workload run, at tt), by part. The sign-off
+command adds 4 mW to each SRAM for the requirements' IR drop assumption, beside what the views give on the
+workload; release 1.0's documents had given the sum as the SRAMs' power.
+
+| part (mW) | release 1.0 (power00) | release 1.1 (signoff11) |
+|---|---|---|
+| SRAM views on the workload | 35.5 | 2.5 |
+| SRAM, 4 mW a macro added by the configuration | 36.0 | 36.0 |
+| flops | 36.0 | 13.7 |
+| clock gates and their leaf copies | 9.7 | 7.4 |
+| clock buffers and inverters | 14.7 | 11.5 |
+| logic | 5.2 | 6.2 |
+| standard cells (cell_power_mw) | 65.6 | 38.7 |
+| total (power_mw) | 137.1 | 77.2 |
+
+runs/power holds the reports of flow/power_report.py by unit, register group and class.
 
 ## What is closed and what is open
 
@@ -72,28 +93,31 @@ Closed:
 
 - The whole flow runs from a clean checkout to GDS (`make signoff`): synthesis, floorplan, grid, early clock,
   scan, placement, the clock tree stage, global and detailed routing, the ECO stage on the extracted wires, fill,
-  GDS and extraction. It repeats exactly at four threads: signoff04's routed DEF equals route11's byte for byte.
-- The sign-off command gives SIGNOFF PASS on the build of commit `1e91007` from a clean checkout, in the func,
-  shift and capture modes at ss, tt and ff (runs/signoff04_closure.rst), and every own script passes in the same
-  build. Nothing is pending, so there is no signoff/pending. The block is signed off at the requirements' targets,
-  with the SRAM figures as estimates.
-- core_clk meets 3.8 ns of insertion and 0.7 ns of skew at ss on the routed wires, with leaf-level clock gates and
-  tap drivers in parallel below the H-tree (doc/plan.rst, section Clock structure). The lane clock roots carry no
-  delay cells; the lane port registers are listed as pin-timed offsets in the sign-off configuration, which took
-  lane insertion at ss from 2.50-2.88 ns to about 1.2-1.8 ns (runs/route10_lane_roots.rst).
+  GDS and extraction. It repeats exactly at four threads.
+- The sign-off command gives SIGNOFF PASS on the build of commit `00abb3c` from a clean checkout, in the func,
+  shift and capture modes at ss, tt and ff, with both power goals (runs/signoff11_power_recovery.rst), and every own
+  script passes in the same build. Nothing is pending, so there is no signoff/pending. The block is signed off at
+  the requirements' targets, with the SRAM figures as estimates.
+- Power: 67 clock gates of the RTL (the three unit gates, 46 register group gates and 18 SRAM port gates) keep the
+  clock off every group that holds. Every gate has scan_en as its test enable. `make group-gate-check` compares each
+  group and port gate's enable with its stated open condition on every cycle and fails on a gate held open;
+  `make sram-access` counts each macro's reads and writes over the full-load symbol.
+- core_clk meets 3.8 ns of insertion and 0.7 ns of skew at ss on the routed wires, with every gate copied at leaf
+  level and tap drivers in parallel below the H-tree (doc/plan.rst, section Clock structure). The lane clock roots
+  carry no delay cells (runs/route10_lane_roots.rst).
+- Port hold is repaired in the flow to a 0.10 ns margin, shift view included, and the lane reset crossings carry no
+  hold cells (runs/route12_port_hold.rst).
 - The outline is fixed at 3,258.40 x 2,046.40 um from the RTL freeze (doc/plan.rst, section Floorplan), and
   utilization is measured against it.
-- The two functional weaknesses of the frozen RTL are fixed and tested: a track refused by window admission in its
-  payload now ends its copy at the demodulator, and a context is freed only while the detector holds no block, so
-  a burst is not queued again after its last track. Both first failed in the frames run on the frozen RTL
-  (doc/design_review.rst, S7 and S8).
-- The three clock gates have stated idle conditions (doc/plan.rst, section Clock gates), and `make gate-check`
+- The functional weaknesses of the frozen RTL (doc/design_review.rst, S7 and S8) are fixed and tested, and the
+  findings of the release 1.0 reading (S9 to S11) are fixed at their causes.
+- The three unit clock gates have stated idle conditions (doc/plan.rst, section Clock gates), and `make gate-check`
   asserts them in the simulator; it fails on mutant 0, which keeps the demodulator's gate open.
 - The aligned-sample criterion is checked over 64 random seeds and 8 directed extremes (one lane at 0 words and
   the others at 6, lane clocks at +100 and -100 ppm against each other), two seeds each, by `make align-seeds`;
   16 seeds and the directed cases run in CI.
 - The routed netlist that goes to the chip top, leaf clock-gate copies included, is proved equal to the
-  synthesized netlist by the sign-off command's equiv check (67 outputs, 11,636 registers' next states, 11,633
+  synthesized netlist by the sign-off command's equiv check (67 outputs, 11,645 registers' next states, 11,627
   clocks and resets, 529 macro inputs), with scan_en and scan_mode at 0. The scan chains are checked by the shift
   simulation on the same netlist.
 - The hand-off views, with the shift and capture SDC and a manifest, are built by `make handoff`
@@ -101,26 +125,34 @@ Closed:
 
 Open:
 
-- Against the RTL itself, the sign-off command's rtl check leaves 41 of 35,480 compare points (bits of the
+- Against the RTL itself, the sign-off command's rtl check leaves 32 of 35,477 compare points (bits of the
   detector's multiplier) on 20,000 random cycles, not proved; the project's own equivalence run on the routed
   netlist (eqcheck-final) merges the leaf gate copies after a structural check.
 - Three mutants survive the sign-off mutant check (0, 90, 97), none with an effect at the ports. Mutant 0 is a
   power fault that `make gate-check` catches, but the sign-off command flattens the netlist for its mutants and
   cannot run that bench. Mutant 97 is equivalent by reasoning only: the check's proof did not finish
   (runs/mutants.rst).
-- The worst hold slack is +0.025 ns, on reg_wdata[21] in shift at ff; it passes but has little margin.
+- Branch coverage fell from 97.9% to 95.9%: the gated always blocks keep their write conditions, whose else arms
+  are reached only while a gate is open without a write, which the design never does outside shift.
+- The conditioner's arrays cost about 3,900 cells of read and hold multiplexers, and the read multiplexers follow
+  the slot counter on every cycle. In the full-load symbol no lane samples arrive, so the conditioner's power there
+  is that of an idle conditioner; with lanes streaming its gates open on 0.5% to 30% of cycles.
+- The gates stay at leaf level. A gate placed higher would save at most the 2.6 mW of the mostly closed copies and
+  costs insertion on the heaviest taps (doc/plan.rst, section Register group gates).
 - SRAM timing and power rest on typical-only views and are estimates. Metal fill is not inserted and density is
   not checked in the block: fill is left to the chip top (doc/integration.rst, section Left to the chip top).
-- The lock check had nothing to compare in signoff04 (the clone lay outside the project's parent folder); the
-  release run compared it and passed.
 
 ## RTL freeze
 
-The RTL was frozen at commit `272e16a`, declared here and in runs/rtl_freeze.rst. One change followed, with its
-reason in the commit: `039f216` ends a refused track's copy and frees contexts only while the detector is idle,
-after two cases of the frames run failed on the frozen RTL. The netlist now has 36,861 cells and 11,627 registers
-after synthesis (480,870 um2 of standard cells at freeze beside 2,467,020 um2 of SRAM macros), and 49,190 cells
-with 653,926 um2 of cell area after routing, scan and repair. Later RTL changes need a reason from a report, a
+The RTL was frozen at commit `272e16a`, declared here and in runs/rtl_freeze.rst. The changes that followed
+each name their reason in the commit: `039f216` ends a refused track's copy and frees contexts only while the
+detector is idle, after two cases of the frames run failed on the frozen RTL (release 1.0). For release 1.1 the
+power recovery added clock gates by register group and on the SRAM ports, each commit naming the power figure it
+addresses: `771023b` (conditioner, 12.7 mW of flops), `9d37ff5` (detector queue storage and engine mask, 10.2 mW)
+and `e3d9de2` (SRAM port clocks, 35.5 mW of SRAM views). The model, the bench and the test cases did not change,
+and every bench run stays bit-exact. The netlist now has 40,680 cells and 11,627 registers after
+synthesis (2,985,633 um2 with the SRAM macros' 2,467,020 um2), and 54,447 cells with 710,613 um2 of cell area
+after routing, scan and repair (release 1.0: 36,861 and 49,190 cells). Later RTL changes need a reason from a report, a
 review finding or a failing test, named in the commit.
 
 ## Building and testing
@@ -130,12 +162,12 @@ The test command is
     make ci
 
 which `.ci/run` calls. It runs the model's tests, the HYPOTHESES elaboration check, the unit benches, the marker
-latency check, the align criterion over 16 seeds and the directed extremes, the clock gate check, the four-state
-bench, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement, the
+latency check, the align criterion over 16 seeds and the directed extremes, the unit clock gate check, the
+register group gate check, the SRAM access count, the four-state bench, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement, the
 placed-design check, early sign-off on the placed DEF, the floorplan and scan targets check, the scan shift
 simulation and equivalence of the placed netlist with the RTL, and ends with a line counting the passed and failed
-checks. A run of `.ci/run` with an empty HOME in a fresh clone of commit `aa7b1ef` passed all 14 checks in
-6 minutes 55 seconds.
+checks. A run of `.ci/run` with an empty HOME in a fresh clone of commit `bd5b7d4` passed all 16 checks in
+8 minutes 1 second.
 
 | target | does |
 |---|---|
@@ -146,7 +178,9 @@ checks. A run of `.ci/run` with an empty HOME in a fresh clone of commit `aa7b1e
 | `make spef`, `make route-report` | extraction at ss, tt and ff, and routed timing at each corner |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, the func, shift and capture SDC and a MANIFEST in build/handoff |
 | `make signoff` | everything above from the committed files, the project's own scripts, then `signoff run` in every mode and corner |
-| `make own-checks` | the project's own scripts on the routed database: clocks, Gray buses, marker latency, the align criterion over 64 seeds and 8 directed cases, the clock gate check, scan shift, four-state bench, floorplan targets, equivalence |
+| `make own-checks` | the project's own scripts on the routed database: clocks, Gray buses, marker latency, the align criterion over 64 seeds and 8 directed cases, the unit and group clock gate checks, the SRAM access count, scan shift, four-state bench, floorplan targets, equivalence |
+| `make group-gate-check`, `make sram-access` | every register group and macro port gate against its open condition; each macro's reads and writes over the full-load symbol |
+| `flow/power_report.py TABLE` | the sign-off power table summed by unit, register group and cell class (a report, not a check) |
 | `make bench`, `make early` | `signoff run --only lock,design,bench,coverage,mutants`, and `signoff run --early` on the placed DEF |
 | `make report`, `make route-picture` | the placed and routed layout pictures in runs/ |
 
