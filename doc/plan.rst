@@ -1066,9 +1066,10 @@ Scan is full. After the floorplan every flop is rebuilt as its scan twin with SC
 - No chain ends on a synchronizer's first stage, which would put a metastable flop on scan_out.
 - The reset synchronizers stay on their chains, which the scan_mode bypass of the resets makes safe.
 
-The longest chain took 1,380 x 50 ns = 69 us to load at 20 MHz in r12. In the signed-off build (run signoff04) the
-core chains hold 1,295 (chain 4) and 1,296 flops (chains 5 to 11) and the lane chains 315 each, so loading takes
-1,296 x 50 ns = 65 us.
+The longest chain took 1,380 x 50 ns = 69 us to load at 20 MHz in r12. In the signed-off builds of release 1.0
+(run signoff04) and release 1.1 (run signoff11) the core chains hold 1,295 (chain 4) and 1,296 flops (chains 5 to
+11) and the lane chains 315 each, so loading takes 1,296 x 50 ns = 65 us. The gates of release 1.1 added no flop,
+and each of them is open through shift, so every gated flop shifts.
 
 The shift simulation (make scan-sim, and make scan-sim-final on the routed netlist) runs in shift mode with the
 lane resets asserted. It floods every chain with zeros, ones and zeros, measures each chain's length, and then
