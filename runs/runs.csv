@@ -47,3 +47,4 @@ release_1_0,rtl,signoff,0.700,0.000,0.025,n/a,0,653926,49190,make signoff --rele
 route12,rtl,route,0.743,0.000,0.097,n/a,0,n/a,49398,release 1.0 RTL; flow SDC with the core ports shift minimum delays and scan_clk hold falsed into synchronizer inputs; ECO port hold margin 0.10 ns: shift port hold +0.141 ns (+0.025); lane reset crossing without hold cells
 route13,rtl,route,0.617,0.000,0.091,n/a,0,n/a,n/a,power recovery RTL (67 RTL gates with 1561 leaf copies) with the route12 flow: slack clocks electrical pass; core_clk 3.693 ns and 0.648 ns at ss; 127 hold cells
 signoff11,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,make signoff --record from a clean checkout of 00abb3c: SIGNOFF PASS in func shift and capture at ss tt and ff with cell_power_mw 38.74 (50.0) and macro_power_mw 38.50 (72.0); every own script passes
+release_1_1,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,make signoff --release and make handoff from a clean checkout of 66e304d: SIGNOFF PASS with the release bars (30 passed; lock record and goals pass; cell_power_mw 38.74 and macro_power_mw 38.50); layout equal to signoff11

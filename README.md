@@ -17,11 +17,21 @@ are left out of the picture.
 
 ## Release 1.1
 
-Release 1.1 cuts the power over the symbol at full load from 137.1 to 77.2 mW at the same function, timing and
-outline: the standard cells from 65.6 to 38.7 mW against the goal of 50.0 mW, and the SRAM figure from 71.5 to
+Release 1.1 is commit `66e304d`. From a clean checkout of it beside the locked limits, `make signoff
+SIGNOFF_ARGS=--release` gave SIGNOFF PASS with 30 checks passed, the lock, record and goals checks among them, and
+every own script passing; `make handoff` then built every hand-off view and the manifest (run release_1_1,
+runs/release_1_1.rst). Its routed DEF is byte for byte that of signoff11, and its figures are the table's below.
+
+What changed: the power over the symbol at full load fell from 137.1 to 77.2 mW at the same function, timing and
+outline, the standard cells from 65.6 to 38.7 mW against the goal of 50.0 mW and the SRAM figure from 71.5 to
 38.5 mW against 72.0 mW. Clock gates now stop each register group that holds and each SRAM port without an access
-(doc/plan.rst, sections Register group gates and Chip selects and port clocks), and the flow repairs port hold to a
-wider margin. The figures below are from run signoff11, the build of this release's code.
+(doc/plan.rst, sections Register group gates and Chip selects and port clocks; runs/power_recovery.rst). The flow
+repairs port hold to a 0.10 ns margin, shift view included, and no longer pads the lane reset crossings with hold
+cells (runs/route12_port_hold.rst). Every target of release 1.0 is still met.
+
+Open: the items listed under "What is closed and what is open", none of which fails a check: SRAM figures are
+estimates, fill and density are the chip top's, 32 RTL compare points rest on random cycles, three mutants survive,
+branch coverage is 95.9%, and the gates stay at leaf level.
 
 ## Release 1.0
 
