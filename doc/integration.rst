@@ -9,8 +9,9 @@ floorplan and clocking in the plan (doc/plan.rst).
 
 The views below are built by ``make handoff`` from the routed database of the signed-off build. Figures are from
 run signoff11 (``make signoff`` from a clean checkout of commit ``00abb3c``, runs/signoff11_power_recovery.rst),
-the release 1.1 build, unless another run is named. ``make handoff`` after the release run builds the views below,
-and its manifest lists their sizes and checksums. Release 1.0 is commit ``3c5b9b6`` (runs/release_1_0.rst).
+the release 1.1 build, unless another run is named. Release 1.1 is commit ``66e304d``: its run release_1_1 passed
+the sign-off command's release bars with the same layout and figures, and built the views below, whose sizes and
+checksums its manifest lists (runs/release_1_1.rst). Release 1.0 is commit ``3c5b9b6`` (runs/release_1_0.rst).
 
 Hand-off views
 --------------
