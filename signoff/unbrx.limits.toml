@@ -8,7 +8,9 @@ ir_drop_pct = 3.0                  # per rail
 [power]
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
-from_ns = "symbol_start_ns"        # power over the symbol at full load: 64 tracked bursts and the new detections
+workload = "test=workload"         # the bench run whose activity gives power
+from_ns = "symbol_start_ns"        # power over the symbol at full load: 64 tracked bursts and the new detections,
+                                   # with the four lanes streaming into the conditioner as in operation
 to_ns = "symbol_end_ns"
 
 [routing]
