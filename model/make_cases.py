@@ -245,6 +245,40 @@ WORKLOAD_ORDERS = ("TDS", "DTS")
 HYPOTHESES = 1
 NEW_BURSTS = 32 * HYPOTHESES
 
+# The lanes carry the bursts on from the loaded words. Conditioner word FIRST_WORD is the first one written, at
+# buffer sample 3,072, and the words up to buffer sample 4,095 are kept.
+FIRST_WORD = 12
+CONTINUED_WORDS = 1024
+LANE_PEAK = 32767
+
+
+def workload_stream(tracked, new, generator):
+    """Lane stream whose conditioner word FIRST_WORD is centred on buffer sample 3,072."""
+    position = model.CONDITIONER_DELAY - (model.DECIMATION - 1) - model.DECIMATION * FIRST_WORD
+    sample = model.BUFFER_WORDS + position // model.DECIMATION
+    offset = position % model.DECIMATION
+    tones = [model.lane_tone(burst, WORKLOAD_SETTINGS.drift_step, sample, offset,
+                             burst.start_block * model.BLOCK + model.BURST_SYMBOLS * model.SYMBOL)
+             for burst in tracked]
+    tones += [model.lane_tone(burst, WORKLOAD_SETTINGS.drift_step, sample, offset, model.BUFFER_WORDS)
+              for burst in new]
+    counter = generator.getrandbits(32)
+    counters = [(counter + (lane << 30)) % (1 << 32) for lane in range(4)]
+    return model.LaneStream(sample, offset, counters, tones)
+
+
+def signed_bytes(words):
+    return np.array([model.signed_byte(word >> (8 * byte)) for word in words for byte in range(4)])
+
+
+def stream_values(stream):
+    values = [FIRST_WORD, stream.sample, stream.offset, len(stream.tones)] + stream.counters
+    for tone in stream.tones:
+        values += [tone.phase, tone.frequency & 0xFFFFFFFF, tone.drift & 0xFFFFFFFF, tone.amplitude0,
+                   tone.amplitude1, tone.antenna_phase, tone.start, tone.end, tone.polarities & 0xFFFFFFFF,
+                   tone.polarities >> 32]
+    return values
+
 
 def workload_case(out, generator):
     noise = model.NoiseSource(generator)
@@ -269,10 +303,34 @@ def workload_case(out, generator):
         contexts.append(model.Context(True, burst.bin, burst.hypothesis, 2, 0, result.frequency, 0, result.phase, 0,
                                       model.preamble_reference(result.symbols)))
 
+    # Lanes, and the words that the conditioner appends from them
+    stream = workload_stream(tracked, new, generator)
+    samples = model.lane_samples(stream, model.DECIMATION * (FIRST_WORD + CONTINUED_WORDS))
+    lane_peak = int(np.max(np.abs(samples)))
+    require(lane_peak <= LANE_PEAK, "workload lanes clip (peak %d)" % lane_peak)
+    for tone in stream.tones:
+        last = tone.frequency + tone.drift * (len(samples) // model.DECIMATION + 1)
+        require(max(abs(tone.frequency), abs(last)) < 1 << 23, "a workload tone crosses half the buffer rate")
+    rows = samples.tolist()
+    conditioned = model.Conditioner(dc_enable=True, shift=10).run(rows)
+    continued = conditioned[FIRST_WORD:]
+    require(len(continued) == CONTINUED_WORDS, "conditioner gives %d words" % len(continued))
+    # Lanes aligned a marker late leave other DC removal states, which the first 512 words must show.
+    late = model.Conditioner(dc_enable=True, shift=10).run(rows[model.DECIMATION:
+                                                                model.DECIMATION * (FIRST_WORD + model.BLOCK)])
+    require(late[FIRST_WORD - 1:] != continued[:model.BLOCK], "a conditioner started a block late gives the same words")
+
+    loaded_bytes = signed_bytes(words[:model.SYMBOL])
+    continued_bytes = signed_bytes(continued)
+    level = math.sqrt(np.mean(continued_bytes ** 2)) / math.sqrt(np.mean(loaded_bytes ** 2))
+    require(0.95 < level < 1.05, "appended words are %.2f times as strong as the loaded ones" % level)
+    require(np.max(np.abs(continued_bytes)) < 127, "appended words saturate")
+
     results = {}
     for order in WORKLOAD_ORDERS:
         receiver = model.Receiver(WORKLOAD_SETTINGS, order, [model.Context(**vars(context)) for context in contexts])
         receiver.append(words)
+        receiver.append(continued[:model.BLOCK])
         results[order] = receiver
     receiver = results[WORKLOAD_ORDERS[0]]
     counters = receiver.counters
@@ -287,15 +345,28 @@ def workload_case(out, generator):
 
     tracked_bins = {burst.bin for burst in tracked}
     new_bins = {burst.bin for burst in new}
+    require(sorted(receiver.flag_log) == list(range(7)) and counters.blocks == 7, "workload analyses other blocks")
     for block, flags in receiver.flag_log.items():
-        expected_bins = tracked_bins | (new_bins if block >= 2 else set())
+        expected_bins = tracked_bins | (new_bins if 2 <= block < 6 else set())
         require(set(flags) == expected_bins, "block %d flags %d bins, not the bursts'" % (block, len(flags)))
     queued = [entry[2] for entry in receiver.log if entry[0] == "queued"]
     require(sorted(queued) == sorted(new_bins), "workload queues other bins than the new bursts")
     require(counters.symbols == 64 and counters.searches == NEW_BURSTS, "workload load is %s" % expected)
     require(counters.searches_failed == 0 and counters.context_refusals == NEW_BURSTS, "new bursts fail their search")
     require(counters.lost == 0 and counters.admission_drops == 0 and not receiver.queue, "workload loses jobs")
-    require(counters.suppressed == 6 * 64 + 3 * NEW_BURSTS, "workload suppresses %d flags" % counters.suppressed)
+    require(counters.suppressed == 7 * 64 + 3 * NEW_BURSTS, "workload suppresses %d flags" % counters.suppressed)
+    require(all(entry[2] in tracked_bins for entry in receiver.log if entry[0] == "suppressed" and entry[1] == 6),
+            "block 6 suppresses a bin that is not tracked")
+
+    # The bursts go on without a break: every tracked burst's symbol 3, which the run leaves in the buffer,
+    # decides its header bit.
+    follower = model.Receiver(WORKLOAD_SETTINGS, WORKLOAD_ORDERS[0],
+                              [model.Context(**vars(context)) for context in contexts])
+    follower.append(words + continued)
+    decisions = {entry[1]: entry[3] for entry in follower.log if entry[0] == "symbol" and entry[2] == 3}
+    require(sorted(decisions) == list(range(64)), "the tracked bursts' symbol 3 is not tracked")
+    wrong = [number for number, burst in enumerate(tracked) if (decisions[number] < 0) != bool(burst.bits()[3])]
+    require(not wrong, "symbol 3 of the tracked bursts %s decides the wrong bit" % wrong)
 
     write_hex(os.path.join(out, "workload", "config.hex"), register_writes(WORKLOAD_SETTINGS, contexts), 12)
     write_hex(os.path.join(out, "workload", "context.hex"), context_words(contexts), 8)
@@ -303,8 +374,15 @@ def workload_case(out, generator):
     write_hex(os.path.join(out, "workload", "expected.hex"), expected, 8)
     write_hex(os.path.join(out, "workload", "status.hex"), register_values(status), 12)
     write_hex(os.path.join(out, "workload", "context_after.hex"), context_words(receiver.contexts), 8)
+    values = stream_values(stream)
+    write_hex(os.path.join(out, "workload", "stream.hex"), values[:8], 8)
+    write_hex(os.path.join(out, "workload", "tones.hex"), values[8:], 8)
+    write_hex(os.path.join(out, "workload", "cosine.hex"), [int(value) & 0xFFFF for value in model.LANE_COSINE], 4)
+    write_hex(os.path.join(out, "workload", "appended.hex"), continued, 8)
     return {"peak": round(peak, 1), "expected": expected, "refused": counters.context_refusals,
-            "smallest search energy": min(entry[4] for entry in receiver.log if entry[0] == "search")}
+            "smallest search energy": min(entry[4] for entry in receiver.log if entry[0] == "search"),
+            "lane peak": lane_peak, "level": round(level, 3),
+            "smallest symbol 3": min(abs(value) for value in decisions.values())}
 
 
 # SEARCH

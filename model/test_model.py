@@ -415,7 +415,7 @@ def test_committed_cases_are_current(tmp_path):
                        for root, _, names in os.walk(tmp_path) for name in names)
     present = sorted(os.path.relpath(os.path.join(root, name), committed)
                      for root, _, names in os.walk(committed) for name in names)
-    assert len(generated) == 21
+    assert len(generated) == 25
     assert present == generated
     for name in generated:
         assert filecmp.cmp(os.path.join(tmp_path, name), os.path.join(committed, name), shallow=False), name
@@ -463,3 +463,84 @@ def test_strong_new_burst_is_flagged_among_tracked_bursts():
     clipped = [min(first + second, 255) for first, second in zip(antenna0, antenna1)]
     clipped_flags, _ = model.flag_bins(clipped, 8, 0)
     assert clipped_flags == []
+
+
+# WORKLOAD LANES
+
+def committed_lane_stream():
+    values = read_case("workload/stream.hex")
+    first_word, sample, offset, count = values[:4]
+    tones = []
+    for fields in np.array(read_case("workload/tones.hex")).reshape(count, 10).tolist():
+        phase, frequency, drift_value, amplitude0, amplitude1, antenna, start, end, low, high = fields
+        tones.append(model.LaneTone(phase, model.wrap(frequency, 32), model.wrap(drift_value, 32), amplitude0,
+                                    amplitude1, antenna, start, end, high << 32 | low))
+    return first_word, model.LaneStream(sample, offset, values[4:8], tones)
+
+
+def lane_samples_by_the_letter(stream, cosine, count):
+    """The testbench's loop: one stream sample at a time, one tone at a time."""
+    tones = [dict(vars(tone)) for tone in stream.tones]
+    counters = list(stream.counters)
+    sample = stream.sample
+    offset = stream.offset
+    rows = []
+    for _ in range(count):
+        sums = [0, 0, 0, 0]
+        for tone in tones:
+            if sample >= tone["end"]:
+                continue
+            sign = -1 if tone["polarities"] >> ((sample - tone["start"]) >> 10) & 1 else 1
+            index0 = tone["phase"] >> 22
+            index1 = ((tone["phase"] + tone["antenna_phase"]) % (1 << 32)) >> 22
+            sums[0] += sign * tone["amplitude0"] * cosine[index0]
+            sums[1] += sign * tone["amplitude0"] * cosine[(index0 + 768) % 1024]
+            sums[2] += sign * tone["amplitude1"] * cosine[index1]
+            sums[3] += sign * tone["amplitude1"] * cosine[(index1 + 768) % 1024]
+            tone["phase"] = (tone["phase"] + tone["frequency"]) % (1 << 32)
+        row = []
+        for lane in range(4):
+            total = 0
+            for _ in range(3):
+                total += int(model.noise_hash(counters[lane])) >> 16
+                counters[lane] = (counters[lane] + 1) % (1 << 32)
+            row.append((sums[lane] >> 15) + (((total - 98303) * model.NOISE_SCALE) >> 10))
+        rows.append(row)
+        offset += 1
+        if offset == model.DECIMATION:
+            offset = 0
+            sample += 1
+            for tone in tones:
+                tone["frequency"] = model.wrap(tone["frequency"] + tone["drift"], 24)
+    return rows
+
+
+def test_workload_lanes_match_the_bench_loop():
+    _, stream = committed_lane_stream()
+    cosine = [model.wrap(value, 16) for value in read_case("workload/cosine.hex")]
+    assert cosine == model.LANE_COSINE.tolist()
+    # The first 600 samples cross two buffer samples, where the frequencies step.
+    assert lane_samples_by_the_letter(stream, cosine, 600) == model.lane_samples(stream, 600).tolist()
+
+
+def test_workload_lanes_give_the_appended_words():
+    first_word, stream = committed_lane_stream()
+    samples = model.lane_samples(stream, model.DECIMATION * (first_word + 8))
+    words = model.Conditioner(dc_enable=True, shift=10).run(samples.tolist())
+    assert words[first_word:] == read_case("workload/appended.hex")[:8]
+
+
+def test_workload_word_is_centred_on_its_buffer_sample():
+    # A tone at 0.3 cycles per buffer sample comes out of the conditioner with the phase that the lane stream
+    # gives it CONDITIONER_DELAY lane samples before the block's last sample.
+    frequency = round(0.3 * (1 << 24))
+    tone = model.LaneTone(0, frequency, 0, 16000, 0, 0, 0, 1 << 20, 0)
+    stream = model.LaneStream(0, 0, [0, 0, 0, 0], [tone])
+    samples = model.lane_samples(stream, model.DECIMATION * 64) - model.lane_noise(0, model.DECIMATION * 64)[:, None]
+    words = model.Conditioner(dc_enable=False, shift=10).run(samples.tolist())
+    for block in range(32, 40):
+        centre = model.DECIMATION * block + model.DECIMATION - 1 - model.CONDITIONER_DELAY
+        angle = 2 * math.pi * centre * frequency / (1 << 32)
+        i, q = [model.signed_byte(words[block] >> (8 * byte)) for byte in range(2)]
+        gain = model.conditioner_gain(0.3) * 16000 / model.DECIMATION
+        assert abs(i - gain * math.cos(angle)) <= 1.5 and abs(q - gain * math.sin(angle)) <= 1.5

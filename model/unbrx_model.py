@@ -520,6 +520,114 @@ def compose(bursts, length, drift_step, noise, noise_sigma):
     return [int(word) for word in words], peak
 
 
+# LANE STREAM
+
+DECIMATION = 256
+# The CIC and the FIR are symmetric, so a block's word is centred this many lane samples before its last sample.
+CONDITIONER_DELAY = 4 * 63 // 2 + (len(FIR_TAPS) - 1) * 64 // 2
+LANE_COSINE = np.array([round_half_away(32767 * math.cos(2 * math.pi * i / 1024)) for i in range(1024)],
+                       dtype=np.int64)
+NOISE_MIX = (0x7FEB352D, 0x846CA68B)
+NOISE_SCALE = 135                      # Irwin-Hall sum of three draws, times 135 >>> 10: 4,320 rms
+
+
+def conditioner_gain(frequency):
+    """Gain of the CIC and FIR at a frequency in cycles per buffer sample, 1 at DC."""
+    lane_frequency = frequency / DECIMATION
+    cic = 1.0
+    if lane_frequency != 0:
+        cic = (math.sin(math.pi * 64 * lane_frequency) / (64 * math.sin(math.pi * lane_frequency))) ** 4
+    fir = sum(tap * complex(math.cos(2 * math.pi * 64 * lane_frequency * k),
+                            -math.sin(2 * math.pi * 64 * lane_frequency * k)) for k, tap in enumerate(FIR_TAPS))
+    return abs(cic * fir) / 2048
+
+
+def turns(angle):
+    return int(round(angle / (2 * math.pi) * (1 << 32))) % (1 << 32)
+
+
+@dataclass
+class LaneTone:
+    phase: int             # 32-bit lane phase at stream sample 0, carrier phase included
+    frequency: int         # signed 24-bit, phase step per lane sample
+    drift: int             # added to the frequency at every buffer sample
+    amplitude0: int
+    amplitude1: int
+    antenna_phase: int     # 32-bit phase of antenna 1 against antenna 0
+    start: int             # buffer sample of the burst's first symbol
+    end: int               # first buffer sample without the burst
+    polarities: int        # bit n for symbol n
+
+
+@dataclass
+class LaneStream:
+    sample: int            # buffer sample of stream sample 0
+    offset: int            # lane sample of stream sample 0 within it
+    counters: list         # noise counter of each lane at stream sample 0
+    tones: list
+
+
+def lane_tone(burst, drift_step, sample, offset, end):
+    """A burst at lane rate from lane sample offset of buffer sample on. Its buffer-rate NCO continues with the
+    phase step spread evenly over the 256 lane samples of each buffer sample, and the amplitude is divided by the
+    conditioner's gain at the burst's bin, so the conditioner's words carry the burst as compose does."""
+    drift_value = drift(burst.hypothesis, drift_step)
+    _, phase, frequency = nco_phases(0, burst.bin << 15, drift_value, sample - burst.start_block * BLOCK)
+    frequency = wrap(frequency, 24)
+    lane_phase = ((phase << 8) + offset * frequency + turns(burst.carrier_phase)) % (1 << 32)
+    gain = conditioner_gain(wrap(burst.bin, 9) / BLOCK)
+    polarities = sum(bit << number for number, bit in enumerate(burst.polarities()))
+    return LaneTone(lane_phase, frequency, drift_value,
+                    round_half_away(burst.amplitude * DECIMATION / gain),
+                    round_half_away(burst.amplitude * burst.antenna_gain * DECIMATION / gain),
+                    turns(burst.antenna_phase), burst.start_block * BLOCK, end, polarities)
+
+
+def noise_hash(counter):
+    """32-bit integer hash (xorshift-multiply) of each counter value, as uint64 values below 2^32."""
+    value = np.asarray(counter, dtype=np.uint64) & np.uint64(0xFFFFFFFF)
+    value ^= value >> np.uint64(16)
+    value = (value * np.uint64(NOISE_MIX[0])) & np.uint64(0xFFFFFFFF)
+    value ^= value >> np.uint64(15)
+    value = (value * np.uint64(NOISE_MIX[1])) & np.uint64(0xFFFFFFFF)
+    value ^= value >> np.uint64(16)
+    return value
+
+
+def lane_noise(counter, count):
+    """Noise of count lane samples from the lane's counter on: the top 16 bits of three hashes of successive
+    counter values are summed (Irwin-Hall), centred and scaled."""
+    draws = (noise_hash(counter + np.arange(3 * count, dtype=np.uint64)) >> np.uint64(16)).astype(np.int64)
+    return ((draws.reshape(count, 3).sum(axis=1) - 98303) * NOISE_SCALE) >> 10
+
+
+def lane_samples(stream, count):
+    """Lane words of stream samples 0 to count - 1 as a (count, 4) array, before any clipping to 16 bits.
+
+    For each tone, sample i adds amplitude x LANE_COSINE[phase >> 22] (lanes 0 and 2, with the antenna phase
+    added for lane 2) and the same a quarter turn back (lanes 1 and 3), negated in symbols of polarity 1, and
+    the phase then steps by the frequency. At each buffer sample the frequency steps by the drift. The sums are
+    shifted right by 15 and each lane adds its noise."""
+    position = stream.offset + np.arange(count, dtype=np.int64)
+    sample = stream.sample + position // DECIMATION
+    sums = np.zeros((4, count), dtype=np.int64)
+    for tone in stream.tones:
+        assert tone.start <= stream.sample
+        frequency = (tone.frequency + tone.drift * (sample - stream.sample) + (1 << 23)) % (1 << 24) - (1 << 23)
+        phase = (tone.phase + np.concatenate(([0], np.cumsum(frequency[:-1])))) % (1 << 32)
+        bits = np.array([(tone.polarities >> number) & 1 for number in range(64)], dtype=np.int64)
+        symbol = np.minimum((sample - tone.start) >> 10, 63)
+        sign = np.where(sample < tone.end, 1 - 2 * bits[symbol], 0)
+        index0 = phase >> 22
+        index1 = ((phase + tone.antenna_phase) % (1 << 32)) >> 22
+        sums[0] += sign * tone.amplitude0 * LANE_COSINE[index0]
+        sums[1] += sign * tone.amplitude0 * LANE_COSINE[(index0 + 768) % 1024]
+        sums[2] += sign * tone.amplitude1 * LANE_COSINE[index1]
+        sums[3] += sign * tone.amplitude1 * LANE_COSINE[(index1 + 768) % 1024]
+    lanes = [(sums[lane] >> 15) + lane_noise(stream.counters[lane], count) for lane in range(4)]
+    return np.stack(lanes, axis=1)
+
+
 # BURST CHAIN
 
 @dataclass

@@ -1825,46 +1825,252 @@ module unbrx_tb;
   endtask
 
   // TEST: WORKLOAD
+  // The lanes carry the bursts on from the loaded words at lane rate. The
+  // samples follow workload/stream.hex, tones.hex and cosine.hex by the rule
+  // of lane_samples in the reference model, which gives the words that the
+  // conditioner must append. They are made a little ahead of the lanes.
+  localparam int TONES = 128;
+
+  int          lane_cosine [1024] = '{default: 0};
+  int unsigned tone_phase [TONES] = '{default: 0};        // 32-bit lane phase
+  int          tone_frequency [TONES] = '{default: 0};    // signed 24-bit phase step per lane sample
+  int          tone_drift [TONES] = '{default: 0};
+  int          tone_amplitude0 [TONES] = '{default: 0};
+  int          tone_amplitude1 [TONES] = '{default: 0};
+  int unsigned tone_antenna [TONES] = '{default: 0};      // phase of antenna 1 against antenna 0
+  int          tone_start [TONES] = '{default: 0};
+  int          tone_end [TONES] = '{default: 0};
+  longint      tone_polarities [TONES] = '{default: 0};
+  int          tone_level0 [TONES] = '{default: 0};       // amplitude with the symbol's sign
+  int          tone_level1 [TONES] = '{default: 0};
+  int          tone_count = 0;
+  int          tone_sample = 0;                           // buffer sample of the next stream sample
+  int          tone_offset = 0;                           // lane sample within it
+  int unsigned noise_counter [4] = '{default: 0};
+  int          stream_made = 0;
+  int          lane_peak = 0;
+  bit          lane_clipped = 1'b0;
+  bit          streaming = 1'b0;
+
+  function automatic bit load_lane_stream();
+    if (!check_lines("workload/stream.hex", load_values("workload/stream.hex"), 8)) begin
+      return 1'b0;
+    end
+    tone_sample = int'(case_values[1]);
+    tone_offset = int'(case_values[2]);
+    tone_count = int'(case_values[3]);
+    for (int n = 0; n < 4; n++) begin
+      noise_counter[n] = case_values[4 + n];
+    end
+    if (tone_count > TONES) begin
+      fail($sformatf("workload/stream.hex holds %0d tones, at most %0d", tone_count, TONES));
+      return 1'b0;
+    end
+
+    if (!check_lines("workload/tones.hex", load_table("workload/tones.hex"), 10 * tone_count)) begin
+      return 1'b0;
+    end
+    for (int t = 0; t < tone_count; t++) begin
+      tone_phase[t] = case_table[10 * t];
+      tone_frequency[t] = int'(case_table[10 * t + 1]);
+      tone_drift[t] = int'(case_table[10 * t + 2]);
+      tone_amplitude0[t] = int'(case_table[10 * t + 3]);
+      tone_amplitude1[t] = int'(case_table[10 * t + 4]);
+      tone_antenna[t] = case_table[10 * t + 5];
+      tone_start[t] = int'(case_table[10 * t + 6]);
+      tone_end[t] = int'(case_table[10 * t + 7]);
+      tone_polarities[t] = {case_table[10 * t + 9], case_table[10 * t + 8]};
+    end
+
+    if (!check_lines("workload/cosine.hex", load_table("workload/cosine.hex"), 1024)) begin
+      return 1'b0;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      lane_cosine[i] = int'($signed(case_table[i][15:0]));
+    end
+    set_tone_levels();
+    return 1'b1;
+  endfunction
+
+  function automatic void set_tone_levels();
+    bit negative;
+
+    for (int t = 0; t < tone_count; t++) begin
+      negative = tone_sample < tone_end[t] && tone_polarities[t][(tone_sample - tone_start[t]) >> 10];
+      tone_level0[t] = negative ? -tone_amplitude0[t] : tone_amplitude0[t];
+      tone_level1[t] = negative ? -tone_amplitude1[t] : tone_amplitude1[t];
+    end
+  endfunction
+
+  // Irwin-Hall sum of three hashed counter values
+  function automatic int lane_noise(input int lane);
+    int unsigned value;
+    int          total;
+
+    total = 0;
+    for (int k = 0; k < 3; k++) begin
+      value = noise_counter[lane];
+      value ^= value >> 16;
+      value *= 32'h7FEB_352D;
+      value ^= value >> 15;
+      value *= 32'h846C_A68B;
+      value ^= value >> 16;
+      total += int'(value >> 16);
+      noise_counter[lane]++;
+    end
+    return ((total - 98303) * 135) >>> 10;
+  endfunction
+
+  function automatic logic [63:0] next_lane_sample();
+    longint      sums [4];
+    int unsigned phase;
+    int          index0;
+    int          index1;
+    int          value;
+    logic [63:0] sample;
+
+    sums = '{default: 0};
+    for (int t = 0; t < tone_count; t++) begin
+      if (tone_sample < tone_end[t]) begin
+        phase = tone_phase[t] + tone_antenna[t];
+        index0 = int'(tone_phase[t] >> 22);
+        index1 = int'(phase >> 22);
+        sums[0] += tone_level0[t] * lane_cosine[index0];
+        sums[1] += tone_level0[t] * lane_cosine[(index0 + 768) % 1024];
+        sums[2] += tone_level1[t] * lane_cosine[index1];
+        sums[3] += tone_level1[t] * lane_cosine[(index1 + 768) % 1024];
+        tone_phase[t] += tone_frequency[t];
+      end
+    end
+    sample = '0;
+    for (int n = 0; n < 4; n++) begin
+      value = int'(sums[n] >>> 15) + lane_noise(n);
+      if (value > 32767 || value < -32768) begin
+        lane_clipped = 1'b1;
+      end
+      if (value > lane_peak || -value > lane_peak) begin
+        lane_peak = value < 0 ? -value : value;
+      end
+      sample[16 * n +: 16] = 16'(value);
+    end
+
+    tone_offset++;
+    if (tone_offset == 256) begin
+      tone_offset = 0;
+      tone_sample++;
+      for (int t = 0; t < tone_count; t++) begin
+        tone_frequency[t] = ((tone_frequency[t] + tone_drift[t]) <<< 8) >>> 8;
+      end
+      set_tone_levels();
+    end
+    return sample;
+  endfunction
+
+  function automatic void make_lane_samples();
+    while (stream_made < slowest_lane_index() + STREAM_DEPTH / 2) begin
+      stream[stream_made % STREAM_DEPTH] = next_lane_sample();
+      stream_made++;
+    end
+  endfunction
+
+  initial begin
+    forever begin
+      wait (streaming);
+      make_lane_samples();
+      wait_cycles(64);
+    end
+  end
+
   // The windows of every tracked symbol and new burst close with the append
-  // that brings BUFFER_SAMPLE to 3,072.
+  // that brings BUFFER_SAMPLE to 3,072, which opens the measured symbol.
   task automatic test_workload();
-    logic [31:0] value;
-    int          config_lines;
-    bit          detector_on;
-    longint      start;
-    longint      symbol_cycles;
-    real         start_ns;
-    int          tracked;
-    int          searched;
-    int          suppressed;
+    localparam int LOADED = 3072;
+    logic [31:0] value = '0;
+    logic [31:0] control = '0;
+    int          config_lines = 0;
+    bit          detector_on = 1'b0;
+    int          first_word = 0;
+    int          written = 0;
+    int          bad = 0;
+    longint      start = 0;
+    longint      symbol_cycles = 0;
+    real         start_ns = 0.0;
+    int          tracked = 0;
+    int          searched = 0;
+    int          suppressed = 0;
 
     watchdog_cycles = 1500000;
     config_lines = load_config("workload/config.hex");
-    if (!check_lines("workload/words.hex", load_words("workload/words.hex"), 3072)
-        || !check_lines("workload/expected.hex", load_expected("workload/expected.hex"), 3)) begin
+    if (!check_lines("workload/words.hex", load_words("workload/words.hex"), LOADED)
+        || !check_lines("workload/expected.hex", load_expected("workload/expected.hex"), 3)
+        || !load_lane_stream()) begin
       return;
     end
+    first_word = int'(case_values[0]);
 
     // The configuration loads the 64 contexts into CTX and then enables the
     // engine, which reads them on that edge.
     apply_config(config_lines);
-    read_register(CONTROL, value);
-    if (value[2] !== 1'b1) begin
-      fail($sformatf("CONTROL reads 0x%08h after the workload configuration", value));
+    read_register(CONTROL, control);
+    if (control[2] !== 1'b1 || control[0] !== 1'b0) begin
+      fail($sformatf("CONTROL reads 0x%08h after the workload configuration", control));
     end
-    detector_on = value[1];
+    detector_on = control[1];
     read_hypotheses();
 
-    for (int block = 0; block < 6; block++) begin
+    // Blocks 0 to 4, lane clocks stopped
+    for (int block = 0; block < 5; block++) begin
       for (int i = 0; i < 512; i++) begin
         append(case_words[512 * block + i]);
       end
-      if (block < 5 && detector_on) begin
+      if (detector_on) begin
         wait_at_least(DETECT_BLOCKS, 32'hFFFF_FFFF, block + 1, 100000, "detector analyses the block");
       end
     end
+
+    // Lanes streaming from marker 0
+    randomize_lane_clocks();
+    randomize_lane_skews();
+    $display("workload: skews %0d %0d %0d %0d words, lane clocks %0.1f %0.1f %0.1f %0.1f ppm", lane_skew[0],
+             lane_skew[1], lane_skew[2], lane_skew[3], 1.0e6 * (1.0 - lane_clock_period[0] / LANE_PERIOD),
+             1.0e6 * (1.0 - lane_clock_period[1] / LANE_PERIOD), 1.0e6 * (1.0 - lane_clock_period[2] / LANE_PERIOD),
+             1.0e6 * (1.0 - lane_clock_period[3] / LANE_PERIOD));
+    make_lane_samples();
+    streaming = 1'b1;
+    lane_clocks_on = 1'b1;
+    start_streams(0, 32'h7FFF_FFFF);
+    wait_register(LANE_STATUS, LANES_ALIGNED, 32'hF00F, 20000, "every lane present and aligned");
+    write_register(LANE_STATUS, LANE_STICKY);
+
+    // Block 5 is appended while the lanes run through blocks first_word - 7
+    // to about first_word - 2. It must end before block first_word, or the
+    // first word that the conditioner writes is not known.
+    while (slowest_lane_index() < 256 * (first_word - 7)) begin
+      @(posedge core_clk);
+    end
+    for (int i = 0; i < 512; i++) begin
+      append(case_words[2560 + i]);
+    end
     start = cycle;
     start_ns = $realtime;
+    $display("workload: measured symbol opens with the lanes at stream sample %0d", slowest_lane_index());
+    if (slowest_lane_index() >= 256 * first_word) begin
+      fail($sformatf("lanes at stream sample %0d when block 5 is loaded, beyond block %0d", slowest_lane_index(),
+                     first_word));
+    end
+
+    // Conditioner writes on in the middle of block first_word, so that its
+    // word is the first one written, at buffer sample 3,072.
+    while (slowest_lane_index() < 256 * first_word + 128) begin
+      @(posedge core_clk);
+    end
+    write_register(CONTROL, control | CONDITIONER_ON);
+    $display("workload: conditioner writes on %0d cycles into the symbol, lanes at stream sample %0d",
+             cycle - start, slowest_lane_index());
+    if (slowest_lane_index() >= 256 * first_word + 256) begin
+      fail($sformatf("conditioner writes on at stream sample %0d, after block %0d ended", slowest_lane_index(),
+                     first_word));
+    end
 
     forever begin
       read_register(ENGINE_STATUS, value);
@@ -1878,8 +2084,9 @@ module unbrx_tb;
       wait_cycles(256);
     end
     symbol_cycles = cycle - start;
+    expect_register(BUFFER_SAMPLE, LOADED + 512, 32'hFFFF_FE00, "block 6 completes within the measured symbol");
     if (detector_on) begin
-      wait_at_least(DETECT_BLOCKS, 32'hFFFF_FFFF, 6, 100000, "detector analyses the last block");
+      wait_at_least(DETECT_BLOCKS, 32'hFFFF_FFFF, 7, 100000, "detector analyses block 6");
     end
 
     read_register(ENGINE_SYMBOLS, value);
@@ -1894,6 +2101,23 @@ module unbrx_tb;
     $display("FIGURE hypotheses_per_read %0d", hypotheses);
     $display("FIGURE symbol_start_ns %0d", longint'(start_ns));
     $display("FIGURE symbol_end_ns %0d", longint'($realtime));
+
+    // Conditioner writes off before buffer sample 4,096, where the tracked
+    // bursts' next symbol would become ready
+    write_register(CONTROL, control);
+    read_register(BUFFER_SAMPLE, value);
+    written = int'(value) - LOADED;
+    $display("workload: %0d words appended by the conditioner, lane peak %0d", written, lane_peak);
+    if (written < 512 || written >= 1024) begin
+      fail($sformatf("BUFFER_SAMPLE reads %0d once the conditioner stops, expected 3,584 to 4,095", value));
+    end
+    if (lane_clipped) begin
+      fail("a lane sample of the workload stream exceeds 16 bits");
+    end
+    expect_register(LANE_STATUS, LANES_ALIGNED, 32'hFFFF, "lanes aligned with no error through the symbol");
+    stop_streams();
+    streaming = 1'b0;
+    lane_clocks_on = 1'b0;
 
     if (tracked != case_expected[0]) begin
       fail($sformatf("%0d symbols tracked in the measured symbol, expected %0d", tracked, case_expected[0]));
@@ -1914,6 +2138,24 @@ module unbrx_tb;
       write_register(CONTROL, UNITS_OFF);
       wait_cycles(16);
       check_contexts(0, "CTX after the measured symbol");
+    end
+
+    // Words appended by the conditioner, from buffer address 0 on
+    if (check_lines("workload/appended.hex", load_words("workload/appended.hex"), 1024) && written > 0) begin
+      for (int m = 0; m < written && m < 1024; m++) begin
+        read_register(BUFFER_WINDOW + 14'(m), value);
+        if (value !== case_words[m]) begin
+          bad++;
+          if (bad <= 6) begin
+            fail($sformatf("appended word %0d (conditioner word %0d) reads 0x%08h, expected 0x%08h", m,
+                           first_word + m, value, case_words[m]));
+          end
+        end
+      end
+      if (bad > 6) begin
+        fail($sformatf("%0d of %0d appended words wrong", bad, written));
+      end
+      $display("workload: %0d of %0d appended words as expected", written - bad, written);
     end
   endtask
 
