@@ -5,7 +5,8 @@ The findings R1 to R12 come from a review of the plan against the requirements b
 worked through as a concrete case, and the plan now carries its fix. A second reading of the plan found six more
 cases (S1 to S6), entered the same way. A reading of the signed-off build found two functional weaknesses (S7 and
 S8), each first shown failing on the frozen RTL and then fixed after the freeze. A reading of release 1.0 found
-three more (S9 to S11), one in the documents and two in the flow.
+three more (S9 to S11), one in the documents and two in the flow. A reading of release 1.1 found that its power
+figure left out the lanes (S12), which the workload run now streams.
 
 Bench runs are named by their plusargs (``test=align`` and so on, see tb/README.rst). Runs of the flow and of
 sign-off are named by their make target or sign-off check.
@@ -41,7 +42,7 @@ sign-off are named by their make target or sign-off check.
      - high
      - 512-bit occupied-bin mask in the engine over the current bins of all contexts and the job in progress,
        and a pending mask in the detector over its queue; the detector drops masked bins and counts them.
-     - ``test=workload``: 64 tracked bursts, only the 64 new ones queued, suppressed count equal to the model's
+     - ``test=workload``: 64 tracked bursts, only the 32 new ones (32 x P at P = 1) queued, suppressed count equal to the model's
    * - R4
      - A lane reset or a stalled lane stopped all four lanes, so the others overflowed and the buffer lost its time
        base.
@@ -184,3 +185,15 @@ sign-off are named by their make target or sign-off check.
      - The flow SDC, which leaves scan_en free, falses scan_clk hold into the synchronizer inputs as the shift SDC
        does, so repair no longer pads these paths (runs/route12_port_hold.rst).
      - routed netlist without hold cells on the eight lane crossings; sign-off slack in every mode and corner
+   * - S12
+     - Release 1.1 measured power over the full-load symbol with the lane clocks stopped, because the workload run
+       loaded the whole 30 ms through BUFFER_APPEND. The lane trees, lane receivers, deskew and conditioner were
+       idle in the window, so the 77.2 mW was the power of a block with idle inputs, and the conditioner arrays'
+       saving was measured only while the conditioner was idle.
+     - high
+     - The workload run streams the four lanes through the measured symbol and checks the words that the
+       conditioner appends (tb/README.rst, section Workload stream). At the operating load the block takes
+       87.4 mW, 48.8 mW in the standard cells against the 50.0 mW goal, and the arrays save 10.2 mW, as with the
+       lanes stopped (UNBRX plan, section Power; runs/power_operating_load.rst).
+     - ``test=workload`` (754 appended words bit-exact, block 6 analysed); sign-off power and goals on the release
+       1.1 and 1.0 layouts (power12a, power12b) and in signoff12

@@ -8,10 +8,11 @@ on met5. What is seen at the ports and registers is specified in the interface n
 floorplan and clocking in the plan (doc/plan.rst).
 
 The views below are built by ``make handoff`` from the routed database of the signed-off build. Figures are from
-run signoff11 (``make signoff`` from a clean checkout of commit ``00abb3c``, runs/signoff11_power_recovery.rst),
-the release 1.1 build, unless another run is named. Release 1.1 is commit ``66e304d``: its run release_1_1 passed
-the sign-off command's release bars with the same layout and figures, and built the views below, whose sizes and
-checksums its manifest lists (runs/release_1_1.rst). Release 1.0 is commit ``3c5b9b6`` (runs/release_1_0.rst).
+run signoff12 (``make signoff`` from a clean checkout of commit ``f4dc416``, runs/signoff12_operating_load.rst),
+whose layout is release 1.1's, unless another run is named. Release 1.1 is commit ``66e304d``: its run
+release_1_1 passed the sign-off command's release bars with the same layout, measured power with the lanes
+stopped, and built the views below, whose sizes and checksums its manifest lists (runs/release_1_1.rst). Release
+1.0 is commit ``3c5b9b6`` (runs/release_1_0.rst).
 
 Hand-off views
 --------------
@@ -107,17 +108,18 @@ them inside the block, and at the chip top VDD and VSS join the 1.8 V core suppl
 - sky130 has no layer above met5, so the chip top joins the straps on met5 itself, over their whole length or at
   their ends.
 
-The block draws 77.2 mW over the symbol at full load at tt (run signoff11): 38.7 mW in the standard cells and
-38.5 mW for the SRAMs. Of the SRAMs' figure, 2.5 mW is what their views give on the workload, now that each port's
-clock runs only with an access, and 36.0 mW is the 4 mW a macro that the sign-off configuration adds for the IR
-drop assumption. The views are typical only, so the SRAM part is an estimate. Release 1.0 drew 137.1 mW over the
-same window (65.6 mW in the cells).
+The block draws 87.4 mW over the symbol at full load at tt with the four lanes streaming, as in operation (run
+signoff12): 48.8 mW in the standard cells and 38.6 mW for the SRAMs. Of the SRAMs' figure, 2.6 mW is what their
+views give on the workload, since each port's clock runs only with an access, and 36.0 mW is the 4 mW a macro
+that the sign-off configuration adds for the IR drop assumption. The views are typical only, so the SRAM part is
+an estimate. The lanes account for 10.1 mW of the cells' figure (runs/power_operating_load.rst). Release 1.1
+gave 77.2 mW (38.7 mW in the cells) and release 1.0 137.1 mW (65.6 mW), both measured with the lanes stopped.
 
 The static drop within the block is limited to 3% of the supply per rail. The sign-off run measured 0.42 mV
 (0.023%) with each rail fed along all 74 of its met5 pin shapes, which is how the check feeds a block. A chip top
 that feeds fewer points sees more. The plan's strap figures (section Power) give the met5 share alone: a strap of
-58.1 ohm carrying its 1/74 share of 77.2 mW (about 0.58 mA) drops about 4 mV at its middle when fed at both ends,
-and about 17 mV at its far end when fed at one end only. These are estimates by hand, not a measured run, and come
+58.1 ohm carrying its 1/74 share of 87.4 mW (about 0.66 mA) drops about 5 mV at its middle when fed at both ends,
+and about 19 mV at its far end when fed at one end only. These are estimates by hand, not a measured run, and come
 on top of the 0.42 mV below met5. The chip top must fit them into its own budget beside its drop up to the
 pins.
 

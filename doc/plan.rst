@@ -397,7 +397,7 @@ it (tests/unit/lane_wrappers_tb.sv checks this and the edge counts).
 
 ``make sram-access`` counts the accesses at the macro pins over the measured symbol of the workload run
 (tests/power/sram_access_tb.sv). It fails on a missing count and on an edge that reaches a pin without an access.
-In that symbol (614,168 core cycles at P = 1) it counts:
+In that symbol, with the lanes streaming (615,157 core cycles at P = 1 in the four-state simulator), it counts:
 
 .. list-table:: Macro accesses in the measured symbol
    :header-rows: 1
@@ -405,41 +405,39 @@ In that symbol (614,168 core cycles at P = 1) it counts:
    * - macro
      - writes
      - reads
-     - pin edges before the port gates
-   * - SB0, SB1
+   * - SB0
+     - 512
+     - 1,024
+   * - SB1
+     - 242
      - 0
-     - 0
-     - 1,228,336 each
    * - SB2, SB3
      - 0
      - 131,072 each
-     - 1,228,336 each
    * - SB4
      - 0
      - 163,840
-     - 1,228,336
    * - SB5
      - 0
      - 164,864
-     - 1,228,336
    * - FFT
-     - 10,752
-     - 10,753
-     - 1,194,374
+     - 21,504
+     - 21,506
    * - CTX
      - 256
      - 6,621
-     - 1,228,336
    * - SOFT
      - 0
      - 0
-     - 6,144
 
-The buffer is not written in that symbol because the workload loads it beforehand, and no tracked symbol of it is
-a payload symbol, so SOFT is idle. Before the change CTX took 6,682 reads, 61 of them in the cycle of a sweep hit.
+The conditioner writes 754 words into SB0 and SB1 in the symbol, and the detector reads block 6 (SB0) twice. No
+tracked symbol of the workload is a payload symbol, so SOFT is idle. Before the change CTX took 6,682 reads, 61 of
+them in the cycle of a sweep hit.
 
-The pins take 619,230 edges in that symbol against 9,798,870 before, and the views' power there falls from
-35.5 mW to 2.5 mW (power00 and signoff11).
+Release 1.1 measured the port gates with the lanes stopped, in a symbol of 614,168 cycles without buffer writes.
+There the pins took 619,230 edges against 9,798,870 before the gates (1,228,336 a pin but 1,194,374 for FFT and
+6,144 for SOFT), and the views' power fell from 35.5 to 2.5 mW (power00 and signoff11). With the lanes streaming
+the views give 2.6 mW (signoff12).
 
 Clocks, resets and modes
 ------------------------
@@ -1095,41 +1093,57 @@ about 490 mA over the 74 VDD straps. That is a ceiling for the met5 level alone,
 vias take their share of the 48 mV and the load is not even.
 
 The sign-off command takes the power from the workload run's activity on the routed netlist at tt, over the
-symbol at full load (from the bench's symbol_start_ns to symbol_end_ns, 614,168 core cycles). It reports the
-macros' power as two parts: what the SRAM views give on the workload, and the fixed 4 mW a macro that the
-configuration adds to each of the nine for the IR drop assumption above. The goals hold the standard cells'
+symbol at full load (from the bench's symbol_start_ns to symbol_end_ns, 615,155 core cycles). The four lanes
+stream through that symbol, as in operation, and the conditioner appends their words to the buffer. The command
+reports the macros' power as two parts: what the SRAM views give on the workload, and the fixed 4 mW a macro that
+the configuration adds to each of the nine for the IR drop assumption above. The goals hold the standard cells'
 power (power_mw less macro_power_mw) to 50.0 mW and the macros' figure to 72.0 mW.
 
 .. list-table:: Power over the full-load symbol at tt (mW)
    :header-rows: 1
 
    * - part
-     - release 1.0 (power00)
-     - release 1.1 (signoff11)
+     - release 1.0, lanes stopped (power00)
+     - release 1.1, lanes stopped (signoff11)
+     - release 1.2, lanes streaming (signoff12)
    * - SRAM views on the workload
      - 35.5
      - 2.5
+     - 2.6
    * - SRAM, 4 mW a macro added by the configuration
+     - 36.0
      - 36.0
      - 36.0
    * - flops
      - 36.0
      - 13.7
+     - 17.5
    * - clock gates and their leaf copies
      - 9.7
      - 7.4
+     - 8.2
    * - clock buffers and inverters
-     - 14.7
-     - 11.5
+     - 14.6
+     - 11.3
+     - 12.3
    * - logic
-     - 5.2
-     - 6.2
+     - 5.3
+     - 6.3
+     - 10.9
    * - standard cells (cell_power_mw)
      - 65.6
      - 38.7
+     - 48.8
    * - total (power_mw)
      - 137.1
      - 77.2
+     - 87.4
+
+Release 1.2 has release 1.1's layout, so its column differs only by the streaming lanes, which add 10.1 mW: 0.9 mW
+in the four lane trees, 2.3 mW in the lane receivers, whose 1,088 elastic-buffer flops take every lane edge, 0.5 mW
+in the deskew and 6.3 mW in the conditioner (runs/power_operating_load.rst). The same bench on release 1.0's
+layout gives 75.7 mW in the standard cells. The table counts clock buffer cells that repair put on data nets as
+logic, so its 1.0 and 1.1 columns differ slightly from release 1.1's documents.
 
 Release 1.0 clocked nearly every flop on every edge, whether or not its value changed: a flop costs about 3 uW
 at 83.3 MHz, and a leaf of the clock tree about 1.1 uW more for each flop it drives. The register group gates
@@ -1137,6 +1151,15 @@ at 83.3 MHz, and a leaf of the clock tree about 1.1 uW more for each flop it dri
 selects and port clocks) stop the SRAM clock pins, whose power in the views does not depend on the chip selects.
 flow/power_report.py sums the sign-off instance table by unit, register group and cell class, and runs/power
 holds its reports.
+
+The conditioner's arrays (section Register group gates) are weighed at the operating load. In the routed
+netlists, with logic counted to the units that it feeds, the conditioner grew from 7,571 cells and 131,452 um2 in
+release 1.0 to 14,142 cells and 188,178 um2: 6,062 logic cells of multiplexers (44,000 um2) and 509 gate copies
+(11,100 um2), nearly all of the growth in cell area from 653,583 to 710,365 um2. With the lanes streaming it takes
+8.9 mW against 19.1 mW on release 1.0's layout, a saving of 10.2 mW, as with the lanes stopped. The gated flops
+fall from 16.8 to 2.2 mW while the multiplexers raise the logic from 2.3 to 4.8 mW. Without the arrays the
+standard cells would take about 59 mW at the operating load, above the 50.0 mW goal, so the arrays stay, and their
+area fits the fixed outline.
 
 The static drop is 0.42 mV (0.023% of the supply) in signoff11, fed at the 74 met5 pin shapes of each rail. A
 chip top that feeds the straps only at their ends would see more, which the integration notes leave to its own
@@ -1274,8 +1297,9 @@ entries selected by ``slot[0]`` in the same way. A sequential equivalence run (k
 conditioner equal to the old one at its ports. The arrays need read multiplexers and hold multiplexers, about
 3,900 cells.
 
-In the workload's measured symbol no lane samples arrive, so every conditioner gate stays closed. With lanes
-streaming, the history gate is open on 0.5% of cycles, the comb gates on 7.4%, the integrator entries on 30% each.
+With the lanes streaming, as in the workload's measured symbol, the history gate is open on 0.5% of cycles, the
+comb gates on 7.4% and the integrator entries on 30% each. With the lanes stopped every conditioner gate stays
+closed.
 
 Every gate of the RTL becomes leaves in the local trees, as the unit gates do (section Local trees): one copy for
 each cluster of at most 8 of its sinks, in place of a leaf buffer, so a gated branch has the same stages as a free

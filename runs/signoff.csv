@@ -1,12 +1,12 @@
 name,figure,value
 unbrx,bench_hypotheses_per_read,1
 unbrx,bench_new_detections,32
-unbrx,bench_symbol_cycles,614140
-unbrx,bench_symbol_end_ns,8.72042e+06
-unbrx,bench_symbol_start_ns,1.3504e+06
+unbrx,bench_symbol_cycles,615120
+unbrx,bench_symbol_end_ns,8.78145e+06
+unbrx,bench_symbol_start_ns,1.39959e+06
 unbrx,bench_tracked_bursts,64
 unbrx,cell_area_um2,710613
-unbrx,cell_power_mw,38.7388
+unbrx,cell_power_mw,48.8349
 unbrx,core_area_um2,6.55255e+06
 unbrx,detection_margin,0
 unbrx,die_area_um2,6.66799e+06
@@ -16,7 +16,7 @@ unbrx,hold_slack_ns,0.091444
 unbrx,max_delays_ns,6
 unbrx,multicycles,3
 unbrx,period_ns,12
-unbrx,power_mw,77.2423
+unbrx,power_mw,87.4225
 unbrx,setup_slack_ns,0.617285
 unbrx,synth_cells,40680
 unbrx,timed_endpoints,102183

@@ -10,24 +10,39 @@ register port configures it and gives test access to all nine SRAM macros. It is
 
 ![Routed layout, sign-off build](runs/unbrx_route_small.png)
 
-The routed layout of the release 1.1 build (run signoff11, commit `00abb3c`): six sample-buffer banks and the FFT
-memory in the south row, three banks and the context memory in the north row, the soft-bit memory at the east end
-under the context memory, lanes on the west edge and the frame and register ports on the east edge. Supply straps
-are left out of the picture.
+The routed layout of the release 1.2 build (run signoff12, commit `f4dc416`), which is release 1.1's layout: six
+sample-buffer banks and the FFT memory in the south row, three banks and the context memory in the north row, the
+soft-bit memory at the east end under the context memory, lanes on the west edge and the frame and register ports
+on the east edge. Supply straps are left out of the picture.
+
+## Release 1.2
+
+What changed: power is now measured at the operating load. The workload run streams the four lanes through the
+full-load symbol and checks every word that the conditioner appends (tb/README.rst, section Workload stream), so
+the lane clock trees, lane receivers, deskew and conditioner are active in the window, as in use. The block takes
+87.4 mW there, 48.8 mW in the standard cells against the goal of 50.0 mW and 38.6 mW for the SRAMs against 72.0 mW
+(release 1.1 gave 77.2, 38.7 and 38.5 mW with the lanes stopped). The conditioner's arrays save 10.2 mW at that
+load (runs/power_operating_load.rst). The RTL and the layout are release 1.1's, and every release 1.1 target is
+still met.
+
+Open: the items listed under "What is closed and what is open", none of which fails a check. The standard cells
+have 1.2 mW of margin to their power goal at the operating load.
 
 ## Release 1.1
 
 Release 1.1 is commit `66e304d`. From a clean checkout of it beside the locked limits, `make signoff
 SIGNOFF_ARGS=--release` gave SIGNOFF PASS with 30 checks passed, the lock, record and goals checks among them, and
 every own script passing; `make handoff` then built every hand-off view and the manifest (run release_1_1,
-runs/release_1_1.rst). Its routed DEF is byte for byte that of signoff11, and its figures are the table's below.
+runs/release_1_1.rst). Its routed DEF is byte for byte that of signoff11, and its figures are those of
+runs/release_1_1.rst. Its timing, clock and layout figures are those of the table below, and its power, measured
+with the lanes stopped, is the release 1.1 column of the power table.
 
-What changed: the power over the symbol at full load fell from 137.1 to 77.2 mW at the same function, timing and
-outline, the standard cells from 65.6 to 38.7 mW against the goal of 50.0 mW and the SRAM figure from 71.5 to
-38.5 mW against 72.0 mW. Clock gates now stop each register group that holds and each SRAM port without an access
-(doc/plan.rst, sections Register group gates and Chip selects and port clocks; runs/power_recovery.rst). The flow
-repairs port hold to a 0.10 ns margin, shift view included, and no longer pads the lane reset crossings with hold
-cells (runs/route12_port_hold.rst). Every target of release 1.0 is still met.
+What changed: the power over the symbol at full load, measured then with the lanes stopped, fell from 137.1 to 77.2
+mW at the same function, timing and outline, the standard cells from 65.6 to 38.7 mW against the goal of 50.0 mW and
+the SRAM figure from 71.5 to 38.5 mW against 72.0 mW. Clock gates now stop each register group that holds and each
+SRAM port without an access (doc/plan.rst, sections Register group gates and Chip selects and port clocks;
+runs/power_recovery.rst). The flow repairs port hold to a 0.10 ns margin, shift view included, and no longer pads
+the lane reset crossings with hold cells (runs/route12_port_hold.rst). Every target of release 1.0 is still met.
 
 Open: the items listed under "What is closed and what is open", none of which fails a check: SRAM figures are
 estimates, fill and density are the chip top's, 32 RTL compare points rest on random cycles, three mutants survive,
@@ -43,11 +58,11 @@ It stays buildable from its commit.
 
 ## Targets and results
 
-Figures come from run signoff11: `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit `00abb3c`
-(runs/signoff11_power_recovery.rst), which gave SIGNOFF PASS, at HYPOTHESES = 1. Timing is from extracted
-parasitics with 5% OCV and the specification's uncertainty: max RC at ss_100C_1v60, min RC at ff_n40C_1v95,
-nominal at tt_025C_1v80. SRAM timing and power rest on the kit's typical-only Liberty, with a 10% derate on its
-cells, and are estimates. The own scripts named in the last column ran in the same build.
+Figures come from run signoff12: `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit `f4dc416`
+(runs/signoff12_operating_load.rst), which gave SIGNOFF PASS, at HYPOTHESES = 1. Its layout is release 1.1's. Timing
+is from extracted parasitics with 5% OCV and the specification's uncertainty: max RC at ss_100C_1v60, min RC at
+ff_n40C_1v95, nominal at tt_025C_1v80. SRAM timing and power rest on the kit's typical-only Liberty, with a 10%
+derate on its cells, and are estimates. The own scripts named in the last column ran in the same build.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -68,32 +83,37 @@ cells, and are estimates. The own scripts named in the last column ran in the sa
 | Gray bus bit spread | at most 1.5 ns per corner | 0.22 ns ss, 0.10 ns tt, 0.07 ns ff | gray-check |
 | marker to aligned sample | at most 3 lane + 5 core cycles (174.5 ns) | 107.6 ns worst over 64 seeds (seed 37) | marker-latency |
 | aligned samples bit-exact | within 50,000 cycles | 2,513 cycles worst over 80 runs (64 seeds and 8 directed cases, two seeds each; first at seed 1) | align-seeds |
-| symbol at full load | at most 833,000 cycles | 614,140 cycles | bench `test=workload` |
+| symbol at full load | at most 833,000 cycles | 615,120 cycles, lanes streaming | bench `test=workload` |
 | tracked bursts per symbol | at least 64 | 64 | bench `test=workload` |
 | new detections per symbol | at least 32 x P = 32 | 32 | bench `test=workload` |
 | hypotheses per read | 1 to 4 | 1 | bench `test=workload` |
-| standard-cell power over the full-load symbol | at most 50.0 mW | 38.7 mW (65.6 mW in release 1.0) | sign-off power, goals |
-| SRAM power over the full-load symbol | at most 72.0 mW | 38.5 mW: 2.5 mW from the views, 36.0 mW added by the configuration (71.5 mW in release 1.0) | sign-off power, goals |
+| standard-cell power over the full-load symbol, lanes streaming | at most 50.0 mW | 48.8 mW (75.7 mW on release 1.0's layout; 38.7 mW with the lanes stopped in release 1.1) | sign-off power, goals |
+| SRAM power over the full-load symbol, lanes streaming | at most 72.0 mW | 38.6 mW: 2.6 mW from the views, 36.0 mW added by the configuration (71.5 mW on release 1.0's layout) | sign-off power, goals |
 | static IR drop, per rail | at most 3% | 0.023% (0.42 mV), fed at the 74 met5 pin shapes of each rail | sign-off ir |
 | signal layers | met1 to met4 | met1 to met4, 3.43 m of wire | sign-off routing |
 | DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
 | RTL line and branch coverage | at least 90% | 98.5% and 95.9% | sign-off coverage |
 | mutants caught | 85% of all, 70% in control | 96.7% (29 of 30), 90% (18 of 20) | sign-off mutants |
 
-The power over the symbol at full load (614,168 core cycles of the workload run, at tt), by part. The sign-off
-command adds 4 mW to each SRAM for the requirements' IR drop assumption, beside what the views give on the
-workload; release 1.0's documents had given the sum as the SRAMs' power.
+The power over the symbol at full load, at tt, by part. Release 1.2 measures it with the four lanes streaming
+(615,155 core cycles of the workload run); releases 1.0 and 1.1 measured it with the lanes stopped (614,168
+cycles). The sign-off command adds 4 mW to each SRAM for the requirements' IR drop assumption, beside what the
+views give on the workload. Clock buffer cells that repair put on data nets count as logic here.
 
-| part (mW) | release 1.0 (power00) | release 1.1 (signoff11) |
-|---|---|---|
-| SRAM views on the workload | 35.5 | 2.5 |
-| SRAM, 4 mW a macro added by the configuration | 36.0 | 36.0 |
-| flops | 36.0 | 13.7 |
-| clock gates and their leaf copies | 9.7 | 7.4 |
-| clock buffers and inverters | 14.7 | 11.5 |
-| logic | 5.2 | 6.2 |
-| standard cells (cell_power_mw) | 65.6 | 38.7 |
-| total (power_mw) | 137.1 | 77.2 |
+| part (mW) | release 1.0, lanes stopped (power00) | release 1.1, lanes stopped (signoff11) | release 1.2, lanes streaming (signoff12) |
+|---|---|---|---|
+| SRAM views on the workload | 35.5 | 2.5 | 2.6 |
+| SRAM, 4 mW a macro added by the configuration | 36.0 | 36.0 | 36.0 |
+| flops | 36.0 | 13.7 | 17.5 |
+| clock gates and their leaf copies | 9.7 | 7.4 | 8.2 |
+| clock buffers and inverters | 14.6 | 11.3 | 12.3 |
+| logic | 5.3 | 6.3 | 10.9 |
+| standard cells (cell_power_mw) | 65.6 | 38.7 | 48.8 |
+| total (power_mw) | 137.1 | 77.2 | 87.4 |
+
+The streaming lanes add 10.1 mW: 0.9 mW in the lane trees, 2.3 mW in the lane receivers, 0.5 mW in the deskew and
+6.3 mW in the conditioner. On release 1.0's layout the same bench gives 147.2 mW, 75.7 mW in the standard cells
+(runs/power_operating_load.rst).
 
 runs/power holds the reports of flow/power_report.py by unit, register group and class.
 
@@ -104,10 +124,10 @@ Closed:
 - The whole flow runs from a clean checkout to GDS (`make signoff`): synthesis, floorplan, grid, early clock,
   scan, placement, the clock tree stage, global and detailed routing, the ECO stage on the extracted wires, fill,
   GDS and extraction. It repeats exactly at four threads.
-- The sign-off command gives SIGNOFF PASS on the build of commit `00abb3c` from a clean checkout, in the func,
-  shift and capture modes at ss, tt and ff, with both power goals (runs/signoff11_power_recovery.rst), and every own
-  script passes in the same build. Nothing is pending, so there is no signoff/pending. The block is signed off at
-  the requirements' targets, with the SRAM figures as estimates.
+- The sign-off command gives SIGNOFF PASS on the build of commit `f4dc416` from a clean checkout, in the func, shift
+  and capture modes at ss, tt and ff, with both power goals at the operating load
+  (runs/signoff12_operating_load.rst), and every own script passes in the same build. Nothing is pending, so there
+  is no signoff/pending. The block is signed off at the requirements' targets, with the SRAM figures as estimates.
 - Power: 67 clock gates of the RTL (the three unit gates, 46 register group gates and 18 SRAM port gates) keep the
   clock off every group that holds. Every gate has scan_en as its test enable. `make group-gate-check` compares each
   group and port gate's enable with its stated open condition on every cycle and fails on a gate held open;
@@ -144,9 +164,16 @@ Open:
   (runs/mutants.rst).
 - Branch coverage fell from 97.9% to 95.9%: the gated always blocks keep their write conditions, whose else arms
   are reached only while a gate is open without a write, which the design never does outside shift.
-- The conditioner's arrays cost about 3,900 cells of read and hold multiplexers, and the read multiplexers follow
-  the slot counter on every cycle. In the full-load symbol no lane samples arrive, so the conditioner's power there
-  is that of an idle conditioner; with lanes streaming its gates open on 0.5% to 30% of cycles.
+- The conditioner's arrays cost 6,062 logic cells (44,000 um2) in the routed netlist, and their read multiplexers
+  follow the slot counter on every cycle. At the operating load they and the conditioner's gates save 10.2 mW
+  (doc/plan.rst, section Power), so they stay.
+- The standard cells take 48.8 mW at the operating load, 1.2 mW under their goal of 50.0 mW. The margin rests on
+  the workload's lane samples (noise of about 4,300 rms with the tracked bursts) and was not measured at other
+  signal levels.
+- The workload's 32 new bursts end after their two preamble symbols, so block 6 of the measured symbol holds only
+  the tracked bursts. A new burst that went on would be detected again once its search had been refused for lack
+  of a context, at a cost of one more search a block, which the block-level model cannot time (tb/README.rst,
+  section Workload stream).
 - The gates stay at leaf level. A gate placed higher would save at most the 2.6 mW of the mostly closed copies and
   costs insertion on the heaviest taps (doc/plan.rst, section Register group gates).
 - SRAM timing and power rest on typical-only views and are estimates. Metal fill is not inserted and density is
@@ -160,9 +187,10 @@ detector is idle, after two cases of the frames run failed on the frozen RTL (re
 power recovery added clock gates by register group and on the SRAM ports, each commit naming the power figure it
 addresses: `771023b` (conditioner, 12.7 mW of flops), `9d37ff5` (detector queue storage and engine mask, 10.2 mW)
 and `e3d9de2` (SRAM port clocks, 35.5 mW of SRAM views). The model, the bench and the test cases did not change,
-and every bench run stays bit-exact. The netlist now has 40,680 cells and 11,627 registers after
-synthesis (2,985,633 um2 with the SRAM macros' 2,467,020 um2), and 54,447 cells with 710,613 um2 of cell area
-after routing, scan and repair (release 1.0: 36,861 and 49,190 cells). Later RTL changes need a reason from a report, a
+and every bench run stays bit-exact. The netlist now has 40,680 cells and 11,627 registers after synthesis
+(2,985,633 um2 with the SRAM macros' 2,467,020 um2), and 54,447 cells with 710,613 um2 of cell area after
+routing, scan and repair (release 1.0: 36,861 and 49,190 cells). Release 1.2 changed no RTL, only the workload
+run, the model's lane stream and the workload case (`f4dc416`). Later RTL changes need a reason from a report, a
 review finding or a failing test, named in the commit.
 
 ## Building and testing
