@@ -1152,18 +1152,18 @@ selects and port clocks) stop the SRAM clock pins, whose power in the views does
 flow/power_report.py sums the sign-off instance table by unit, register group and cell class, and runs/power
 holds its reports.
 
-The conditioner's arrays (section Register group gates) are weighed at the operating load. In the routed
-netlists, with logic counted to the units that it feeds, the conditioner grew from 7,571 cells and 131,452 um2 in
-release 1.0 to 14,142 cells and 188,178 um2: 6,062 logic cells of multiplexers (44,000 um2) and 509 gate copies
+The conditioner's arrays (section Register group gates) are weighed at the operating load. In the routed netlists,
+with logic counted to the units that it feeds, the conditioner grew from 7,571 cells and 131,452 um2 in release 1.0
+to 14,142 cells and 188,178 um2: 6,062 logic cells, mostly the multiplexers (44,000 um2), and 509 gate copies
 (11,100 um2), nearly all of the growth in cell area from 653,583 to 710,365 um2. With the lanes streaming it takes
-8.9 mW against 19.1 mW on release 1.0's layout, a saving of 10.2 mW, as with the lanes stopped. The gated flops
-fall from 16.8 to 2.2 mW while the multiplexers raise the logic from 2.3 to 4.8 mW. Without the arrays the
-standard cells would take about 59 mW at the operating load, above the 50.0 mW goal, so the arrays stay, and their
-area fits the fixed outline.
+8.9 mW against 19.1 mW on release 1.0's layout, a saving of 10.2 mW, as with the lanes stopped. The gated flops fall
+from 16.8 to 2.2 mW while the multiplexers raise the logic from 2.3 to 4.8 mW. Without the arrays the standard cells
+would take about 59 mW at the operating load, above the 50.0 mW goal, so the arrays stay, and their area fits the
+fixed outline.
 
-The static drop is 0.42 mV (0.023% of the supply) in signoff11, fed at the 74 met5 pin shapes of each rail. A
-chip top that feeds the straps only at their ends would see more, which the integration notes leave to its own
-budget.
+The static drop is 0.42 mV (0.023% of the supply) in signoff12, as in signoff11, fed at the 74 met5 pin shapes of
+each rail. A chip top that feeds the straps only at their ends would see more, which the integration notes leave to
+its own budget.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1295,7 +1295,8 @@ from the same reset, ring place k always equals a fixed array entry (k + slot) m
 read at entry ``slot`` and written only when a value enters, and the integrator's head and tail pairs are two
 entries selected by ``slot[0]`` in the same way. A sequential equivalence run (k-induction) proved the rebuilt
 conditioner equal to the old one at its ports. The arrays need read multiplexers and hold multiplexers, about
-3,900 cells.
+3,900 cells after synthesis. In the routed netlist the conditioner's logic grew by 6,062 cells (section Power
+weighs them).
 
 With the lanes streaming, as in the workload's measured symbol, the history gate is open on 0.5% of cycles, the
 comb gates on 7.4% and the integrator entries on 30% each. With the lanes stopped every conditioner gate stays

@@ -51,3 +51,4 @@ release_1_1,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,make signoff --rele
 power12a,rtl,signoff,n/a,n/a,n/a,n/a,n/a,710613,54447,signoff run --only power on the release 1.1 layout with the lanes streaming in the workload (bench of f4dc416): power_mw 87.42 and cell_power_mw 48.84 (50.0) and macro_power_mw 38.59 (72.0)
 power12b,rtl,signoff,n/a,n/a,n/a,n/a,n/a,653926,49190,signoff run --only power on the release 1.0 layout (a build of 3c5b9b6 with its DEF) with the same bench: power_mw 147.19 and cell_power_mw 75.68 and macro_power_mw 71.51
 signoff12,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,make signoff --record from a clean checkout of f4dc416: SIGNOFF PASS in func shift and capture at ss tt and ff with the lanes streaming in the workload; cell_power_mw 48.84 (50.0) and macro_power_mw 38.59 (72.0); layout equal to release_1_1; every own script passes
+release_1_2,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,make signoff --release and make handoff from a clean checkout of e4ef159: SIGNOFF PASS with the release bars (30 passed; lock record and goals pass; cell_power_mw 48.84 and macro_power_mw 38.59 with the lanes streaming); layout equal to signoff12 and release_1_1

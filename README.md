@@ -17,6 +17,12 @@ on the east edge. Supply straps are left out of the picture.
 
 ## Release 1.2
 
+Release 1.2 is commit `e4ef159`. From a clean checkout of it beside the locked limits, `make signoff
+SIGNOFF_ARGS=--release` gave SIGNOFF PASS with 30 checks passed, the lock, record and goals checks among them, and
+every own script passing; `make handoff` then built every hand-off view and the manifest (run release_1_2,
+runs/release_1_2.rst). Its routed DEF is byte for byte that of signoff12 and release_1_1, and its figures are the
+table's below.
+
 What changed: power is now measured at the operating load. The workload run streams the four lanes through the
 full-load symbol and checks every word that the conditioner appends (tb/README.rst, section Workload stream), so
 the lane clock trees, lane receivers, deskew and conditioner are active in the window, as in use. The block takes
@@ -164,8 +170,8 @@ Open:
   (runs/mutants.rst).
 - Branch coverage fell from 97.9% to 95.9%: the gated always blocks keep their write conditions, whose else arms
   are reached only while a gate is open without a write, which the design never does outside shift.
-- The conditioner's arrays cost 6,062 logic cells (44,000 um2) in the routed netlist, and their read multiplexers
-  follow the slot counter on every cycle. At the operating load they and the conditioner's gates save 10.2 mW
+- The conditioner's logic grew by 6,062 cells (44,000 um2) in the routed netlist with its arrays, mostly their
+  multiplexers, and the read multiplexers follow the slot counter on every cycle. At the operating load they and the conditioner's gates save 10.2 mW
   (doc/plan.rst, section Power), so they stay.
 - The standard cells take 48.8 mW at the operating load, 1.2 mW under their goal of 50.0 mW. The margin rests on
   the workload's lane samples (noise of about 4,300 rms with the tracked bursts) and was not measured at other
@@ -204,8 +210,8 @@ latency check, the align criterion over 16 seeds and the directed extremes, the 
 register group gate check, the SRAM access count, the four-state bench, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement, the
 placed-design check, early sign-off on the placed DEF, the floorplan and scan targets check, the scan shift
 simulation and equivalence of the placed netlist with the RTL, and ends with a line counting the passed and failed
-checks. A run of `.ci/run` with an empty HOME in a fresh clone of commit `bd5b7d4` passed all 16 checks in
-8 minutes 1 second.
+checks. A run of `.ci/run` with an empty HOME in a fresh clone of commit `e4ef159` passed all 16 checks in
+8 minutes 45 seconds.
 
 | target | does |
 |---|---|
