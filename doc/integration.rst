@@ -9,10 +9,11 @@ floorplan and clocking in the plan (doc/plan.rst).
 
 The views below are built by ``make handoff`` from the routed database of the signed-off build. Figures are from
 run signoff12 (``make signoff`` from a clean checkout of commit ``f4dc416``, runs/signoff12_operating_load.rst),
-whose layout is release 1.1's, unless another run is named. Release 1.1 is commit ``66e304d``: its run
-release_1_1 passed the sign-off command's release bars with the same layout, measured power with the lanes
-stopped, and built the views below, whose sizes and checksums its manifest lists (runs/release_1_1.rst). Release
-1.0 is commit ``3c5b9b6`` (runs/release_1_0.rst).
+whose layout is release 1.1's, unless another run is named. Release 1.2 is commit ``e4ef159``: its run
+release_1_2 passed the sign-off command's release bars with the same layout and figures, and built the views
+below, whose sizes and checksums its manifest lists (runs/release_1_2.rst). Release 1.1 is commit ``66e304d``
+(runs/release_1_1.rst), with the same layout and views but for the GDS's date fields, and its power measured with
+the lanes stopped. Release 1.0 is commit ``3c5b9b6`` (runs/release_1_0.rst).
 
 Hand-off views
 --------------
