@@ -6,9 +6,11 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 OPENROAD ?= openroad
 TOP ?= unbrx
-PLACED_RESULTS ?= build/flow/orfs/results/sky130hd/unbrx/base
+CONFIG ?= unbrx
+OUT ?= build
+PLACED_RESULTS ?= $(OUT)/flow/orfs/results/sky130hd/unbrx/base
 PLACED_DB ?= $(PLACED_RESULTS)/3_place.odb
-OWN_BUILD ?= build/own_checks
+OWN_BUILD ?= $(OUT)/own_checks
 CHECK_BUILD ?= $(OWN_BUILD)/placed
 
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -79,8 +81,8 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/scan_shift_tb.sv
 	  grep -q '^scan shift: 12 passed, 0 failed$$' $(SCAN_BUILD)/scan_sim.log || status=1; exit $$status
 
 # FLOORPLAN
-floorplan-check: $(CHECK_BUILD)/unbrx_place.def flow/check_floorplan.tcl flow/config.mk
-	LEFS="$(CHECK_LEFS)" DEF=$(CHECK_BUILD)/unbrx_place.def CONFIG=flow/config.mk \
+floorplan-check: $(CHECK_BUILD)/unbrx_place.def flow/check_floorplan.tcl flow/config.mk flow/outline/$(CONFIG).tcl
+	LEFS="$(CHECK_LEFS)" DEF=$(CHECK_BUILD)/unbrx_place.def FLOW_CONFIG=flow/config.mk OUTLINE=flow/outline/$(CONFIG).tcl \
 	  $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_check.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|floorplan check)|rror' $(CHECK_BUILD)/floorplan_check.log; exit $$status
 
@@ -88,8 +90,8 @@ floorplan-check: $(CHECK_BUILD)/unbrx_place.def flow/check_floorplan.tcl flow/co
 # Delay and spread of the eight Gray buses at ss, tt and ff, from the routed database and the extracted SPEF of
 # each corner. Neither is rebuilt here. PARASITICS=placement times an earlier database, such as 4_cts.odb, on
 # placement estimates instead, and the reports say so.
-GRAY_DB ?= build/cts/orfs/results/sky130hd/unbrx/base/6_final.odb
-GRAY_SPEF_DIR ?= build/flow/final
+GRAY_DB ?= $(OUT)/cts/orfs/results/sky130hd/unbrx/base/6_final.odb
+GRAY_SPEF_DIR ?= $(OUT)/flow/final
 PARASITICS ?=
 GRAY_BUILD := $(OWN_BUILD)/gray
 GRAY_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib

@@ -4,7 +4,7 @@ CTS_TOOL_ARGS := -max_skew 0.30
 
 # EQUIVALENCE BEHIND THE CLOCK TREE
 # The netlist of the tree step against the RTL, with the leaf gate copies hung back on their originals. eqcheck
-# works on its own copy of the reference in build/cts/eqcheck.
+# works on its own copy of the reference in the tree build's eqcheck folder.
 CTS_NETLIST := $(CTS_BUILD)/$(TOP)_cts.v
 
 .PHONY: eqcheck-cts
@@ -22,7 +22,7 @@ eqcheck-cts: $(CTS_NETLIST)
 
 # EQUIVALENCE OF THE FINAL NETLIST
 # The routed netlist against the RTL, with the leaf gate copies hung back on their originals as above.
-FINAL_EQCHECK_NETLIST := build/flow/final/eqcheck/$(TOP)_final.v
+FINAL_EQCHECK_NETLIST := $(BUILD)/final/eqcheck/$(TOP)_final.v
 
 .PHONY: eqcheck-final
 
@@ -35,4 +35,4 @@ $(FINAL_EQCHECK_NETLIST): $(CTS_RESULTS)/6_final.odb tools/eqcheck/merge_gate_co
 
 eqcheck-final: $(FINAL_EQCHECK_NETLIST)
 	$(MAKE) --no-print-directory -f tools/eqcheck.mk eqcheck EQCHECK_NETLIST=$(FINAL_EQCHECK_NETLIST) \
-	  EQCHECK_BUILD=build/flow/final/eqcheck THREADS=$(THREADS)
+	  EQCHECK_BUILD=$(BUILD)/final/eqcheck THREADS=$(THREADS)
