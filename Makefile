@@ -1,7 +1,21 @@
 TOP := unbrx
 THREADS := 4
-BUILD := build/flow
+
+# CONFIGURATIONS
+# unbrx is the release outline and unbrx_compact the compact one. Both are laid out from one synthesized
+# netlist, which builds in build/flow with the macros' run-time views; each configuration's layout, checks,
+# sign-off run and hand-off views build in a folder of its own (build for unbrx, build/compact for
+# unbrx_compact). CONFIG selects the configuration of a stage; CONFIGS, those that signoff and handoff take.
+CONFIGS ?= unbrx unbrx_compact
+CONFIG ?= unbrx
+ifeq ($(filter $(CONFIG),unbrx unbrx_compact),)
+$(error CONFIG must be unbrx or unbrx_compact)
+endif
+OUT := $(if $(filter unbrx,$(CONFIG)),build,build/compact)
+SHARED := build/flow
+BUILD := $(OUT)/flow
 STAMPS := $(BUILD)/stamps
+OUTLINE := flow/outline/$(CONFIG).tcl
 
 include tools/tools.mk
 
@@ -21,7 +35,7 @@ TREE_SCRIPTS := flow/cts.tcl flow/clock_gates.tcl flow/clock_local.tcl flow/cloc
   flow/cts_report.tcl flow/check_placed.tcl
 STAGE_SCRIPTS := flow/before_global_route.tcl flow/after_global_route.tcl flow/before_detail_route.tcl \
   flow/clock_layers.tcl flow/eco.tcl flow/extract.tcl flow/abstract.tcl
-LAYOUT_SCRIPTS := flow/config.mk $(filter-out $(REPORT_SCRIPTS) $(TREE_SCRIPTS) $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
+LAYOUT_SCRIPTS := flow/config.mk $(OUTLINE) $(filter-out $(REPORT_SCRIPTS) $(TREE_SCRIPTS) $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
 
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -30,25 +44,26 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SRAM_HOME := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
-MACRO_LIBS := $(SRAMS:%=$(BUILD)/macros/%.lib)
-MACRO_LEFS := $(SRAMS:%=$(BUILD)/macros/%.lef)
+MACRO_LIBS := $(SRAMS:%=$(SHARED)/macros/%.lib)
+MACRO_LEFS := $(SRAMS:%=$(SHARED)/macros/%.lef)
 DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
   sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkdlybuf*
 
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT) $(FLOW_TOOL_ARGS)
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT) CONFIG=$(CONFIG) $(FLOW_TOOL_ARGS)
 
 .PHONY: all synth floorplan place report clean FORCE
 all: place
 
 # STAMPS
 # A stage reruns only when the content of its inputs changes: each stamp is rewritten only when the hash of
-# its files and settings differs from the last one.
+# its files and settings differs from the last one. The stamps of a configuration's stages lie in its build
+# folder, those of synthesis in build/flow.
 define stamp
-$(STAMPS)/$(1).hash: $(2) FORCE
-	@mkdir -p $(STAMPS)
+$(or $(4),$(STAMPS))/$(1).hash: $(2) FORCE
+	@mkdir -p $(or $(4),$(STAMPS))
 	@{ echo '$(3)'; cat $(2); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
@@ -56,35 +71,36 @@ endef
 # MACRO VIEWS
 # Run-time copies only. The Liberty loses the 0.04 ns slew limit on address and mask pins, which no cell
 # meets, and every LEF input pin gets an antenna gate area, which the kit's LEF lacks.
-$(BUILD)/macros/%.lib: $(SRAM_HOME)/lib/%_TT_1p8V_25C.lib
+$(SHARED)/macros/%.lib: $(SRAM_HOME)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	grep -v 'max_transition *: *0.04 *;' $< > $@
 
-$(BUILD)/macros/%.lef: $(SRAM_HOME)/lef/%.lef
+$(SHARED)/macros/%.lef: $(SRAM_HOME)/lef/%.lef
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # SYNTHESIS
-$(eval $(call stamp,synth,$(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(MACRO_LIBS) $(MACRO_LEFS),$(SYNTH_VERSION) $(RTL_SOURCES) $(RTL_PARAMETERS) $(DONT_USE)))
+# One netlist for both configurations, in build/flow.
+$(eval $(call stamp,synth,$(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(MACRO_LIBS) $(MACRO_LEFS),$(SYNTH_VERSION) $(RTL_SOURCES) $(RTL_PARAMETERS) $(DONT_USE),$(SHARED)/stamps))
 
-synth: $(BUILD)/synth/$(TOP).v
-$(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.hash
-	@mkdir -p $(@D) $(BUILD)/reports
+synth: $(SHARED)/synth/$(TOP).v
+$(SHARED)/synth/$(TOP).v: $(SHARED)/stamps/synth.hash
+	@mkdir -p $(@D) $(SHARED)/reports
 	TOP=$(TOP) SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	MACRO_LEFS="$(MACRO_LEFS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS) RTL_SOURCES="$(RTL_SOURCES)" \
-	RTL_PARAMETERS="$(RTL_PARAMETERS)" SDC=constraints/$(TOP)_flow.sdc REPORT_DIR=$(BUILD)/reports NETLIST=$@.new \
-	$(SYNTH_COMMAND) > $(BUILD)/reports/synth.log 2>&1 || { tail -20 $(BUILD)/reports/synth.log; exit 1; }
+	RTL_PARAMETERS="$(RTL_PARAMETERS)" SDC=constraints/$(TOP)_flow.sdc REPORT_DIR=$(SHARED)/reports NETLIST=$@.new \
+	$(SYNTH_COMMAND) > $(SHARED)/reports/synth.log 2>&1 || { tail -20 $(SHARED)/reports/synth.log; exit 1; }
 	mv $@.new $@
-	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/reports/synth_results.txt
+	@grep -E '^(cells|registers|area|worst slack)' $(SHARED)/reports/synth_results.txt
 
 # FLOORPLAN
 # Die, macros, pins, taps and grid. The netlist and the flow SDC enter the flow as its synthesis results.
-$(eval $(call stamp,floorplan,$(BUILD)/synth/$(TOP).v $(CONSTRAINTS) $(LAYOUT_SCRIPTS),$(PNR_VERSION)))
+$(eval $(call stamp,floorplan,$(SHARED)/synth/$(TOP).v $(CONSTRAINTS) $(LAYOUT_SCRIPTS),$(PNR_VERSION)))
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 $(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	@mkdir -p $(ORFS_RESULTS)
-	cp $(BUILD)/synth/$(TOP).v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SHARED)/synth/$(TOP).v $(ORFS_RESULTS)/1_2_yosys.v
 	cp constraints/$(TOP)_flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
@@ -106,12 +122,12 @@ $(BUILD)/reports/place_timing.txt: $(ORFS_RESULTS)/3_place.odb flow/report.tcl c
 	@cat $@
 
 report: $(BUILD)/reports/place_timing.txt
-	LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" DEF=$(BUILD)/$(TOP)_place.def IMAGE=runs/$(TOP)_place.png \
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" DEF=$(BUILD)/$(TOP)_place.def IMAGE=runs/$(CONFIG)_place.png \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl
-	convert runs/$(TOP)_place.png -resize 800x -strip runs/$(TOP)_place_small.png
+	convert runs/$(CONFIG)_place.png -resize 800x -strip runs/$(CONFIG)_place_small.png
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(CTS_BUILD)
 
 include tools/checks.mk
 include tools/eqcheck.mk
@@ -133,7 +149,7 @@ placed-check: $(ORFS_RESULTS)/3_place.odb flow/check_placed.tcl constraints/$(TO
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps in every mode and corner on the placed DEF.
 early: $(BUILD)/$(TOP)_place.def
-	signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
+	signoff run signoff/$(CONFIG).toml --early $< --out $(OUT)/signoff/early
 
 # BENCH
 # The testbench, the lock and the design description, coverage since RTL freeze, and mutants.
@@ -161,8 +177,10 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Each check runs in turn with its log in build/ci; the last line counts them.
+# The compact configuration runs through placement and its checks there.
 CI_CHECKS ?= model-test hypotheses-check unit-tests marker-latency align-seeds-ci gate-check group-gate-check \
-  sram-access sim-four-state bench place placed-check early floorplan-check scan-sim eqcheck
+  sram-access sim-four-state bench place placed-check early floorplan-check scan-sim eqcheck \
+  compact-place compact-placed-check compact-early compact-floorplan-check
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
@@ -175,6 +193,9 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+compact-%:
+	$(MAKE) --no-print-directory CONFIG=unbrx_compact $*
+
 .PHONY: placed-check early bench hypotheses-check model-test ci
 
 # TESTBENCH
@@ -184,14 +205,14 @@ sim:
 	bash tools/bench.sh
 
 sim-four-state:
-	SIMULATOR=poppy BENCH_BUILD=build/bench4 bash tools/bench.sh
+	SIMULATOR=poppy BENCH_BUILD=$(OUT)/bench4 bash tools/bench.sh
 
 .PHONY: sim sim-four-state
 
 # SIGN-OFF
 # The layout to GDS from the committed files, the project's own scripts on it, then the sign-off command in
-# every mode and corner. Each own script runs even when another fails. A miss that signoff/pending lists under
-# the script's name is open, any other fails the target.
+# every mode and corner, for each configuration of CONFIGS in turn. Each own script runs even when another
+# fails. A miss that tb/pending lists as CONFIG:SCRIPT is open, any other fails the target.
 FINAL_DB := $(CTS_RESULTS)/6_final.odb
 FINAL_CHECKS ?= $(FINAL)/checks
 SIGNOFF_JOBS ?= 8
@@ -207,22 +228,27 @@ floorplan-check-final: $(FINAL_DB)
 	$(MAKE) --no-print-directory floorplan-check PLACED_DB=$(FINAL_DB) CHECK_BUILD=$(FINAL_CHECKS)
 
 own-checks: final spef
-	@mkdir -p build/own; failed=0; \
+	@mkdir -p $(OUT)/own; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$check > build/own/$$check.log 2>&1; then \
-	    echo "PASS $$check ($$(( $$(date +%s) - start )) s)"; \
-	  elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
-	    echo "OPEN $$check ($$(( $$(date +%s) - start )) s): $$(grep "^$$check " signoff/pending | sed 's/^[^ ]* *//')"; \
+	  if $(MAKE) --no-print-directory $$check > $(OUT)/own/$$check.log 2>&1; then \
+	    echo "PASS $(CONFIG) $$check ($$(( $$(date +%s) - start )) s)"; \
+	  elif grep -q "^$(CONFIG):$$check " tb/pending 2>/dev/null; then \
+	    echo "OPEN $(CONFIG) $$check ($$(( $$(date +%s) - start )) s): $$(grep "^$(CONFIG):$$check " tb/pending | sed 's/^[^ ]* *//')"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$check ($$(( $$(date +%s) - start )) s)"; tail -15 build/own/$$check.log; \
+	    failed=$$((failed + 1)); echo "FAIL $(CONFIG) $$check ($$(( $$(date +%s) - start )) s)"; tail -15 $(OUT)/own/$$check.log; \
 	  fi; \
 	done; \
-	echo "own scripts: $$failed failed"; [ $$failed -eq 0 ]
+	echo "own scripts of $(CONFIG): $$failed failed"; [ $$failed -eq 0 ]
 
-signoff: final
+signoff-config: final
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(OUT)/signoff/full || status=1; \
 	exit $$status
 
-.PHONY: scan-sim-final floorplan-check-final own-checks signoff
+signoff:
+	@status=0; for config in $(CONFIGS); do \
+	  $(MAKE) --no-print-directory CONFIG=$$config signoff-config || status=1; \
+	done; exit $$status
+
+.PHONY: scan-sim-final floorplan-check-final own-checks signoff-config signoff

@@ -52,8 +52,12 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
-# The core is sized for 46% at the floorplan. Scan flops, the early clock and repair add about two points by
-# the end of placement, and a core much fuller or emptier than that no longer matches the netlist.
+# The window is the configuration's, from its outline file. The release core is sized for 46% at the
+# floorplan, and scan flops, the early clock and repair add about two points by the end of placement; the
+# compact core starts at about 54.5%, which its area cap forces. A core much fuller or emptier than its
+# window no longer matches the netlist.
+source $::env(OUTLINE)
+lassign $outline(utilization) lowest highest
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -61,8 +65,8 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
-verdict utilization [expr {$utilization >= 45.0 && $utilization <= 52.0}] \
-  [format "%.1f%% (45 to 52%% after placement)" $utilization]
+verdict utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
+  [format "%.1f%% (%g to %g%% after placement, outline %s)" $utilization $lowest $highest $outline(name)]
 
 # KEEP-OUTS
 # Macros keep 30 um to the core edge and 60 um channels between them, because their pins lie on all four
@@ -314,7 +318,7 @@ verdict scan_enable [expr {[llength $misses] == 0}] [expr {[llength $misses] ? [
 
 # ROUTING LAYERS
 # Signals route on met1 to met4, in the flow's settings and in any wiring already in the layout.
-set config [read [open $::env(CONFIG)]]
+set config [read [open $::env(FLOW_CONFIG)]]
 set minimum [expr {[regexp {MIN_ROUTING_LAYER\s*\??=\s*(\S+)} $config -> layer] ? $layer : "unset"}]
 set maximum [expr {[regexp {MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $config -> layer] ? $layer : "unset"}]
 set misses {}

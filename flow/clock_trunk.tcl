@@ -141,18 +141,25 @@ foreach point $trunk_points {
 # share of the core width and band height. A level's inverters stand at its nodes and drive the arms out of them.
 # Arms run east-west on met3 and north-south on met4. The branch below a node that had to leave a macro is
 # built from its new place, so that its arms keep their lengths.
-set arms [list \
-  [list [expr {$core_width / 4}] 0] \
-  [list [expr {$core_width / 8}] 0] \
-  [list 0 [expr {$band_height / 4}]] \
-  [list [expr {$core_width / 16}] 0] \
-  [list 0 [expr {$band_height / 8}]]]
+namespace eval :: [list source $::env(OUTLINE_TCL)]
+set arms [lmap share $::outline(clock_arms) {
+  lassign $share share_x share_y
+  list [expr {$core_width * $share_x}] [expr {$band_height * $share_y}]
+}]
+# The outline may place the end of an arm itself, as {level index x y}: arms are counted from 1 at the
+# centre and, within a level, from west to east and south to north in pairs below each node.
+array unset placed_node
+foreach node $::outline(clock_nodes) {
+  lassign $node node_level node_index node_x node_y
+  set placed_node($node_level,$node_index) [list $node_x $node_y]
+}
 if {(3 + [llength $arms]) % 2} {
   error "the core clock trunk and H-tree must invert an even number of times"
 }
 set clearance 15.0
 set core_box [list $core_lx $core_ly $core_ux $core_uy]
 set tap_nets {}
+set tap_cells {}
 
 # Every level gets one inverter for each arm, so each drives one arm and the two inverters at its end. A shared
 # inverter at the two longest levels would drive 0.2 to 0.4 pF and take over 0.4 ns, and the last level's arms
@@ -181,6 +188,14 @@ foreach arm $arms {
       incr index
     }
     foreach side {-1 1} {
+      set child_index [llength $next_nodes]
+      if {[info exists placed_node($level,$child_index)]} {
+        lassign $placed_node($level,$child_index) x y
+        utl::report [format "early clock: the end of level %d arm %d placed by the outline at (%.1f, %.1f)" \
+          $level $child_index $x $y]
+        lappend next_nodes [list $x $y [lindex $outputs [expr {[llength $outputs] > 1 && $side > 0}]]]
+        continue
+      }
       set child_x [expr {$node_x + $side * $arm_x}]
       set child_y [expr {$node_y + $side * $arm_y}]
       lassign [clock_clear_of_macros $child_x $child_y $node_x $node_y $macros $core_box $clearance] x y
@@ -205,8 +220,35 @@ foreach node $level_nodes {
   [$inst findITerm X] connect $net
   lappend clock_cells $inst
   lappend tap_nets $net
+  lappend tap_cells $inst
   incr index
 }
+
+# TAP SPACING
+# Each tap serves its own share of the band, so no two taps may stand within 50 um of each other, centre to
+# centre. A branch folded onto its sibling by a macro's clearance would put two taps on one spot.
+set tap_spacing 50.0
+set tap_points {}
+foreach inst $tap_cells {
+  set box [$inst getBBox]
+  lappend tap_points [list [$inst getName] [clock_microns [$box xCenter]] [clock_microns [$box yCenter]]]
+}
+set crowded {}
+foreach first $tap_points {
+  lassign $first first_name first_x first_y
+  foreach second $tap_points {
+    lassign $second second_name second_x second_y
+    if {[string compare $second_name $first_name] <= 0} continue
+    set distance [expr {hypot($second_x - $first_x, $second_y - $first_y)}]
+    if {$distance < $tap_spacing} {
+      lappend crowded [format "%s and %s %.1f um apart" $first_name $second_name $distance]
+    }
+  }
+}
+if {[llength $crowded]} {
+  error "early clock: [llength $crowded] tap pairs within $tap_spacing um: [join [lrange $crowded 0 7] {; }]"
+}
+utl::report "early clock: [llength $tap_points] taps, no two within $tap_spacing um"
 
 # ROUTING RULE AND PROTECTION
 # Trunk and H-tree nets get double spacing on met3 and met4, at the layers' own width. At double width the

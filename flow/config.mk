@@ -2,6 +2,12 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 BUILD_DIR := $(PROJECT_DIR)/build/flow
 
+# OUTLINE
+# Each configuration's die, macro positions, pin ranges, clock taps and utilization window. Both lay out the
+# one synthesized netlist of build/flow, with the macros' run-time views from there.
+CONFIG ?= unbrx
+export OUTLINE_TCL = $(FLOW_DIR)/outline/$(CONFIG).tcl
+
 export DESIGN_NAME = unbrx
 export DESIGN_NICKNAME = unbrx
 export PLATFORM = sky130hd

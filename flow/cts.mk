@@ -1,7 +1,7 @@
 # CLOCK TREE
 # The tree is built in a work folder of its own from a copy of the placed database, so the flow through
 # placement stays as it is.
-CTS_BUILD := build/cts
+CTS_BUILD := $(OUT)/cts
 CTS_WORK := $(CURDIR)/$(CTS_BUILD)/orfs
 CTS_RESULTS := $(CTS_WORK)/results/sky130hd/$(TOP)/base
 CTS_REPORTS := $(CTS_BUILD)/reports
@@ -21,7 +21,7 @@ LANE_SKEW_NS := 0.5
 CTS_SDC ?= constraints/$(TOP)_flow.sdc
 ORFS_CTS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CTS_WORK) NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT) $(FLOW_TOOL_ARGS) \
-  CLOCK_TREE_SDC=$(CURDIR)/$(CTS_SDC) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+  CLOCK_TREE_SDC=$(CURDIR)/$(CTS_SDC) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" CONFIG=$(CONFIG)
 
 .PHONY: cts cts-check
 cts: $(CTS_REPORTS)/cts_ss.txt $(CTS_REPORTS)/cts_ff.txt cts-check

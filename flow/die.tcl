@@ -1,9 +1,9 @@
 # OUTLINE
-# Fixed at RTL freeze: the die of the frozen netlist at 46% utilization and 1.6:1, which the chip top's LEF
-# carries. Later netlists are measured against it and do not move it.
-set die_width 3258.40
-set die_height 2046.40
-set die_margin 10.0
+# From the configuration's outline file: the release outline was fixed at RTL freeze, and later netlists are
+# measured against it and do not move it; the compact outline is held by its area cap.
+namespace eval :: [list source $::env(OUTLINE_TCL)]
+lassign $::outline(die) die_width die_height
+set die_margin $::outline(margin)
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $die_margin $die_margin [expr {$die_width - $die_margin}] [expr {$die_height - $die_margin}]]
@@ -24,6 +24,6 @@ foreach inst [$block getInsts] {
 }
 set core_width [expr {$die_width - 2 * $die_margin}]
 set core_height [expr {$die_height - 2 * $die_margin}]
-utl::report [format "core %.1f x %.1f um: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $core_width $core_height $cell_area $macro_area \
+utl::report [format "outline %s: core %.1f x %.1f um: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $::outline(name) $core_width $core_height $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

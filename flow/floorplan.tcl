@@ -1,10 +1,12 @@
-# MACRO GRID RULES
-# SRAM top edges sit 0.8 um above a multiple of 6.9 um, where the router reaches their top pins without
-# overflow. Channels between macros and the gap to the core edge leave room for the pins on all four sides.
-set channel 60.0
-set edge_gap 30.0
+# OUTLINE
+# The macro positions come from the configuration's outline file. Each is checked against the grid rules:
+# macros on the site grid, and SRAM top edges 0.8 um above a multiple of 6.9 um, where the router reaches
+# their top pins without overflow. Channels between macros and the gap to the core edge, which leave room for
+# the pins on all four sides, are held by the floorplan check.
+namespace eval :: [list source $::env(OUTLINE_TCL)]
 set top_pitch 6.9
 set top_offset 0.8
+set site_width 0.46
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,67 +15,38 @@ set core_lx [expr {double([$core xMin]) / $dbu}]
 set core_ly [expr {double([$core yMin]) / $dbu}]
 set core_ux [expr {double([$core xMax]) / $dbu}]
 set core_uy [expr {double([$core yMax]) / $dbu}]
+utl::report [format "outline %s: core %.2f to %.2f x %.2f to %.2f um" $::outline(name) $core_lx $core_ux $core_ly $core_uy]
 
-proc macro_size {name} {
-  set master [[[ord::get_db_block] findInst $name] getMaster]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
-}
-
-proc grid_top {limit direction pitch offset} {
-  set steps [expr {($limit - $offset) / $pitch}]
-  set steps [expr {$direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
-  expr {$steps * $pitch + $offset}
-}
-
-proc site_x {x} {
-  expr {round($x / 0.46) * 0.46}
+proc on_grid {value pitch offset} {
+  set steps [expr {($value - $offset) / $pitch}]
+  expr {abs($steps - round($steps)) < 1e-6}
 }
 
 # MACROS BY ROLE
-proc macro_name {pattern} {
-  get_full_name [get_cells $pattern]
-}
-set sample_banks [lsort -dictionary [lmap cell [get_cells u_sample_buffer.u_bank*.u_macro] { get_full_name $cell }]]
-set fft_memory [macro_name u_detector.u_fft_memory.u_macro]
-set context_memory [macro_name u_engine.u_context_memory.u_macro]
-set soft_memory [macro_name u_demodulator.u_soft_memory.u_macro]
-
-# SOUTH ROW
-# R0, so that the read ports (north pins) face the logic band.
-set south_row [list {*}[lrange $sample_banks 0 2] $fft_memory]
-lassign [macro_size [lindex $south_row 0]] width height
-set south_top [grid_top [expr {$core_ly + $edge_gap + $height}] up $top_pitch $top_offset]
-set x [expr {$core_lx + $edge_gap}]
-foreach name $south_row {
-  lassign [macro_size $name] width height
-  place_macro -macro_name $name -location [list [site_x $x] [expr {$south_top - $height}]] -orientation R0 -exact
-  set x [expr {$x + $width + $channel}]
-}
-
-# NORTH ROW
-# MX, so that the read ports face south into the band. The north-east corner stays empty.
-set north_row [list {*}[lrange $sample_banks 3 5] $context_memory]
-set north_top [grid_top [expr {$core_uy - $edge_gap}] down $top_pitch $top_offset]
-set x [expr {$core_lx + $edge_gap}]
-foreach name $north_row {
-  lassign [macro_size $name] width height
-  place_macro -macro_name $name -location [list [site_x $x] [expr {$north_top - $height}]] -orientation MX -exact
-  set x [expr {$x + $width + $channel}]
-}
-
-# SOFT MEMORY
-# MX at the east end of the band, one channel below the context memory.
-lassign [macro_size $context_memory] width height
-set soft_limit [expr {$north_top - $height - $channel}]
-lassign [macro_size $soft_memory] width height
-set soft_top [grid_top $soft_limit down $top_pitch $top_offset]
-set soft_x [site_x [expr {$core_ux - $edge_gap - $width}]]
-place_macro -macro_name $soft_memory -location [list $soft_x [expr {$soft_top - $height}]] -orientation MX -exact
-
-foreach name [list {*}$south_row {*}$north_row $soft_memory] {
+# The south row is R0, so that the read ports (north pins) face the logic band; the north row is MX, so that
+# they face south into it. The soft-bit memory is MX at the band's east end. Rows run west to east in the
+# order listed.
+set soft_memory [get_full_name [get_cells u_demodulator.u_soft_memory.u_macro]]
+set south_row {}
+set north_row {}
+foreach {pattern x y orient} $::outline(macros) {
+  set name [get_full_name [get_cells $pattern]]
+  set master [[$block findInst $name] getMaster]
+  set top [expr {$y + double([$master getHeight]) / $dbu}]
+  if {![on_grid $x $site_width 0.0] || ![on_grid $top $top_pitch $top_offset]} {
+    error [format "outline: %s at (%.2f, %.2f) is off the site grid or its top edge %.2f is off the %.1f um grid" \
+      $name $x $y $top $top_pitch]
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   [$block findInst $name] setPlacementStatus FIRM
+  if {$name eq $soft_memory} continue
+  if {$orient eq "R0"} {
+    lappend south_row $name
+  } else {
+    lappend north_row $name
+  }
 }
+set context_memory [get_full_name [get_cells u_engine.u_context_memory.u_macro]]
 
 # CHANNEL BLOCKAGES
 # The placer would fill the channels between macros with logic, whose wires then crowd the channel mouths.
@@ -94,10 +67,13 @@ proc block_channels {names} {
 block_channels $south_row
 block_channels $north_row
 
+# The channel between the soft-bit and context memories is blocked as far as the outline says: up to the
+# context memory where the memories overlap only in part and its capture region has rows beside the channel,
+# and up to that region's foot where they overlap over the whole region.
 set context_box [[$block findInst $context_memory] getBBox]
 set soft_box [[$block findInst $soft_memory] getBBox]
 create_blockage -soft -region [list [expr {double([$soft_box xMin]) / $dbu}] [expr {double([$soft_box yMax]) / $dbu}] \
-  [expr {double([$context_box xMax]) / $dbu}] [expr {double([$context_box yMin]) / $dbu}]]
+  [expr {double([$context_box xMax]) / $dbu}] [expr {double([$context_box yMin]) / $dbu - $::outline(channel_free)}]]
 
 # MACRO KEEP-OUTS
 # Tap insertion cuts the rows beside each macro, but not a row that already holds a fixed cell, so a hard

@@ -17,7 +17,7 @@ else
 fi
 
 {
-  echo "UNBRX hand-off views"
+  echo "UNBRX hand-off views, configuration ${CONFIG:-unbrx}"
   echo "commit: $commit"
   echo "sign-off run: $run"
   echo

@@ -45,22 +45,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# PIN RANGES
+# From the configuration's outline file.
+namespace eval :: [list source $::env(OUTLINE_TCL)]
+lassign $::outline(lane_pins) lane_ly lane_uy
+lassign $::outline(east_pins) east_bottom east_top
+
 # LANES
 # West edge inside the band, lane 0 southmost. Each lane clock sits between the halves of its data bus.
-set lane_slot [expr {($band_uy - $band_ly) / 4}]
+set lane_slot [expr {($lane_uy - $lane_ly) / 4}]
 set lane_pitch 8.0
 for {set lane 0} {$lane < 4} {incr lane} {
   set data [bus_bits lane_data$lane]
   set names [list lane_rst_n$lane {*}[lrange $data 0 7] lane_valid$lane lane_clk$lane lane_marker$lane {*}[lrange $data 8 15]]
-  set y0 [expr {$band_ly + ($lane + 0.5) * $lane_slot - ([llength $names] - 1) * $lane_pitch / 2}]
+  set y0 [expr {$lane_ly + ($lane + 0.5) * $lane_slot - ([llength $names] - 1) * $lane_pitch / 2}]
   place_column $names met3 $die_lx $y0 $lane_pitch {1.0 0.3}
 }
 
 # FRAME AND REGISTER PORT
 # East edge below the soft memory, frame stream on top beside the demodulator.
-set soft_box [[$block findInst $soft_memory] getBBox]
-set east_top [expr {double([$soft_box yMin]) / $dbu - 30.0}]
-set east_bottom [expr {$core_ly + 30.0}]
 set frame [list {*}[bus_bits frame_data] frame_valid frame_last frame_ready]
 set register [list reg_req reg_write {*}[bus_bits reg_addr] {*}[bus_bits reg_wdata] {*}[bus_bits reg_rdata] reg_ack]
 set east [list {*}[lreverse $register] {*}[lreverse $frame]]
@@ -71,4 +74,4 @@ place_column $east met3 $die_ux $east_bottom $east_pitch {1.0 0.3}
 # South edge at the south-west corner. core_clk comes first, in the gap west of the first south-row macro,
 # where the core_clk trunk starts north.
 set corner [list core_clk scan_clk core_rst_n scan_mode scan_en {*}[bus_bits scan_in] {*}[bus_bits scan_out]]
-place_line $corner met2 [expr {$core_lx + 15.0}] $die_ly 4.6 {0.14 1.0}
+place_line $corner met2 $::outline(corner_pins) $die_ly 4.6 {0.14 1.0}

@@ -3,7 +3,7 @@
 # merged from the final DEF, and its pin shapes are copied to the drawing datatype.
 ROUTE_SCRIPTS := flow/before_global_route.tcl flow/after_global_route.tcl flow/before_detail_route.tcl \
   flow/clock_layers.tcl flow/eco.tcl flow/clock_fit.tcl flow/padding.tcl tools/net_layers.tcl
-FINAL := build/flow/final
+FINAL := $(BUILD)/final
 FINAL_REPORTS := $(FINAL)/reports
 TYPICAL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -88,7 +88,7 @@ route-clocks: $(CTS_RESULTS)/6_final.odb spef flow/clock_skew.tcl constraints/$(
 # HAND-OFF VIEWS
 # GDS, abstract LEF, a timing model and SPEF per corner, the routed netlist and the functional SDC as the timer
 # holds it.
-HANDOFF := build/handoff
+HANDOFF := $(OUT)/handoff
 
 $(HANDOFF)/$(TOP)_ss.lib: HANDOFF_LIBS = $(SLOW_LIB) $(MACRO_LIBS)
 $(HANDOFF)/$(TOP)_tt.lib: HANDOFF_LIBS = $(TYPICAL_LIB) $(MACRO_LIBS)
@@ -125,18 +125,24 @@ HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _ss.lib _tt.lib _ff.
 # MANIFEST
 # Each view with its size and checksum, the commit it was built from and the sign-off run in this build.
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) flow/manifest.sh FORCE
-	bash flow/manifest.sh $@ build/signoff/full/report.json $(HANDOFF_FILES)
+	CONFIG=$(CONFIG) bash flow/manifest.sh $@ $(OUT)/signoff/full/report.json $(HANDOFF_FILES)
 
-handoff: $(HANDOFF)/MANIFEST
+handoff-config: $(HANDOFF)/MANIFEST
 	@cat $(HANDOFF)/MANIFEST
 
-.PHONY: handoff
+# Every configuration of CONFIGS, each in its own folder.
+handoff:
+	@status=0; for config in $(CONFIGS); do \
+	  $(MAKE) --no-print-directory CONFIG=$$config handoff-config || status=1; \
+	done; exit $$status
+
+.PHONY: handoff handoff-config
 
 # ROUTED PICTURE
 route-picture: $(FINAL)/$(TOP).def
-	LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" DEF=$< IMAGE=runs/$(TOP)_route.png \
+	LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" DEF=$< IMAGE=runs/$(CONFIG)_route.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl > $(FINAL)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL)/picture.log; exit 1; }
-	convert runs/$(TOP)_route.png -resize 800x -strip runs/$(TOP)_route_small.png
+	convert runs/$(CONFIG)_route.png -resize 800x -strip runs/$(CONFIG)_route_small.png
 
 .PHONY: route-picture
