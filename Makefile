@@ -60,12 +60,13 @@ all: place
 # STAMPS
 # A stage reruns only when the content of its inputs changes: each stamp is rewritten only when the hash of
 # its files and settings differs from the last one. The stamps of a configuration's stages lie in its build
-# folder, those of synthesis in build/flow.
+# folder, those of synthesis in build/flow. Each call writes its own temporary file, since two configurations'
+# builds may check the synthesis stamp at once.
 define stamp
 $(or $(4),$(STAMPS))/$(1).hash: $(2) FORCE
 	@mkdir -p $(or $(4),$(STAMPS))
-	@{ echo '$(3)'; cat $(2); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.$$$$$$$$; { echo '$(3)'; cat $(2); } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 # MACRO VIEWS

@@ -111,6 +111,37 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
+# CLOCK CELLS NEAR THEIR PLACE
+# A delay cell or tap driver that the balance above made wider can find no room where it stood in full rows,
+# and legalization then pushes it along the row: one delay cell of the compact outline went 132 um from its
+# tap, and the wires there and back put 0.2 ns on its group. A cell of the local trees that moved more than
+# 25 um goes back to the free site nearest its place before the ECO, at its new size. The release outline's
+# largest move was 19.8 um, so it has none.
+set clock_move_limit [expr {round(25.0 * [$block getDbUnitsPerMicron])}]
+set clock_moved {}
+foreach inst [$block getInsts] {
+  if {![string match clock_tap_* [$inst getName]] || ![info exists cell_before([$inst getName])]} continue
+  lassign $cell_before([$inst getName]) old_master old_x old_y
+  lassign [$inst getLocation] new_x new_y
+  if {abs($new_x - $old_x) + abs($new_y - $old_y) > $clock_move_limit} {
+    lappend clock_moved [list $inst $old_x $old_y [expr {abs($new_x - $old_x) + abs($new_y - $old_y)}]]
+  }
+}
+if {[llength $clock_moved]} {
+  source [file join [file dirname [info script]] free_sites.tcl]
+  free_site_map
+  set dbu [$block getDbUnitsPerMicron]
+  foreach moved $clock_moved {
+    lassign $moved inst old_x old_y distance
+    set master [$inst getMaster]
+    free_site_place $inst [expr {double($old_x + [$master getWidth] / 2) / $dbu}] \
+      [expr {double($old_y + [$master getHeight] / 2) / $dbu}] PLACED
+    lassign [$inst getLocation] back_x back_y
+    utl::report [format "eco: %s moved %.1f um by legalization, now %.1f um from its place" [$inst getName] \
+      [expr {double($distance) / $dbu}] [expr {double(abs($back_x - $old_x) + abs($back_y - $old_y)) / $dbu}]]
+  }
+}
+
 array unset touched
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
