@@ -6,7 +6,9 @@ worked through as a concrete case, and the plan now carries its fix. A second re
 cases (S1 to S6), entered the same way. A reading of the signed-off build found two functional weaknesses (S7 and
 S8), each first shown failing on the frozen RTL and then fixed after the freeze. A reading of release 1.0 found
 three more (S9 to S11), one in the documents and two in the flow. A reading of release 1.1 found that its power
-figure left out the lanes (S12), which the workload run now streams.
+figure left out the lanes (S12), which the workload run now streams. The plan's compact derivative was reviewed
+against the requirements, the plan and the released layout's scripts and figures (C1 to C4), and a reading of
+release 1.2 found one fault in the README (R3.1).
 
 Bench runs are named by their plusargs (``test=align`` and so on, see tb/README.rst). Runs of the flow and of
 sign-off are named by their make target or sign-off check.
@@ -197,3 +199,44 @@ sign-off are named by their make target or sign-off check.
        lanes stopped (UNBRX plan, section Power; runs/power_operating_load.rst).
      - ``test=workload`` (754 appended words bit-exact, block 6 analysed); sign-off power and goals on the release
        1.1 and 1.0 layouts (power12a, power12b) and in signoff12
+   * - C1
+     - In a compact core of about 5.50 mm2 the cells at synthesis, the taps and the macros start at about 54.5%
+       and route at about 59%. No outline under the area cap can start at 46%, and the floorplan check's window of
+       45 to 52% fails every compact build.
+     - high
+     - 54.2% is stated as the compact outline's starting utilization, forced by the area cap. The window is set in
+       each configuration's outline file: 45 to 52% for unbrx, 53 to 61% for unbrx_compact (UNBRX plan, section
+       Compact outline).
+     - ``make CONFIG=unbrx_compact floorplan-check``: 57.9% after placement, passing on its window and failing on
+       the release window; 58.6% routed in ``floorplan-check-final`` (runs/compact01_floorplan.rst)
+   * - C2
+     - A die 2,992.52 um wide gives 6,461 sites after the core's corner snaps to 10.12 um, so FFT stands 29.44 um
+       from the east core edge and the 30 um rule fails.
+     - medium
+     - Die 2,993.20 x 1,872.32 um: 6,463 sites and 680 rows, FFT 30.36 um from the east core edge, a band of
+       949.66 um and 487.36 um of east edge below SOFT, derived from the snapped core in the plan.
+     - floorplan check of the first compact floorplan (keep-outs pass); the derivation in the UNBRX plan, section
+       Compact outline
+   * - C3
+     - With the release rules, SOFT's 15 um clearance moves a level 2 node and folds its north level 3 arm to
+       0 um, so two pairs of taps coincide: 30 distinct taps, eight crowded below SOFT.
+     - medium
+     - The compact outline places that quadrant's two level 3 arm ends itself, which puts its eight taps on a
+       grid of four columns and two rows below SOFT; the trunk script fails when two taps stand within 50 um.
+     - early clock report at ss on the first compact floorplan, 32 taps at least 185 um apart; the trunk script
+       seen to fail on the compact outline with the release rules, two tap pairs 5.4 um apart
+       (runs/compact02_early_clock.rst)
+   * - C4
+     - The root-to-tap wire falls only about 9%, and most of each clkinv_16 stage is intrinsic, so the insertion
+       falls by about 0.06 ns, not 0.2 ns: about 3.63 ns against 3.8 ns.
+     - medium
+     - The plan expects about 3.62 ns: the first compact floorplan's latest tap input is 0.069 ns earlier at ss
+       than the release outline's (2.223 against 2.292 ns).
+     - early clock at ss on the first compact floorplan; ``make CONFIG=unbrx_compact route-clocks`` at ss, tt and ff
+       (runs/compact03_clock_and_route.rst)
+   * - R3.1
+     - The README's picture caption put six sample-buffer banks and the FFT memory in the south row. The south row
+       holds SB0 to SB2 and FFT, and the north row SB3 to SB5 and CTX.
+     - low
+     - Caption corrected.
+     - README, compared with the macro table in the UNBRX plan, section Macros

@@ -928,6 +928,109 @@ Power grid
 
 Signals route on met1 to met4, and met5 carries only the grid.
 
+Compact outline
+---------------
+
+The compact derivative, configuration unbrx_compact, lays out the same synthesized netlist (HYPOTHESES = 1, 12
+scan chains restitched on its own placement) in a smaller die, with the same constraints, bench and targets, so
+that the chip top can take it in place of the release outline. Its limits are unbrx's with the die area held to
+at most 5,668,000 um2, 15% below the release outline's 6,667,990 um2. Each outline's figures (die, macro
+positions, pin ranges, clock taps, the soft channel's blockage and the floorplan check's utilization window) are
+in one file for each configuration, flow/outline/unbrx.tcl and flow/outline/unbrx_compact.tcl, and one set of
+layout scripts reads them. The release outline's file holds the figures that the scripts computed before, and its
+routed DEF is byte for byte release 1.2's.
+
+Die
+~~~
+
+The macro rows set the width. Four 683.10 um macros, three 60 um channels and 30 um to each core edge need
+2,972.40 um of core. The flow snaps the core's lower-left corner to (10.12, 10.88) um and its upper-right corner
+down to the site grid, so a die 2,993.20 um wide gives a core of 6,463 sites (2,972.98 um) and leaves FFT 30.36 um
+from the east core edge; 2,992.52 um would give 6,461 sites and leave 29.44 um, below the 30 um rule. At 1.6:1 the
+height is 1,872.32 um, a core of 680 rows (1,849.60 um). The die is then 2,993.20 x 1,872.32 um, 5,604,219 um2,
+16.0% below the release outline.
+
+The cells at synthesis, the taps and the macros fill 54.2% of that core at the floorplan (flow/die.tcl), against
+45.5% in the release outline. No outline under the area cap can start at the release outline's 46%: the macros
+alone take 45% of this core. 54.2% is therefore the compact outline's starting utilization, forced by the area cap,
+and the floorplan check's window is set for each configuration: 45 to 52% after placement for unbrx, 53 to 61% for
+unbrx_compact. On the compact build the check reads 57.9% after placement and 58.6% routed, and on the release
+window it fails (runs/compact01_floorplan.rst).
+
+A smaller outline would need channels narrower than 60 um. Each south macro's write port (72 pins on its south
+edge) is reached through the channels and the 30 um strip along the core edge, and each channel takes about 16
+side pins as well, so a narrower channel would first have to be shown at global route to carry them without
+overflow. The area cap is met with the 60 um channels, so this outline keeps them.
+
+.. list-table:: Macro placement, compact outline (um)
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - x
+     - y
+   * - SB0, SB1, SB2, FFT
+     - R0
+     - 40.02, 783.38, 1,526.28, 2,269.64, each 683.10 wide
+     - 46.56 to 463.10
+   * - SB3, SB4, SB5
+     - MX
+     - 40.02, 783.38, 1,526.28, each 683.10 wide
+     - 1,412.76 to 1,829.30
+   * - CTX
+     - MX
+     - 2,269.64 to 2,749.42
+     - 1,431.80 to 1,829.30
+   * - SOFT
+     - MX
+     - 2,270.10 to 2,953.20
+     - 950.46 to 1,367.00
+
+- Rows, orientations, channels and edge gaps are the release outline's, and every top edge lies 0.8 um above a
+  multiple of 6.9 um (463.10, 1,829.30 and 1,367.00 um); the floorplan script stops on a macro off the site grid or
+  off that grid.
+- The north row's tops stand on the last grid line at least 30 um below the core's top (1,860.48 um), and SOFT one
+  64.8 um channel below CTX, 29.9 um from the east core edge, as in the release outline.
+- The band between the rows is y 463.10 to 1,412.76 um, 949.66 um high against 1,136 um. The routed cells (about
+  0.71 mm2) fill about 28% of it outside SOFT, against about 20% in the release outline.
+- SOFT now spans the whole width of CTX. The soft blockage of the channel between them would cover CTX's capture
+  region entirely, and global placement stopped there, the region's cells needing 90 times its free rows. The
+  channel is therefore blocked only up to 40 um below CTX, which leaves the capture region its rows; in the
+  release outline the memories overlap over SOFT's width alone and the whole channel stays blocked.
+
+Pins and regions
+~~~~~~~~~~~~~~~~
+
+- Lanes on the west edge over the band, lane 0 lowest, each centred in a quarter of it (237.4 um), in the release
+  order and pitch.
+- The frame and register ports (116 pins) take the east edge from the band's foot to SOFT's foot, y 463.10 to
+  950.46 um, at 4.08 um (6 tracks). FFT leaves only 30.36 um of core east of it, so no pin stands below the band.
+- Clock, reset and scan pins on the south edge from x 25.12 um, as in the release outline.
+- The lane, deskew and capture regions and the fixed synchronizers follow the band by the release outline's
+  rules: the lane regions reach 113.7 um above and below each lane clock pin (137 um in the release outline), and
+  the core reset synchronizer stands at (753.4, 937.9) um.
+
+Clock taps
+~~~~~~~~~~
+
+The trunk and the H-tree keep their structure and their arms' shares of the core width and band height (743.2,
+371.6, 237.4, 185.8 and 118.7 um). With the release outline's rules, SOFT's 15 um clearance moves the east
+quadrant's level 2 node 2.5 um south to y 935.46 um and folds its north level 3 arm onto it, so two pairs of taps
+coincide 5.4 um apart and 30 distinct taps remain, eight of them crowded below SOFT. The trunk script now fails when
+two taps stand within 50 um of each other, and it does so on this outline with the release rules
+(runs/compact02_early_clock.rst).
+
+The compact outline's file places that quadrant's two level 3 arm ends itself, at (2,518.57, 699.28) and
+(2,704.38, 699.28) um: halfway between the band's foot and SOFT's clearance, half a level 4 arm either side of
+their node. Their branches, built with arms of full length, put the quadrant's eight taps on a grid of four columns
+185.8 um apart (x 2,332.8 to 2,890.2 um) and two rows 237.4 um apart (y 580.6 and 818.0 um) below SOFT, and no two
+of the 32 taps stand closer than 185 um.
+
+Root to tap the wire is about 9% shorter than in the release outline, since the trunk's 452 um up to the band does
+not shrink, and most of each clkinv_16 stage's delay is intrinsic. On the first compact floorplan the latest tap
+input arrives at 2.223 ns at ss, against 2.292 ns in the release outline, 0.069 ns earlier, which puts the expected
+routed insertion at about 3.62 ns against 3.8 ns (release 1.2: 3.69 ns).
+
 Clock structure
 ---------------
 
