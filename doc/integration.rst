@@ -7,6 +7,10 @@ register port beside it. The core clock, reset and scan pins sit at the south-we
 on met5. What is seen at the ports and registers is specified in the interface note (doc/interface.rst), and the
 floorplan and clocking in the plan (doc/plan.rst).
 
+The block comes in two outlines from one netlist: the release outline, configuration unbrx, which the sections
+below describe, and the compact outline, configuration unbrx_compact, which section Compact outline describes.
+Both are built from the same commit, and the release outline's routed DEF is release 1.2's.
+
 The views below are built by ``make handoff`` from the routed database of the signed-off build. Figures are from
 run signoff12 (``make signoff`` from a clean checkout of commit ``f4dc416``, runs/signoff12_operating_load.rst),
 whose layout is release 1.1's, unless another run is named. Release 1.2 is commit ``e4ef159``: its run
@@ -90,6 +94,65 @@ lower-left corner.
      - met3
      - y 757.18 to 1,057.74
      - 8.84 um
+   * - south
+     - core_clk, scan_clk, core_rst_n, scan_mode, scan_en, scan_in[0] to [11], scan_out[0] to [11]
+     - met2
+     - x 25.07 to 153.87
+     - 4.60 um
+
+Compact outline
+---------------
+
+The compact derivative, configuration unbrx_compact, is the same block in a smaller outline: the same top module
+``unbrx``, ports, synthesized netlist, constraints and targets, laid out in a die of 2,993.20 x 1,872.32 um
+(5.604 mm2) with the same rows, orientations and pin edges (UNBRX plan, section Compact outline). The chip top can
+place either. ``make handoff`` builds the compact outline's views under build/compact/handoff, with the same file
+names as the release outline's and its own manifest. Figures here are from run signoff13c
+(runs/signoff13_compact.rst).
+
+- LEF: a macro ``unbrx`` of 2,993.20 x 1,872.32 um, obstructed on met1 to met5 over the whole die. The core is
+  2,972.98 x 1,849.60 um from (10.12, 10.88) um. A chip top that swaps outlines takes the other LEF, GDS, netlist,
+  SPEF and timing views as one set: the routed netlists differ, since each outline is placed, restitched and
+  repaired on its own.
+- Pins stay on the same edges, in the same order and on the same layers, at the positions below. The lanes keep
+  their pitch, the east pins stand 4.08 um apart (8.84 um in the release outline), and the south pins do not move.
+- Supplies: 68 VDD and 68 VSS met5 straps, x 10.12 to 2,983.10 um, at the release outline's pitch and offsets (VSS
+  at y 24.48 um and every 27.2 um above it, VDD 13.6 um above each). The block draws 87.35 mW at the operating
+  load, 48.76 mW in the standard cells and 38.59 mW for the SRAMs, and drops 0.40 mV fed at all 68 straps of a
+  rail. A strap is 8% shorter than in the release outline and carries 9% more current, so the hand estimates of
+  the Supplies section stay about the same.
+- Constraints: the committed SDC serves both outlines unchanged, and the port budgets are the same. The written
+  SDC of each outline resolves the budgets' reference pins on its own routed netlist.
+- Clocks: core_clk reaches the registers between 2.78 ns (earliest, with the early derate) and 3.52 ns (latest) at ss, mean 3.31 ns (release outline: 3.45 ns),
+  with 0.64 ns of skew at ss, 0.37 ns at tt and 0.26 ns at ff. The core port budgets count from that mean, so a
+  chip top that swaps outlines must move the packet processor's clock balance by the difference of the means, or
+  take it out of the port budgets. The lane clocks reach their registers in 1.24 to 1.56 ns at ss.
+- Hold at the ports: at least +0.071 ns at ff in every mode (reg_wdata[26] in shift), against +0.091 ns in the
+  release outline; both are above the +0.05 ns that a flat chip top needs.
+
+.. list-table:: Compact outline pins
+   :header-rows: 1
+
+   * - edge
+     - pins, from south to north or west to east
+     - layer
+     - span
+     - pitch
+   * - west, lanes 0 to 3
+     - as in the release outline
+     - met3
+     - y 505.58 to 657.90, 742.90 to 895.22, 980.90 to 1,132.54 and 1,218.22 to 1,369.86
+     - 7.48 um
+   * - east, register port
+     - reg_ack, reg_rdata[31] to [0], reg_wdata[31] to [0], reg_addr[13] to [0], reg_write, reg_req
+     - met3
+     - y 463.42 to 789.82
+     - 4.08 um
+   * - east, frame stream
+     - frame_ready, frame_last, frame_valid, frame_data[31] to [0]
+     - met3
+     - y 793.90 to 932.62
+     - 4.08 um
    * - south
      - core_clk, scan_clk, core_rst_n, scan_mode, scan_en, scan_in[0] to [11], scan_out[0] to [11]
      - met2

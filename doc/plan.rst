@@ -947,7 +947,7 @@ The macro rows set the width. Four 683.10 um macros, three 60 um channels and 30
 2,972.40 um of core. The flow snaps the core's lower-left corner to (10.12, 10.88) um and its upper-right corner
 down to the site grid, so a die 2,993.20 um wide gives a core of 6,463 sites (2,972.98 um) and leaves FFT 30.36 um
 from the east core edge; 2,992.52 um would give 6,461 sites and leave 29.44 um, below the 30 um rule. At 1.6:1 the
-height is 1,872.32 um, a core of 680 rows (1,849.60 um). The die is then 2,993.20 x 1,872.32 um, 5,604,219 um2,
+height is 1,872.32 um, a core of 680 rows (1,849.60 um). The die is then 2,993.20 x 1,872.32 um, 5,604,228 um2,
 16.0% below the release outline.
 
 The cells at synthesis, the taps and the macros fill 54.2% of that core at the floorplan (flow/die.tcl), against
@@ -1030,6 +1030,11 @@ Root to tap the wire is about 9% shorter than in the release outline, since the 
 not shrink, and most of each clkinv_16 stage's delay is intrinsic. On the first compact floorplan the latest tap
 input arrives at 2.223 ns at ss, against 2.292 ns in the release outline, 0.069 ns earlier, which puts the expected
 routed insertion at about 3.62 ns against 3.8 ns (release 1.2: 3.69 ns).
+
+Routed, core_clk reaches 3.52 ns at ss with 0.64 ns of skew (1.97 and 0.37 ns at tt, 1.35 and 0.26 ns at ff):
+the ECO's balance aims at the latest group, which the shorter routed wires bring lower. On the first routed
+build the skew was 0.85 ns, because legalization had pushed one widened delay cell 132 um from its tap; the ECO
+now returns such a cell to its place (runs/compact03_clock_and_route.rst).
 
 Clock structure
 ---------------

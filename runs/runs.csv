@@ -52,3 +52,10 @@ power12a,rtl,signoff,n/a,n/a,n/a,n/a,n/a,710613,54447,signoff run --only power o
 power12b,rtl,signoff,n/a,n/a,n/a,n/a,n/a,653926,49190,signoff run --only power on the release 1.0 layout (a build of 3c5b9b6 with its DEF) with the same bench: power_mw 147.19 and cell_power_mw 75.68 and macro_power_mw 71.51
 signoff12,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,make signoff --record from a clean checkout of f4dc416: SIGNOFF PASS in func shift and capture at ss tt and ff with the lanes streaming in the workload; cell_power_mw 48.84 (50.0) and macro_power_mw 38.59 (72.0); layout equal to release_1_1; every own script passes
 release_1_2,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,make signoff --release and make handoff from a clean checkout of e4ef159: SIGNOFF PASS with the release bars (30 passed; lock record and goals pass; cell_power_mw 48.84 and macro_power_mw 38.59 with the lanes streaming); layout equal to signoff12 and release_1_1
+compact01,rtl,place,-1.006,-1.006,0.508,n/a,n/a,666786,51849,first compact floorplan and placement (2993.20 x 1872.32 um; 54.2% at the floorplan and 57.9% placed); the first try stopped in global placement on CTX's capture region under the soft channel's blockage; the one failing path is a deskew read on placement estimates
+compact02,rtl,floorplan,n/a,n/a,n/a,n/a,n/a,n/a,n/a,early clock on the compact floorplan: 32 taps at least 185 um apart and latest tap input 2.223 ns at ss (release 2.292); with the release rules the trunk script fails on two tap pairs 5.4 um apart
+compact03a,rtl,route,0.196,0.000,0.071,24,0,707880,54209,first routed compact build: signoff run --only slack electrical clocks passes; core_clk skew 0.848 ns at ss over 0.7 (route-clocks fails) after the ECO pushed tap 0's delay cell 131.6 um
+compact03b,rtl,route,0.196,0.000,0.071,24,0,707880,54209,ECO returns clock cells moved over 25 um: core_clk 3.519 ns and skew 0.641 ns at ss (timing from compact04); unbrx's routed DEF unchanged
+compact04,rtl,signoff,0.196,0.000,0.071,n/a,0,707880,54209,make CONFIG=unbrx_compact signoff-config on the working tree of a982168: every own script passes; 29 checks pass and record fails (no unbrx_compact row yet); cell_power_mw 48.761 (50.0) and macro_power_mw 38.589 (72.0); die 5604228 um2 (5668000)
+signoff13c,rtl,signoff,0.196,0.000,0.071,n/a,0,707880,54209,make signoff CONFIGS=unbrx_compact SIGNOFF_ARGS=--record from a clean checkout of 1c34747: SIGNOFF PASS (29 passed; record written); every own script passes; die 5604228 um2 (5668000); cell_power_mw 48.761 (50.0) and macro_power_mw 38.589 (72.0); layout equal to compact04
+signoff13u,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,make signoff CONFIGS=unbrx from a clean checkout of 1c34747 beside signoff13c: SIGNOFF PASS (30 passed; record within 2% of signoff12); every own script passes; routed DEF byte for byte release 1.2's

@@ -21,3 +21,25 @@ unbrx,setup_slack_ns,0.617285
 unbrx,synth_cells,40680
 unbrx,timed_endpoints,102183
 unbrx,wire_length_um,3.4331e+06
+unbrx_compact,bench_hypotheses_per_read,1
+unbrx_compact,bench_new_detections,32
+unbrx_compact,bench_symbol_cycles,615120
+unbrx_compact,bench_symbol_end_ns,8.78145e+06
+unbrx_compact,bench_symbol_start_ns,1.39959e+06
+unbrx_compact,bench_tracked_bursts,64
+unbrx_compact,cell_area_um2,707880
+unbrx_compact,cell_power_mw,48.7607
+unbrx_compact,core_area_um2,5.49882e+06
+unbrx_compact,detection_margin,0
+unbrx_compact,die_area_um2,5.60423e+06
+unbrx_compact,excepted_endpoints,800
+unbrx_compact,exceptions,25
+unbrx_compact,hold_slack_ns,0.071215
+unbrx_compact,max_delays_ns,6
+unbrx_compact,multicycles,3
+unbrx_compact,period_ns,12
+unbrx_compact,power_mw,87.3495
+unbrx_compact,setup_slack_ns,0.195724
+unbrx_compact,synth_cells,40680
+unbrx_compact,timed_endpoints,102351
+unbrx_compact,wire_length_um,3.3942e+06

@@ -10,10 +10,11 @@ register port configures it and gives test access to all nine SRAM macros. It is
 
 ![Routed layout, sign-off build](runs/unbrx_route_small.png)
 
-The routed layout of the release 1.2 build (run signoff12, commit `f4dc416`), which is release 1.1's layout: six
-sample-buffer banks and the FFT memory in the south row, three banks and the context memory in the north row, the
-soft-bit memory at the east end under the context memory, lanes on the west edge and the frame and register ports
-on the east edge. Supply straps are left out of the picture.
+The routed layout of the release outline, unbrx, in the release 1.2 build (run signoff12, commit `f4dc416`), which is
+release 1.1's layout: three sample-buffer banks (SB0 to SB2) and the FFT memory in the south row, three
+banks (SB3 to SB5) and the context memory in the north row, the soft-bit memory at the east end under the context
+memory, lanes on the west edge and the frame and register ports on the east edge. Supply straps are left out of
+the picture. The compact outline, unbrx_compact, is runs/unbrx_compact_route.png.
 
 ## Release 1.2
 
@@ -123,6 +124,42 @@ The streaming lanes add 10.1 mW: 0.9 mW in the lane trees, 2.3 mW in the lane re
 
 runs/power holds the reports of flow/power_report.py by unit, register group and class.
 
+### unbrx_compact
+
+Figures of the compact outline come from run signoff13c: `make signoff CONFIGS=unbrx_compact
+SIGNOFF_ARGS=--record` in a clean checkout of commit `1c34747` (runs/signoff13_compact.rst), which gave SIGNOFF
+PASS, with the same netlist, bench, corners and derates as above. Figures of the RTL and the bench (cells
+synthesized, symbol cycles, bursts, coverage, mutants, marker latency, align seeds) are the same as unbrx's and
+were measured again in that run.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| die area and aspect ratio | at most 5,668,000 um2, 1.6:1 | 2,993.20 x 1,872.32 um (5,604,228 um2, 16.0% below the release outline), 1.60:1 | sign-off placement and goals |
+| utilization | stated for this outline | 54.2% at the floorplan, forced by the area cap (doc/plan.rst, section Compact outline); 57.9% placed, 58.6% routed, within the check's 53 to 61% | floorplan, floorplan-check-final |
+| cells (synthesized; placed, without fill and taps) | about 37,000, at most 74,000 | 40,680; 54,209 placed, with 105 hold buffers | synthesis, sign-off placement |
+| setup slack, every mode | at least 0 | +0.196 ns worst (func and capture, ss) | sign-off slack |
+| hold slack at ss and ff, every mode | at least 0 | +0.071 ns worst (shift, ff, reg_wdata[26]); +0.113 ns in func and capture | sign-off slack |
+| port hold slack at ff, every mode | at least +0.05 ns (flat chip top) | +0.071 ns (shift, reg_wdata[26]); func and capture at least +0.113 ns | sign-off slack reports |
+| core_clk insertion at ss | at most 3.8 ns | 3.52 ns (1.97 tt, 1.35 ff); 3.62 ns expected from the early clock | route-clocks |
+| core_clk skew at ss | at most 0.7 ns | 0.64 ns (0.37 tt, 0.26 ff) | route-clocks |
+| lane clock insertion and skew at ss | at most 3.0 and 0.5 ns | 1.24 to 1.56 ns (0.67 to 0.84 tt), skew 0.15 to 0.18 ns | route-clocks |
+| clock pin slew at tt | at most 150 ps | 132.6 ps | sign-off clocks |
+| Gray buses, delay and bit spread | at most 6.0 and 1.5 ns per corner | 0.96, 0.47 and 0.30 ns at ss, tt and ff; spread 0.18, 0.09 and 0.06 ns | gray-check |
+| marker to aligned sample; aligned samples | 174.5 ns; 50,000 cycles | 107.6 ns worst over 64 seeds; 2,513 cycles worst over 80 runs | marker-latency, align-seeds |
+| symbol at full load, bursts, detections, hypotheses | as unbrx | 615,120 cycles, 64 tracked bursts, 32 new detections, 1 hypothesis a read | bench `test=workload` |
+| standard-cell power over the full-load symbol, lanes streaming | at most 50.0 mW | 48.76 mW (unbrx 48.84 mW) | sign-off power, goals |
+| SRAM power over the full-load symbol, lanes streaming | at most 72.0 mW | 38.59 mW: 2.59 mW from the views, 36.0 mW added by the configuration | sign-off power, goals |
+| static IR drop, per rail | at most 3% | 0.022% (0.40 mV), fed at the 68 met5 pin shapes of each rail | sign-off ir |
+| signal layers | met1 to met4 | met1 to met4, 3.39 m of wire | sign-off routing |
+| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
+| RTL line and branch coverage; mutants caught | 90%; 85% of all and 70% in control | 98.5% and 95.9%; 96.7% and 90%, survivors 0, 90 and 97 as in unbrx | sign-off coverage, mutants |
+| scan shift, four-state bench, equivalence of the routed netlist, group gates, SRAM accesses | pass | pass, 12 chains restitched on the compact placement | own scripts |
+
+The compact outline's power by unit is in runs/power/power13c_compact.txt: 17.49 mW in flops, 8.38 mW in clock
+gates, 12.22 mW in clock buffers and 10.67 mW in logic, against 17.50, 8.16, 12.25 and 10.92 mW on the release
+outline. The shorter wires save 0.25 mW of logic, and the 56 more clock-gate copies of the denser placement take
+0.22 mW of it back.
+
 ## What is closed and what is open
 
 Closed:
@@ -130,10 +167,11 @@ Closed:
 - The whole flow runs from a clean checkout to GDS (`make signoff`): synthesis, floorplan, grid, early clock,
   scan, placement, the clock tree stage, global and detailed routing, the ECO stage on the extracted wires, fill,
   GDS and extraction. It repeats exactly at four threads.
-- The sign-off command gives SIGNOFF PASS on the build of commit `f4dc416` from a clean checkout, in the func, shift
-  and capture modes at ss, tt and ff, with both power goals at the operating load
-  (runs/signoff12_operating_load.rst), and every own script passes in the same build. Nothing is pending, so there
-  is no signoff/pending. The block is signed off at the requirements' targets, with the SRAM figures as estimates.
+- The sign-off command gives SIGNOFF PASS on both outlines' builds from clean checkouts, in the func, shift and
+  capture modes at ss, tt and ff, with both power goals at the operating load: unbrx at commit `f4dc416`
+  (runs/signoff12_operating_load.rst), unbrx_compact at commit `1c34747`
+  (runs/signoff13_compact.rst), and every own script passes in the same builds. Nothing is pending: the project keeps no tb/pending rows, so neither outline has an open item. Both are
+  signed off at the requirements' targets, with the SRAM figures as estimates.
 - Power: 67 clock gates of the RTL (the three unit gates, 46 register group gates and 18 SRAM port gates) keep the
   clock off every group that holds. Every gate has scan_en as its test enable. `make group-gate-check` compares each
   group and port gate's enable with its stated open condition on every cycle and fails on a gate held open;
@@ -158,6 +196,12 @@ Closed:
   simulation on the same netlist.
 - The hand-off views, with the shift and capture SDC and a manifest, are built by `make handoff`
   (doc/integration.rst).
+- The compact outline, unbrx_compact, is signed off beside unbrx from the same netlist, with its die at 5,604,228
+  um2 against the 5,668,000 um2 cap and every target of the release outline met (run signoff13c).
+  Its floorplan check fails on the release outline's utilization window and its trunk script on the release
+  rules' coinciding taps, each seen once (runs/compact01_floorplan.rst, runs/compact02_early_clock.rst). The unbrx
+  build from the same scripts keeps release 1.2's routed DEF byte for byte. Both sets of hand-off views are built
+  by `make handoff`, and doc/integration.rst says how the chip top takes either outline.
 
 Open:
 
@@ -173,8 +217,8 @@ Open:
 - The conditioner's logic grew by 6,062 cells (44,000 um2) in the routed netlist with its arrays, mostly their
   multiplexers, and the read multiplexers follow the slot counter on every cycle. At the operating load they and the conditioner's gates save 10.2 mW
   (doc/plan.rst, section Power), so they stay.
-- The standard cells take 48.8 mW at the operating load, 1.2 mW under their goal of 50.0 mW. The margin rests on
-  the workload's lane samples (noise of about 4,300 rms with the tracked bursts) and was not measured at other
+- The standard cells take 48.8 mW at the operating load, 1.2 mW under their goal of 50.0 mW (48.76 mW in the
+  compact outline). The margin rests on the workload's lane samples (noise of about 4,300 rms with the tracked bursts) and was not measured at other
   signal levels.
 - The workload's 32 new bursts end after their two preamble symbols, so block 6 of the measured symbol holds only
   the tracked bursts. A new burst that went on would be detected again once its search had been refused for lack
@@ -182,6 +226,9 @@ Open:
   section Workload stream).
 - The gates stay at leaf level. A gate placed higher would save at most the 2.6 mW of the mostly closed copies and
   costs insertion on the heaviest taps (doc/plan.rst, section Register group gates).
+- The compact outline's timing margins are smaller than the release outline's: setup +0.196 ns against +0.617 ns,
+  and port hold in shift at ff +0.071 ns against +0.091 ns, above the +0.05 ns that a flat chip top needs. Its
+  sign-off rtl check left 35 compare points on random cycles where the unbrx runs left 32, on the same netlist.
 - SRAM timing and power rest on typical-only views and are estimates. Metal fill is not inserted and density is
   not checked in the block: fill is left to the chip top (doc/integration.rst, section Left to the chip top).
 
@@ -207,21 +254,24 @@ The test command is
 
 which `.ci/run` calls. It runs the model's tests, the HYPOTHESES elaboration check, the unit benches, the marker
 latency check, the align criterion over 16 seeds and the directed extremes, the unit clock gate check, the
-register group gate check, the SRAM access count, the four-state bench, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement, the
-placed-design check, early sign-off on the placed DEF, the floorplan and scan targets check, the scan shift
-simulation and equivalence of the placed netlist with the RTL, and ends with a line counting the passed and failed
-checks. A run of `.ci/run` with an empty HOME in a fresh clone of commit `e4ef159` passed all 16 checks in
-8 minutes 45 seconds.
+register group gate check, the SRAM access count, the four-state bench, the sign-off command's lock, design, bench,
+coverage and mutant checks, the flow through placement, the placed-design check, early sign-off on the placed DEF,
+the floorplan and scan targets check, the scan shift simulation and equivalence of the placed netlist with the RTL,
+then the compact outline through placement with its placed-design check, early sign-off and floorplan check, and
+ends with a line counting the passed and failed checks. CI leaves the clock tree, routing and sign-off of both
+outlines to `make signoff`, which takes about 40 minutes an outline. A run of `.ci/run` with an empty HOME in a
+fresh clone of commit `a982168` passed all 20 checks in 10 minutes 13 seconds.
 
 | target | does |
 |---|---|
-| `make synth` | synthesis into build/flow/synth/unbrx.v |
+| `CONFIG=unbrx_compact` | any target below for the compact outline, built in build/compact (default `CONFIG=unbrx`, in build) |
+| `make synth` | synthesis into build/flow/synth/unbrx.v, the one netlist of both outlines |
 | `make floorplan`, `make place` | floorplan, grid, early clock and scan, then placement, with ss timing reports in build/flow/reports |
 | `make cts` | the clock tree stage, with the clock insertion and skew check on placement parasitics |
 | `make final` | routing, the ECO stage, fill and the final database, DEF, netlist and GDS in build/flow/final |
 | `make spef`, `make route-report` | extraction at ss, tt and ff, and routed timing at each corner |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, the func, shift and capture SDC and a MANIFEST in build/handoff |
-| `make signoff` | everything above from the committed files, the project's own scripts, then `signoff run` in every mode and corner |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, the func, shift and capture SDC and a MANIFEST, for each outline of `CONFIGS` (both by default) in build/handoff and build/compact/handoff |
+| `make signoff` | everything above from the committed files, the project's own scripts, then `signoff run` in every mode and corner, for each outline of `CONFIGS` in turn |
 | `make own-checks` | the project's own scripts on the routed database: clocks, Gray buses, marker latency, the align criterion over 64 seeds and 8 directed cases, the unit and group clock gate checks, the SRAM access count, scan shift, four-state bench, floorplan targets, equivalence |
 | `make group-gate-check`, `make sram-access` | every register group and macro port gate against its open condition; each macro's reads and writes over the full-load symbol |
 | `flow/power_report.py TABLE` | the sign-off power table summed by unit, register group and cell class (a report, not a check) |
@@ -247,8 +297,8 @@ tools/README.rst, which also gives their versions and the step that each runs.
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | generated test cases, unit benches, the scan shift bench |
 | constraints/ | the SDC by mode |
-| flow/ | floorplan, grid, clock, scan, routing, ECO, extraction and check scripts |
-| signoff/ | the sign-off configuration, the locked limits and the open items |
+| flow/ | floorplan, grid, clock, scan, routing, ECO, extraction and check scripts; flow/outline/ holds each outline's figures |
+| signoff/ | the sign-off configurations of both outlines, their shared part and the locked limits |
 | runs/ | the run table, sign-off figures and a record of each run that decided something |
 | doc/ | the plan, the interface note, the review table and the integration notes |
 | tools/ | tool-specific scripts and settings |
