@@ -9,7 +9,8 @@ floorplan and clocking in the plan (doc/plan.rst).
 
 The block comes in two outlines from one netlist: the release outline, configuration unbrx, which the sections
 below describe, and the compact outline, configuration unbrx_compact, which section Compact outline describes.
-Both are built from the same commit, and the release outline's routed DEF is release 1.2's.
+Release 1.3 is commit ``539e6fa``: its run release_1_3 passed the sign-off command's release bars for both, with
+the release outline's layout unchanged from release 1.2, and built both sets of views (runs/release_1_3.rst).
 
 The views below are built by ``make handoff`` from the routed database of the signed-off build. Figures are from
 run signoff12 (``make signoff`` from a clean checkout of commit ``f4dc416``, runs/signoff12_operating_load.rst),
@@ -108,7 +109,7 @@ The compact derivative, configuration unbrx_compact, is the same block in a smal
 (5.604 mm2) with the same rows, orientations and pin edges (UNBRX plan, section Compact outline). The chip top can
 place either. ``make handoff`` builds the compact outline's views under build/compact/handoff, with the same file
 names as the release outline's and its own manifest. Figures here are from run signoff13c
-(runs/signoff13_compact.rst).
+(runs/signoff13_compact.rst) and release_1_3.
 
 - LEF: a macro ``unbrx`` of 2,993.20 x 1,872.32 um, obstructed on met1 to met5 over the whole die. The core is
   2,972.98 x 1,849.60 um from (10.12, 10.88) um. A chip top that swaps outlines takes the other LEF, GDS, netlist,

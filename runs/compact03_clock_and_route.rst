@@ -1,5 +1,5 @@
 compact03: the compact build's clock tree, routing and ECO
-=========================================================
+==========================================================
 
 The clock tree stage, global and detailed routing and the ECO stage of the compact configuration
 (``make CONFIG=unbrx_compact final``), from the placement of runs/compact01_floorplan.rst, judged by

@@ -59,3 +59,5 @@ compact03b,rtl,route,0.196,0.000,0.071,24,0,707880,54209,ECO returns clock cells
 compact04,rtl,signoff,0.196,0.000,0.071,n/a,0,707880,54209,make CONFIG=unbrx_compact signoff-config on the working tree of a982168: every own script passes; 29 checks pass and record fails (no unbrx_compact row yet); cell_power_mw 48.761 (50.0) and macro_power_mw 38.589 (72.0); die 5604228 um2 (5668000)
 signoff13c,rtl,signoff,0.196,0.000,0.071,n/a,0,707880,54209,make signoff CONFIGS=unbrx_compact SIGNOFF_ARGS=--record from a clean checkout of 1c34747: SIGNOFF PASS (29 passed; record written); every own script passes; die 5604228 um2 (5668000); cell_power_mw 48.761 (50.0) and macro_power_mw 38.589 (72.0); layout equal to compact04
 signoff13u,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,make signoff CONFIGS=unbrx from a clean checkout of 1c34747 beside signoff13c: SIGNOFF PASS (30 passed; record within 2% of signoff12); every own script passes; routed DEF byte for byte release 1.2's
+release_1_3u,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,make signoff --release and make handoff from a clean checkout of 539e6fa (configuration unbrx): SIGNOFF PASS with the release bars (30 passed; lock record and goals pass); every own script passes; routed DEF byte for byte release 1.2's; views equal to release 1.2's but the GDS date fields
+release_1_3c,rtl,signoff,0.196,0.000,0.071,n/a,0,707880,54209,the same run (configuration unbrx_compact): SIGNOFF PASS with the release bars (30 passed; lock record and goals pass); every own script passes; die 5604228 um2 (5668000); cell_power_mw 48.761 and macro_power_mw 38.589; routed DEF equal to signoff13c

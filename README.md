@@ -10,11 +10,41 @@ register port configures it and gives test access to all nine SRAM macros. It is
 
 ![Routed layout, sign-off build](runs/unbrx_route_small.png)
 
-The routed layout of the release outline, unbrx, in the release 1.2 build (run signoff12, commit `f4dc416`), which is
-release 1.1's layout: three sample-buffer banks (SB0 to SB2) and the FFT memory in the south row, three
+The routed layout of the release outline, unbrx, in the release 1.3 build (run release_1_3, commit `539e6fa`), which is
+release 1.1's and 1.2's layout: three sample-buffer banks (SB0 to SB2) and the FFT memory in the south row, three
 banks (SB3 to SB5) and the context memory in the north row, the soft-bit memory at the east end under the context
 memory, lanes on the west edge and the frame and register ports on the east edge. Supply straps are left out of
 the picture. The compact outline, unbrx_compact, is runs/unbrx_compact_route.png.
+
+## Release 1.3
+
+Release 1.3 is commit `539e6fa`. It signs the block off in two outlines from one synthesized netlist: unbrx, the
+release outline of 3,258.40 x 2,046.40 um, and unbrx_compact, a derivative of 2,993.20 x 1,872.32 um (5,604,228 um2,
+16.0% smaller) that the chip top can take in its place. From a clean checkout of it beside the locked limits,
+`make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for both configurations, each with 30 checks passed, the
+lock, record and goals checks among them, and every own script passing for both; `make handoff` then built each outline's hand-off views and manifest in its own folder (run
+release_1_3, runs/release_1_3.rst). The unbrx build's routed DEF is byte for byte release 1.2's, and its figures are
+the first table's below; the compact build's are the second's.
+
+What changed:
+
+- Each outline's figures (die, macro positions, pin ranges, clock taps, the soft channel's blockage and the
+  floorplan check's utilization window) come from one file for each configuration (flow/outline/), and one set of
+  layout scripts reads them. `make` takes `CONFIG=unbrx` or `CONFIG=unbrx_compact`; `make signoff` and
+  `make handoff` take both (`CONFIGS` selects), the compact one in build/compact.
+- The compact outline is derived in doc/plan.rst, section Compact outline, with the review's findings C1 to C4
+  (doc/design_review.rst). It starts at 54.2% utilization, forced by the area cap, and routes at 58.6%. Its H-tree
+  places the taps of the quadrant under the soft-bit memory on their own grid, and the trunk script fails when two
+  taps stand within 50 um.
+- The ECO stage returns a clock cell of the local trees that legalization pushed more than 25 um to its place,
+  which took the compact build's core_clk skew at ss from 0.848 to 0.641 ns (runs/compact03_clock_and_route.rst);
+  the release outline has no such move.
+- R3.1: the picture caption above now puts three banks and the FFT memory in the south row.
+
+Open: the items listed under "What is closed and what is open", none of which fails a check. Both outlines'
+standard cells have about 1.2 mW of margin to their 50.0 mW goal at the operating load, and the compact outline's
+setup and port hold margins are smaller than the release outline's (+0.196 and +0.071 ns against +0.617 and
++0.091 ns).
 
 ## Release 1.2
 
@@ -169,8 +199,9 @@ Closed:
   GDS and extraction. It repeats exactly at four threads.
 - The sign-off command gives SIGNOFF PASS on both outlines' builds from clean checkouts, in the func, shift and
   capture modes at ss, tt and ff, with both power goals at the operating load: unbrx at commit `f4dc416`
-  (runs/signoff12_operating_load.rst), unbrx_compact at commit `1c34747`
-  (runs/signoff13_compact.rst), and every own script passes in the same builds. Nothing is pending: the project keeps no tb/pending rows, so neither outline has an open item. Both are
+  (runs/signoff12_operating_load.rst) and again at release 1.3, unbrx_compact at commit `1c34747`
+  (runs/signoff13_compact.rst) and at release 1.3 (runs/release_1_3.rst), and every own script passes in the same
+  builds. Nothing is pending: the project keeps no tb/pending rows, so neither outline has an open item. Both are
   signed off at the requirements' targets, with the SRAM figures as estimates.
 - Power: 67 clock gates of the RTL (the three unit gates, 46 register group gates and 18 SRAM port gates) keep the
   clock off every group that holds. Every gate has scan_en as its test enable. `make group-gate-check` compares each
@@ -197,7 +228,7 @@ Closed:
 - The hand-off views, with the shift and capture SDC and a manifest, are built by `make handoff`
   (doc/integration.rst).
 - The compact outline, unbrx_compact, is signed off beside unbrx from the same netlist, with its die at 5,604,228
-  um2 against the 5,668,000 um2 cap and every target of the release outline met (run signoff13c).
+  um2 against the 5,668,000 um2 cap and every target of the release outline met (run signoff13c and release_1_3).
   Its floorplan check fails on the release outline's utilization window and its trunk script on the release
   rules' coinciding taps, each seen once (runs/compact01_floorplan.rst, runs/compact02_early_clock.rst). The unbrx
   build from the same scripts keeps release 1.2's routed DEF byte for byte. Both sets of hand-off views are built
@@ -260,7 +291,7 @@ the floorplan and scan targets check, the scan shift simulation and equivalence 
 then the compact outline through placement with its placed-design check, early sign-off and floorplan check, and
 ends with a line counting the passed and failed checks. CI leaves the clock tree, routing and sign-off of both
 outlines to `make signoff`, which takes about 40 minutes an outline. A run of `.ci/run` with an empty HOME in a
-fresh clone of commit `a982168` passed all 20 checks in 10 minutes 13 seconds.
+fresh clone of commit `539e6fa` passed all 20 checks in 10 minutes 53 seconds.
 
 | target | does |
 |---|---|
