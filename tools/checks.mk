@@ -81,8 +81,8 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/scan_shift_tb.sv
 	  grep -q '^scan shift: 12 passed, 0 failed$$' $(SCAN_BUILD)/scan_sim.log || status=1; exit $$status
 
 # FLOORPLAN
-floorplan-check: $(CHECK_BUILD)/unbrx_place.def flow/check_floorplan.tcl flow/config.mk flow/outline/$(CONFIG).tcl
-	LEFS="$(CHECK_LEFS)" DEF=$(CHECK_BUILD)/unbrx_place.def FLOW_CONFIG=flow/config.mk OUTLINE=flow/outline/$(CONFIG).tcl \
+floorplan-check: $(CHECK_BUILD)/unbrx_place.def flow/check_floorplan.tcl flow/config.mk $(OUTLINE)
+	LEFS="$(CHECK_LEFS)" DEF=$(CHECK_BUILD)/unbrx_place.def FLOW_CONFIG=flow/config.mk OUTLINE=$(OUTLINE) \
 	  $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(CHECK_BUILD)/floorplan_check.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|floorplan check)|rror' $(CHECK_BUILD)/floorplan_check.log; exit $$status
 
@@ -98,13 +98,13 @@ GRAY_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 GRAY_DELAY_NS := 6.0
 GRAY_SPREAD_NS := 1.5
 
-gray-check: flow/gray_buses.tcl constraints/$(TOP)_func.sdc $(MACRO_LIBS)
+gray-check: flow/gray_buses.tcl constraints/$(GRADE)_func.sdc $(MACRO_LIBS)
 	@mkdir -p $(GRAY_BUILD)
 	@status=0; for corner in ss tt ff; do \
 	  case $$corner in ss) lib=ss_100C_1v60;; tt) lib=tt_025C_1v80;; ff) lib=ff_n40C_1v95;; esac; \
 	  report=$(GRAY_BUILD)/gray_buses_$$corner.txt; log=$(GRAY_BUILD)/gray_buses_$$corner.log; rm -f $$report; \
 	  spef=$(if $(filter placement,$(PARASITICS)),,$(GRAY_SPEF_DIR)/$(TOP)_$$corner.spef); \
-	  FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(GRAY_DB) SDC=constraints/$(TOP)_func.sdc \
+	  FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(GRAY_DB) SDC=constraints/$(GRADE)_func.sdc \
 	    LIBS="$(GRAY_LIB_DIR)/sky130_fd_sc_hd__$$lib.lib $(MACRO_LIBS)" SPEF=$$spef PARASITICS=$(PARASITICS) \
 	    CORNER=$$corner REPORT=$$report GRAY_DELAY_NS=$(GRAY_DELAY_NS) GRAY_SPREAD_NS=$(GRAY_SPREAD_NS) \
 	    GRAY_BUSES=8 GRAY_BITS=5 $(PNR_COMMAND) flow/gray_buses.tcl > $$log 2>&1; result=$$?; \

@@ -15,7 +15,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $::env(TOP) {*}$::env(RTL_PARAMETERS) {*}$::env(RTL_SOURCES)
+# A grade's RTL define (UNBRX_FAST for the 100 MHz grade) selects its structures; the 83.3 MHz grade has none.
+set defines {}
+foreach name [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : {}}] { lappend defines -define $name }
+read_rtl -top $::env(TOP) {*}$defines {*}$::env(RTL_PARAMETERS) {*}$::env(RTL_SOURCES)
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SDC)] $::env(SDC)
 
 synthesize -stages [file join [file dirname $::env(NETLIST)] stages]
