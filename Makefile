@@ -2,20 +2,31 @@ TOP := unbrx
 THREADS := 4
 
 # CONFIGURATIONS
-# unbrx is the release outline and unbrx_compact the compact one. Both are laid out from one synthesized
-# netlist, which builds in build/flow with the macros' run-time views; each configuration's layout, checks,
-# sign-off run and hand-off views build in a folder of its own (build for unbrx, build/compact for
-# unbrx_compact). CONFIG selects the configuration of a stage; CONFIGS, those that signoff and handoff take.
-CONFIGS ?= unbrx unbrx_compact
+# unbrx is the release outline and unbrx_compact the compact one, both at the 83.3 MHz grade (core_clk 12.0 ns);
+# unbrx_fast is the 100 MHz grade (10.0 ns) in the release outline. The two 83.3 MHz configurations lay out one
+# synthesized netlist, which builds in build/flow with the macros' run-time views; the 100 MHz grade has its own
+# design file (design_fast.json: the bench's period and the grade's RTL define), SDCs (constraints/unbrx_fast_*)
+# and netlist, synthesized at 10.0 ns in build/fast/flow. Each configuration's layout, checks, sign-off run and
+# hand-off views build in a folder of its own (build for unbrx, build/compact for unbrx_compact, build/fast for
+# unbrx_fast). CONFIG selects the configuration of a stage; CONFIGS, those that signoff and handoff take.
+CONFIGS ?= unbrx unbrx_compact unbrx_fast
 CONFIG ?= unbrx
-ifeq ($(filter $(CONFIG),unbrx unbrx_compact),)
-$(error CONFIG must be unbrx or unbrx_compact)
+ifeq ($(filter $(CONFIG),unbrx unbrx_compact unbrx_fast),)
+$(error CONFIG must be unbrx, unbrx_compact or unbrx_fast)
 endif
-OUT := $(if $(filter unbrx,$(CONFIG)),build,build/compact)
+OUT := $(if $(filter unbrx,$(CONFIG)),build,$(if $(filter unbrx_compact,$(CONFIG)),build/compact,build/fast))
+FAST_GRADE := $(filter unbrx_fast,$(CONFIG))
+# The grade: its SDCs' name, design file, RTL define and core_clk period, and its netlist's folder.
+GRADE := $(if $(FAST_GRADE),unbrx_fast,unbrx)
+DESIGN_FILE := $(if $(FAST_GRADE),design_fast.json,design.json)
+RTL_DEFINES := $(if $(FAST_GRADE),UNBRX_FAST)
+CORE_PERIOD_NS := $(if $(FAST_GRADE),10.0,12.0)
 SHARED := build/flow
+SYNTH_OUT := $(if $(FAST_GRADE),build/fast/flow,build/flow)
 BUILD := $(OUT)/flow
 STAMPS := $(BUILD)/stamps
-OUTLINE := flow/outline/$(CONFIG).tcl
+OUTLINE := flow/outline/$(if $(FAST_GRADE),unbrx,$(CONFIG)).tcl
+export CONFIG DESIGN_FILE RTL_DEFINES CORE_PERIOD_NS
 
 include tools/tools.mk
 
@@ -81,28 +92,29 @@ $(SHARED)/macros/%.lef: $(SRAM_HOME)/lef/%.lef
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # SYNTHESIS
-# One netlist for both configurations, in build/flow.
-$(eval $(call stamp,synth,$(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(MACRO_LIBS) $(MACRO_LEFS),$(SYNTH_VERSION) $(RTL_SOURCES) $(RTL_PARAMETERS) $(DONT_USE),$(SHARED)/stamps))
+# One netlist for each grade: the 83.3 MHz one in build/flow for unbrx and unbrx_compact, the 100 MHz one in
+# build/fast/flow, each against its grade's flow SDC and with its grade's RTL define.
+$(eval $(call stamp,synth,$(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(MACRO_LIBS) $(MACRO_LEFS),$(SYNTH_VERSION) $(RTL_SOURCES) $(RTL_PARAMETERS) $(DONT_USE)$(if $(RTL_DEFINES), $(RTL_DEFINES)),$(SYNTH_OUT)/stamps))
 
-synth: $(SHARED)/synth/$(TOP).v
-$(SHARED)/synth/$(TOP).v: $(SHARED)/stamps/synth.hash
-	@mkdir -p $(@D) $(SHARED)/reports
+synth: $(SYNTH_OUT)/synth/$(TOP).v
+$(SYNTH_OUT)/synth/$(TOP).v: $(SYNTH_OUT)/stamps/synth.hash
+	@mkdir -p $(@D) $(SYNTH_OUT)/reports
 	TOP=$(TOP) SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	MACRO_LEFS="$(MACRO_LEFS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS) RTL_SOURCES="$(RTL_SOURCES)" \
-	RTL_PARAMETERS="$(RTL_PARAMETERS)" SDC=constraints/$(TOP)_flow.sdc REPORT_DIR=$(SHARED)/reports NETLIST=$@.new \
-	$(SYNTH_COMMAND) > $(SHARED)/reports/synth.log 2>&1 || { tail -20 $(SHARED)/reports/synth.log; exit 1; }
+	RTL_PARAMETERS="$(RTL_PARAMETERS)" SDC=constraints/$(GRADE)_flow.sdc REPORT_DIR=$(SYNTH_OUT)/reports NETLIST=$@.new \
+	$(SYNTH_COMMAND) > $(SYNTH_OUT)/reports/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/reports/synth.log; exit 1; }
 	mv $@.new $@
-	@grep -E '^(cells|registers|area|worst slack)' $(SHARED)/reports/synth_results.txt
+	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_OUT)/reports/synth_results.txt
 
 # FLOORPLAN
 # Die, macros, pins, taps and grid. The netlist and the flow SDC enter the flow as its synthesis results.
-$(eval $(call stamp,floorplan,$(SHARED)/synth/$(TOP).v $(CONSTRAINTS) $(LAYOUT_SCRIPTS),$(PNR_VERSION)))
+$(eval $(call stamp,floorplan,$(SYNTH_OUT)/synth/$(TOP).v $(CONSTRAINTS) $(LAYOUT_SCRIPTS),$(PNR_VERSION)))
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 $(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	@mkdir -p $(ORFS_RESULTS)
-	cp $(SHARED)/synth/$(TOP).v $(ORFS_RESULTS)/1_2_yosys.v
-	cp constraints/$(TOP)_flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(SYNTH_OUT)/synth/$(TOP).v $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/$(GRADE)_flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
 # PLACEMENT
@@ -115,10 +127,10 @@ $(ORFS_RESULTS)/3_place.odb: $(STAMPS)/place.hash
 # PLACED TIMING AND PICTURE
 # Setup and hold at ss_100C_1v60 in functional mode, from placement parasitics. The picture comes from
 # OpenROAD, which reads the layout as DEF.
-$(BUILD)/reports/place_timing.txt: $(ORFS_RESULTS)/3_place.odb flow/report.tcl constraints/$(TOP)_func.sdc
+$(BUILD)/reports/place_timing.txt: $(ORFS_RESULTS)/3_place.odb flow/report.tcl constraints/$(GRADE)_func.sdc
 	@mkdir -p $(@D)
 	rm -f $@
-	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$< SDC=constraints/$(TOP)_func.sdc LIBS="$(SLOW_LIB) $(MACRO_LIBS)" DEF=$(BUILD)/$(TOP)_place.def \
+	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$< SDC=constraints/$(GRADE)_func.sdc LIBS="$(SLOW_LIB) $(MACRO_LIBS)" DEF=$(BUILD)/$(TOP)_place.def \
 	REPORT_DIR=$(@D) $(PNR_COMMAND) flow/report.tcl > $(BUILD)/reports/place_report.log 2>&1 || { tail -20 $(BUILD)/reports/place_report.log; exit 1; }
 	@cat $@
 
@@ -138,9 +150,9 @@ include flow/route.mk
 # PLACED DESIGN CHECK
 # The flow through placement fails on an unconstrained endpoint, a constraint that matches nothing, a macro out
 # of place or an unconnected supply.
-placed-check: $(ORFS_RESULTS)/3_place.odb flow/check_placed.tcl constraints/$(TOP)_func.sdc
+placed-check: $(ORFS_RESULTS)/3_place.odb flow/check_placed.tcl constraints/$(GRADE)_func.sdc
 	@mkdir -p $(BUILD)/checks
-	STAGE_DB=$< SDC=constraints/$(TOP)_func.sdc LIBS="$(SLOW_LIB) $(MACRO_LIBS)" \
+	STAGE_DB=$< SDC=constraints/$(GRADE)_func.sdc LIBS="$(SLOW_LIB) $(MACRO_LIBS)" \
 	  $(PNR_COMMAND) flow/check_placed.tcl > $(BUILD)/checks/placed_check.log 2>&1; status=$$?; \
 	  grep -E '^(FAIL|placed check)' $(BUILD)/checks/placed_check.log; \
 	  unmatched=$$(grep -ciE 'not found|matches nothing|no objects' $(BUILD)/checks/placed_check.log); \
@@ -156,7 +168,7 @@ early: $(BUILD)/$(TOP)_place.def
 # The testbench, the lock and the design description, coverage since RTL freeze, and mutants.
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
-	signoff run signoff/$(TOP).toml --only $(BENCH_CHECKS) --out build/signoff/bench
+	signoff run signoff/$(CONFIG).toml --only $(BENCH_CHECKS) --out $(OUT)/signoff/bench
 
 # SIZING RULE
 # HYPOTHESES takes 1, 2 or 4 only: elaboration with 3 must stop, with 1 it must pass.

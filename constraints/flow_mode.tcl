@@ -1,5 +1,8 @@
+# THE LAYOUT FLOW'S CONSTRAINTS, for every grade. The grade's SDC (constraints/unbrx_flow.sdc or
+# unbrx_fast_flow.sdc) sets core_clk_period before it sources this file.
+
 # CLOCKS
-create_clock -name core_clk -period 12.0 [get_ports core_clk]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.36 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 

@@ -1,5 +1,8 @@
+# FUNCTIONAL MODE, for every grade. The grade's SDC (constraints/unbrx_func.sdc or unbrx_fast_func.sdc) sets
+# core_clk_period before it sources this file.
+
 # CLOCKS
-create_clock -name core_clk -period 12.0 [get_ports core_clk]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.36 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -33,9 +36,9 @@ foreach lane {0 1 2 3} {
 set core_chains {4 5 6 7 8 9 10 11}
 set scan_inputs [get_ports [list scan_clk scan_en scan_mode {*}[lmap chain $core_chains { string cat scan_in\[ $chain \] }]]]
 set scan_outputs [get_ports [lmap chain $core_chains { string cat scan_out\[ $chain \] }]]
-set_input_delay {*}$core_clock_arrival -max 6.0 $scan_inputs
+set_input_delay {*}$core_clock_arrival -max [expr {$core_clk_period / 2.0}] $scan_inputs
 set_input_delay {*}$core_clock_arrival -min 0.0 $scan_inputs
-set_output_delay {*}$core_clock_arrival -max 6.0 $scan_outputs
+set_output_delay {*}$core_clock_arrival -max [expr {$core_clk_period / 2.0}] $scan_outputs
 set_output_delay {*}$core_clock_arrival -min 0.0 $scan_outputs
 
 # RESET PINS

@@ -2,11 +2,15 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 BUILD_DIR := $(PROJECT_DIR)/build/flow
 
-# OUTLINE
-# Each configuration's die, macro positions, pin ranges, clock taps and utilization window. Both lay out the
-# one synthesized netlist of build/flow, with the macros' run-time views from there.
+# OUTLINE AND GRADE
+# Each configuration's die, macro positions, pin ranges, clock taps and utilization window. unbrx and
+# unbrx_compact lay out the 83.3 MHz grade's netlist of build/flow; unbrx_fast, in the release outline, lays out
+# the 100 MHz grade's netlist of build/fast/flow against its own SDC. The macros' run-time views come from
+# build/flow for all three.
 CONFIG ?= unbrx
-export OUTLINE_TCL = $(FLOW_DIR)/outline/$(CONFIG).tcl
+export OUTLINE_TCL = $(FLOW_DIR)/outline/$(if $(filter unbrx_fast,$(CONFIG)),unbrx,$(CONFIG)).tcl
+GRADE = $(if $(filter unbrx_fast,$(CONFIG)),unbrx_fast,unbrx)
+SYNTH_DIR = $(PROJECT_DIR)/build/$(if $(filter unbrx_fast,$(CONFIG)),fast/flow,flow)/synth
 
 export DESIGN_NAME = unbrx
 export DESIGN_NICKNAME = unbrx
@@ -14,8 +18,8 @@ export PLATFORM = sky130hd
 
 # NETLIST AND CONSTRAINTS
 # scan_en and scan_mode stay free in this SDC, so that repair covers both modes.
-export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/unbrx.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/unbrx_flow.sdc
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/unbrx.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/$(GRADE)_flow.sdc
 
 # MACROS
 # Run-time copies: the Liberty without the 0.04 ns pin slew limit, the LEF with antenna gate area on inputs.
@@ -55,7 +59,7 @@ export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/after_global_place.tcl)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/after_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/unbrx_flow.sdc
+export CLOCK_TREE_SDC = $(PROJECT_DIR)/constraints/$(GRADE)_flow.sdc
 export HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE

@@ -56,10 +56,10 @@ spef: $(FINAL)/$(TOP)_ss.spef $(FINAL)/$(TOP)_tt.spef $(FINAL)/$(TOP)_ff.spef
 $(FINAL_REPORTS)/route_ss.txt: ROUTE_LIBS = $(SLOW_LIB) $(MACRO_LIBS)
 $(FINAL_REPORTS)/route_tt.txt: ROUTE_LIBS = $(TYPICAL_LIB) $(MACRO_LIBS)
 $(FINAL_REPORTS)/route_ff.txt: ROUTE_LIBS = $(FAST_LIB) $(MACRO_LIBS)
-$(FINAL_REPORTS)/route_%.txt: $(CTS_RESULTS)/6_final.odb $(FINAL)/$(TOP)_%.spef flow/cts_report.tcl constraints/$(TOP)_func.sdc
+$(FINAL_REPORTS)/route_%.txt: $(CTS_RESULTS)/6_final.odb $(FINAL)/$(TOP)_%.spef flow/cts_report.tcl constraints/$(GRADE)_func.sdc
 	@mkdir -p $(@D)
 	rm -f $@
-	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$< SPEF=$(FINAL)/$(TOP)_$*.spef SDC=constraints/$(TOP)_func.sdc \
+	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$< SPEF=$(FINAL)/$(TOP)_$*.spef SDC=constraints/$(GRADE)_func.sdc \
 	  LIBS="$(ROUTE_LIBS)" CORNER=$* REPORT=$@ \
 	  $(PNR_COMMAND) flow/cts_report.tcl > $(FINAL_REPORTS)/route_$*.log 2>&1 || { tail -20 $(FINAL_REPORTS)/route_$*.log; exit 1; }
 	@cat $@
@@ -69,12 +69,12 @@ route-report: $(FINAL_REPORTS)/route_ss.txt $(FINAL_REPORTS)/route_tt.txt $(FINA
 # ROUTED CLOCKS
 # Insertion and skew at every corner from the extracted parasitics. The check runs on every call and fails on
 # any miss.
-route-clocks: $(CTS_RESULTS)/6_final.odb spef flow/clock_skew.tcl constraints/$(TOP)_func.sdc
+route-clocks: $(CTS_RESULTS)/6_final.odb spef flow/clock_skew.tcl constraints/$(GRADE)_func.sdc
 	@mkdir -p $(FINAL_REPORTS)
 	@status=0; for corner in ss tt ff; do \
 	  case $$corner in ss) lib=$(SLOW_LIB);; tt) lib=$(TYPICAL_LIB);; ff) lib=$(FAST_LIB);; esac; \
 	  rm -f $(FINAL_REPORTS)/clock_skew_$$corner.txt; \
-	  FLOW_HOME=$(FLOW_HOME) STAGE_DB=$< SPEF=$(FINAL)/$(TOP)_$$corner.spef SDC=constraints/$(TOP)_func.sdc \
+	  FLOW_HOME=$(FLOW_HOME) STAGE_DB=$< SPEF=$(FINAL)/$(TOP)_$$corner.spef SDC=constraints/$(GRADE)_func.sdc \
 	    LIBS="$$lib $(MACRO_LIBS)" CORNER=$$corner REPORT=$(FINAL_REPORTS)/clock_skew_$$corner.txt \
 	    CORE_INSERTION_NS=$(CORE_INSERTION_NS) CORE_SKEW_NS=$(CORE_SKEW_NS) LANE_INSERTION_NS=$(LANE_INSERTION_NS) \
 	    LANE_SKEW_NS=$(LANE_SKEW_NS) \
@@ -95,7 +95,7 @@ $(HANDOFF)/$(TOP)_tt.lib: HANDOFF_LIBS = $(TYPICAL_LIB) $(MACRO_LIBS)
 $(HANDOFF)/$(TOP)_ff.lib: HANDOFF_LIBS = $(FAST_LIB) $(MACRO_LIBS)
 $(HANDOFF)/$(TOP)_%.lib: $(CTS_RESULTS)/6_final.odb $(FINAL)/$(TOP)_%.spef flow/abstract.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
-	STAGE_DB=$< SPEF=$(FINAL)/$(TOP)_$*.spef SDC=constraints/$(TOP)_func.sdc LIBS="$(HANDOFF_LIBS)" CORNER=$* \
+	STAGE_DB=$< SPEF=$(FINAL)/$(TOP)_$*.spef SDC=constraints/$(GRADE)_func.sdc LIBS="$(HANDOFF_LIBS)" CORNER=$* \
 	  LIBERTY=$@ LEF=$(HANDOFF)/$(TOP).lef OUTPUT_SDC=$(HANDOFF)/$(TOP)_func.sdc TIMING_VIEW=1 \
 	  $(PNR_COMMAND) flow/abstract.tcl > $(HANDOFF)/abstract_$*.log 2>&1 || { tail -20 $(HANDOFF)/abstract_$*.log; exit 1; }
 
@@ -115,7 +115,7 @@ $(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_ss.lib
 $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)_capture.sdc: $(HANDOFF)/$(TOP)_%.sdc: $(CTS_RESULTS)/6_final.odb \
   $(FINAL)/$(TOP)_ss.spef flow/mode_sdc.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
-	STAGE_DB=$< SPEF=$(FINAL)/$(TOP)_ss.spef SDC=constraints/$(TOP)_$*.sdc LIBS="$(SLOW_LIB) $(MACRO_LIBS)" \
+	STAGE_DB=$< SPEF=$(FINAL)/$(TOP)_ss.spef SDC=constraints/$(if $(filter shift,$*),unbrx,$(GRADE))_$*.sdc LIBS="$(SLOW_LIB) $(MACRO_LIBS)" \
 	  OUTPUT_SDC=$@ TIMING_VIEW=1 \
 	  $(PNR_COMMAND) flow/mode_sdc.tcl > $(HANDOFF)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$*.log; exit 1; }
 

@@ -1,21 +1,7 @@
-# Shared by unbrx and unbrx_compact: the design, modes, crossings, inserted scan, macros and listed timing
-# cases. Each configuration adds its limits and its own layout files.
-design = "design.json"
+# Shared by every configuration (unbrx, unbrx_compact and unbrx_fast): crossings, inserted scan, macros and
+# listed timing cases. Each configuration adds its limits, its design file and modes, which carry the grade's
+# core_clk period, and its own layout files.
 patience = 4
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/unbrx_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/unbrx_shift.sdc"]
-
-# Scan capture: scan_mode high, scan_en low, one functional clock pulsed at a time.
-[[mode]]
-name = "capture"
-sdc = ["constraints/unbrx_capture.sdc"]
 
 # MACROS
 # The flow's run-time LEF copies carry an antenna gate area on every input pin, which the kit's LEF lacks.

@@ -1,0 +1,4 @@
+# The layout flow's constraints, functional and shift paths in one pass, of the 100 MHz grade (unbrx_fast).
+# The grade sets core_clk's period; all else is shared by the grades, in constraints/flow_mode.tcl.
+set core_clk_period 10.0
+source constraints/flow_mode.tcl
