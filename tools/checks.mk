@@ -113,6 +113,13 @@ gray-check: flow/gray_buses.tcl constraints/$(GRADE)_func.sdc $(MACRO_LIBS)
 	  [ $$result -eq 0 ] || status=1; \
 	done; exit $$status
 
+# GRADE
+# The configuration gives core_clk's period and the RTL defines of its grade. Every bench here that compiles the
+# RTL takes the defines, and the unit benches get the period as +core_period_ns.
+RTL_DEFINES ?=
+RTL_DEFINE_FLAGS = $(RTL_DEFINES:%=-D%)
+grade_period = $(if $(CORE_PERIOD_NS),,$(error CORE_PERIOD_NS is empty: make sets core_clk's period from CONFIG))
+
 # UNIT TESTBENCHES
 # Every bench of tests/unit runs once in Poppy. A run named BENCH:NAME=VALUE,...+PLUSARG+... sets parameters of
 # the bench and passes plusargs, and the engine runs again at the design's HYPOTHESES = 1. A run passes only on
@@ -131,7 +138,9 @@ $(SIM_BUILD)/macros/%.v: $(SRAM_HOME)/verilog/%.v
 	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
 
 unit-tests: $(SIM_MODELS) $(UNIT_SOURCES)
+	$(grade_period)
 	@mkdir -p $(SIM_BUILD)/unit
+	@echo "unit tests: core_clk $(CORE_PERIOD_NS) ns, RTL defines: $(or $(RTL_DEFINES),none)"
 	@failed=0; total=0; for run in $(UNIT_RUNS); do \
 	  bench=$$(echo "$$run" | sed 's/[:+].*//'); \
 	  parameters=$$(echo "$$run" | sed -n 's/^[^:+]*:\([^+]*\).*/\1/p' | tr ',' '\n' | sed 's/^./-G&/' | tr '\n' ' '); \
@@ -139,7 +148,8 @@ unit-tests: $(SIM_MODELS) $(UNIT_SOURCES)
 	  log=$(SIM_BUILD)/unit/$$(echo "$$run" | tr ':=,+' '_.._').log; \
 	  total=$$((total + 1)); \
 	  poppy sim --threads $(THREADS) --timescale 1ns/1ps --seed 1 --top $$bench $$parameters $(SIM_LIBRARIES) \
-	    $(UNIT_SOURCES) tests/unit/$$bench.sv $$plusargs > $$log 2>&1; status=$$?; \
+	    $(RTL_DEFINE_FLAGS) $(UNIT_SOURCES) tests/unit/$$bench.sv +core_period_ns=$(CORE_PERIOD_NS) $$plusargs \
+	    > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    printf '%-36s PASS\n' $$run; \
 	  else \
@@ -150,20 +160,26 @@ unit-tests: $(SIM_MODELS) $(UNIT_SOURCES)
 
 # MARKER LATENCY
 # The lane bench at many seeds, each with its own lane skews of 0 to 6 words, lane phases and lane clocks within
-# 100 ppm. The bench fails any marker later than 3 lane and 5 core cycles, or than +latency_limit_ns.
+# 100 ppm, and core_clk at the grade's period. The bench fails any marker later than 3 lane and 5 core cycles, or
+# than +latency_limit_ns. A run that reports another core period than the grade's fails.
 MARKER_SEEDS ?= $(shell seq 1 64)
 MARKER_LIMIT_NS ?=
-CORE_PERIOD_NS := 12.0
 
 marker-latency: $(SIM_MODELS) $(UNIT_SOURCES) tests/unit/lane_tb.sv
+	$(grade_period)
 	@mkdir -p $(SIM_BUILD)/marker
+	@echo "marker latency: core_clk $(CORE_PERIOD_NS) ns, RTL defines: $(or $(RTL_DEFINES),none)"
 	@failed=0; rm -f $(SIM_BUILD)/marker/figures.txt; for seed in $(MARKER_SEEDS); do \
 	  log=$(SIM_BUILD)/marker/lane_tb_$$seed.log; \
 	  poppy sim --threads $(THREADS) --timescale 1ns/1ps --seed $$seed --top lane_tb $(SIM_LIBRARIES) \
-	    $(UNIT_SOURCES) tests/unit/lane_tb.sv +seed=$$seed $(if $(MARKER_LIMIT_NS),+latency_limit_ns=$(MARKER_LIMIT_NS)) \
-	    > $$log 2>&1; status=$$?; \
+	    $(RTL_DEFINE_FLAGS) $(UNIT_SOURCES) tests/unit/lane_tb.sv +seed=$$seed +core_period_ns=$(CORE_PERIOD_NS) \
+	    $(if $(MARKER_LIMIT_NS),+latency_limit_ns=$(MARKER_LIMIT_NS)) > $$log 2>&1; status=$$?; \
 	  figure=$$(sed -n 's/.*marker latency checks \([0-9]*\), worst \([0-9.]*\) ns (limit \([0-9.]*\)).*/\1 \2 \3/p' $$log); \
 	  skews=$$(sed -n 's/^lane [0-3]: .*skew \([0-9]*\) words$$/\1/p' $$log | sort -n | tr '\n' ' '); \
+	  period=$$(sed -n 's/^core period \([0-9.]*\) ns$$/\1/p' $$log); \
+	  if [ -z "$$period" ] || ! awk -v a=$$period -v b=$(CORE_PERIOD_NS) 'BEGIN { exit (a - b > 0.001 || b - a > 0.001) }'; then \
+	    figure=; echo "seed $$seed: core period '$$period' ns, expected $(CORE_PERIOD_NS)"; \
+	  fi; \
 	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $$log || grep -q 'BENCH FAIL' $$log || [ -z "$$figure" ]; then \
 	    failed=$$((failed + 1)); echo "seed $$seed: FAIL (exit $$status, figure '$$figure')"; \
 	    grep -m3 'BENCH FAIL' $$log | sed 's/^/  /'; \

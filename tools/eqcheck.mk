@@ -8,10 +8,18 @@ SLOW_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss
 MACRO_LIBS ?= build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
   build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 ORFS_RESULTS ?= build/flow/orfs/results/sky130hd/$(TOP)/base
-SYNTH_NETLIST ?= build/flow/synth/$(TOP).v
+
+# GRADE
+# The reference takes the grade's RTL defines, and the synthesized netlist and its stage hints come from the
+# grade's synthesis folder (build/flow at 83.3 MHz, build/fast/flow at 100 MHz). Each configuration checks in a
+# folder of its own.
+OUT ?= build
+RTL_DEFINES ?=
+SYNTH_OUT ?= build/flow
+SYNTH_NETLIST ?= $(SYNTH_OUT)/synth/$(TOP).v
 SYNTH_STAGES ?= $(dir $(SYNTH_NETLIST))stages
 
-EQCHECK_BUILD ?= build/eqcheck
+EQCHECK_BUILD ?= $(OUT)/eqcheck
 EQCHECK_NETLIST ?= $(EQCHECK_BUILD)/$(TOP)_place.v
 EQCHECK_WALL ?= 1200
 EQCHECK_CLOCKS := core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 scan_clk
@@ -31,8 +39,8 @@ $(EQCHECK_BUILD)/reference/$(TOP).v: $(RTL_SOURCES) $(SLOW_LIB) $(MACRO_LIBS) to
 	@mkdir -p $(@D)
 	rm -f $@
 	TOP=$(TOP) SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" THREADS=$(THREADS) RTL_SOURCES="$(RTL_SOURCES)" \
-	RTL_PARAMETERS="$(RTL_PARAMETERS)" REMOVED_PORTS="$(EQCHECK_REMOVED_PORTS)" FINDINGS=$(@D)/findings.txt \
-	REFERENCE=$@ gatesyn tools/eqcheck/reference.tcl > $(@D)/reference.log 2>&1 \
+	RTL_PARAMETERS="$(RTL_PARAMETERS)" RTL_DEFINES="$(RTL_DEFINES)" REMOVED_PORTS="$(EQCHECK_REMOVED_PORTS)" \
+	FINDINGS=$(@D)/findings.txt REFERENCE=$@ gatesyn tools/eqcheck/reference.tcl > $(@D)/reference.log 2>&1 \
 	  || { tail -20 $(@D)/reference.log; exit 1; }
 
 # PLACED NETLIST

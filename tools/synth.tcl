@@ -21,6 +21,14 @@ foreach name [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : {}}
 read_rtl -top $::env(TOP) {*}$defines {*}$::env(RTL_PARAMETERS) {*}$::env(RTL_SOURCES)
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SDC)] $::env(SDC)
 
+# CLOCKS
+# The periods that synthesis targets, for the grade's record.
+set clock_report [open $::env(REPORT_DIR)/synth_clocks.txt w]
+foreach clock [get_clocks *] {
+  puts $clock_report [format "%-10s %.2f ns" [get_full_name $clock] [get_property $clock period]]
+}
+close $clock_report
+
 synthesize -stages [file join [file dirname $::env(NETLIST)] stages]
 
 report_results > $::env(REPORT_DIR)/synth_results.txt
