@@ -41,7 +41,8 @@ RTL_PARAMETERS ?=
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 # The hooks source further scripts of flow/, so every layout script counts for both stages, but for the
 # reports, which run on the stage's result.
-REPORT_SCRIPTS := flow/report.tcl flow/image.tcl flow/check_floorplan.tcl flow/gray_buses.tcl flow/mode_sdc.tcl
+REPORT_SCRIPTS := flow/report.tcl flow/image.tcl flow/check_floorplan.tcl flow/gray_buses.tcl flow/mode_sdc.tcl \
+  flow/slack_by_unit.tcl
 TREE_SCRIPTS := flow/cts.tcl flow/clock_gates.tcl flow/clock_local.tcl flow/clock_fit.tcl flow/after_cts.tcl flow/clock_skew.tcl \
   flow/cts_report.tcl flow/check_placed.tcl
 STAGE_SCRIPTS := flow/before_global_route.tcl flow/after_global_route.tcl flow/before_detail_route.tcl \
@@ -105,6 +106,13 @@ $(SYNTH_OUT)/synth/$(TOP).v: $(SYNTH_OUT)/stamps/synth.hash
 	$(SYNTH_COMMAND) > $(SYNTH_OUT)/reports/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/reports/synth.log; exit 1; }
 	mv $@.new $@
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_OUT)/reports/synth_results.txt
+	@grep '^core_clk ' $(SYNTH_OUT)/reports/synth_clocks.txt
+
+# The grade's netlist must be synthesized against its own core_clk period.
+synth-period: $(SYNTH_OUT)/synth/$(TOP).v
+	@awk -v period=$(CORE_PERIOD_NS) '$$1 == "core_clk" { found = 1; printf "synth period: core_clk %s ns in %s, grade %s ns\n", \
+	  $$2, FILENAME, period; exit ($$2 + 0 != period + 0) } END { if (!found) { print "synth period: no core_clk"; exit 1 } }' \
+	  $(SYNTH_OUT)/reports/synth_clocks.txt
 
 # FLOORPLAN
 # Die, macros, pins, taps and grid. The netlist and the flow SDC enter the flow as its synthesis results.
@@ -171,18 +179,20 @@ bench:
 	signoff run signoff/$(CONFIG).toml --only $(BENCH_CHECKS) --out $(OUT)/signoff/bench
 
 # SIZING RULE
-# HYPOTHESES takes 1, 2 or 4 only: elaboration with 3 must stop, with 1 it must pass.
+# HYPOTHESES takes 1, 2 or 4 only: elaboration with 3 must stop, with 1 it must pass. Both elaborate the grade's RTL.
 hypotheses-check:
-	@mkdir -p build/checks
-	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --top-module unbrx -GHYPOTHESES=1 \
+	@mkdir -p $(OUT)/checks
+	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= $(RTL_DEFINES:%=-D%) \
+	  --top-module unbrx -GHYPOTHESES=1 \
 	  -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
 	  -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-	  $(SRAM_HOME)/verilog/*_32x512_8.v $(SRAM_HOME)/verilog/*_32x256_8.v $(RTL_SOURCES) > build/checks/hypotheses_1.log 2>&1
-	! verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --top-module unbrx -GHYPOTHESES=3 \
+	  $(SRAM_HOME)/verilog/*_32x512_8.v $(SRAM_HOME)/verilog/*_32x256_8.v $(RTL_SOURCES) > $(OUT)/checks/hypotheses_1.log 2>&1
+	! verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= $(RTL_DEFINES:%=-D%) \
+	  --top-module unbrx -GHYPOTHESES=3 \
 	  -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
 	  -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-	  $(SRAM_HOME)/verilog/*_32x512_8.v $(SRAM_HOME)/verilog/*_32x256_8.v $(RTL_SOURCES) > build/checks/hypotheses_3.log 2>&1
-	@grep -m1 hypotheses_must_be build/checks/hypotheses_3.log
+	  $(SRAM_HOME)/verilog/*_32x512_8.v $(SRAM_HOME)/verilog/*_32x256_8.v $(RTL_SOURCES) > $(OUT)/checks/hypotheses_3.log 2>&1
+	@grep -m1 hypotheses_must_be $(OUT)/checks/hypotheses_3.log
 
 # MODEL
 model-test:
@@ -190,10 +200,12 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Each check runs in turn with its log in build/ci; the last line counts them.
-# The compact configuration runs through placement and its checks there.
+# The compact configuration runs through placement and its checks there, and the 100 MHz grade through
+# synthesis at 10.0 ns, placement and the early sign-off checks.
 CI_CHECKS ?= model-test hypotheses-check unit-tests marker-latency align-seeds-ci gate-check group-gate-check \
-  sram-access sim-four-state bench place placed-check early floorplan-check scan-sim eqcheck \
-  compact-place compact-placed-check compact-early compact-floorplan-check
+  sram-access sim-four-state bench synth-period place placed-check early floorplan-check scan-sim eqcheck \
+  compact-place compact-placed-check compact-early compact-floorplan-check \
+  fast-synth-period fast-place fast-placed-check fast-early
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
@@ -209,13 +221,16 @@ ci:
 compact-%:
 	$(MAKE) --no-print-directory CONFIG=unbrx_compact $*
 
-.PHONY: placed-check early bench hypotheses-check model-test ci
+fast-%:
+	$(MAKE) --no-print-directory CONFIG=unbrx_fast $*
+
+.PHONY: placed-check early bench hypotheses-check model-test ci synth-period
 
 # TESTBENCH
 # Every run of the bench in Verilator, and again in the four-state simulator, where no control output may be
-# unknown after reset.
+# unknown after reset. The runs, core_clk's period and the RTL defines come from the grade's design file.
 sim:
-	bash tools/bench.sh
+	BENCH_BUILD=$(OUT)/bench bash tools/bench.sh
 
 sim-four-state:
 	SIMULATOR=poppy BENCH_BUILD=$(OUT)/bench4 bash tools/bench.sh
@@ -265,3 +280,23 @@ signoff:
 	done; exit $$status
 
 .PHONY: scan-sim-final floorplan-check-final own-checks signoff-config signoff
+
+# SETUP ENDPOINTS BY UNIT
+# Functional setup at ss against the grade's SDC, by default on the routed database with its extracted SPEF.
+# SLACK_DB, SLACK_SPEF (empty for placement estimates) and SLACK_SDC time another stage, layout or grade, and
+# SLACK_MARGIN lists the endpoints under that slack too. SLACK_IDEAL=1 times a placed database with ideal clocks.
+SLACK_DB ?= $(FINAL_DB)
+SLACK_SPEF ?= $(FINAL)/$(TOP)_ss.spef
+SLACK_SDC ?= constraints/$(GRADE)_func.sdc
+SLACK_MARGIN ?= 0.0
+SLACK_IDEAL ?= 0
+SLACK_REPORT ?= $(OUT)/timing/slack_by_unit.txt
+
+slack-by-unit: flow/slack_by_unit.tcl
+	@mkdir -p $(dir $(SLACK_REPORT))
+	FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(SLACK_DB) SPEF=$(SLACK_SPEF) SDC=$(SLACK_SDC) SLACK_MARGIN=$(SLACK_MARGIN) IDEAL_CLOCKS=$(SLACK_IDEAL) \
+	  LIBS="$(SLOW_LIB) $(MACRO_LIBS)" REPORT=$(SLACK_REPORT) \
+	  $(PNR_COMMAND) flow/slack_by_unit.tcl > $(SLACK_REPORT:.txt=.log) 2>&1 || { tail -20 $(SLACK_REPORT:.txt=.log); exit 1; }
+	@sed -n '1,/^$$/p' $(SLACK_REPORT)
+
+.PHONY: slack-by-unit

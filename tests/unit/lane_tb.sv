@@ -6,8 +6,13 @@ module lane_tb;
   // The sample source runs at the slowest legal lane rate (26.2144 MHz - 100 ppm),
   // so every lane keeps up and a fast lane drops valid for a cycle now and then.
   localparam real SOURCE_PERIOD = 38.1508;
-  localparam real CORE_PERIOD = 12.0;
   localparam int INDEX_WRAP = 8192;
+
+  // The marker limit counts lane cycles at the SDC's lane clock period, 38.14 ns, a little under the fastest
+  // legal lane clock's (26.2144 MHz + 100 ppm), so the limit is the tighter one. The core period is the grade's.
+  localparam real LANE_PERIOD = 38.14;
+
+  real core_period;
 
   logic       core_clk;
   logic [3:0] lane_clk;
@@ -84,8 +89,9 @@ module lane_tb;
   // CLOCK GENERATION
   initial begin
     core_clk = 1'b0;
+    wait (configured);
     forever begin
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       core_clk = ~core_clk;
     end
   end
@@ -238,11 +244,11 @@ module lane_tb;
         end
       end
       latency_checks++;
-      if ($realtime - CORE_PERIOD - latest > worst_latency) begin
-        worst_latency = $realtime - CORE_PERIOD - latest;
+      if ($realtime - core_period - latest > worst_latency) begin
+        worst_latency = $realtime - core_period - latest;
       end
-      if ($realtime - CORE_PERIOD - latest > latency_limit) begin
-        fail($sformatf("marker latency %0.1f ns", $realtime - CORE_PERIOD - latest));
+      if ($realtime - core_period - latest > latency_limit) begin
+        fail($sformatf("marker latency %0.1f ns", $realtime - core_period - latest));
       end
     end
     holding <= sample_valid & ~sample_ready;
@@ -396,6 +402,10 @@ module lane_tb;
   initial begin
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("core_period_ns=%f", core_period) || core_period <= 0.0) begin
+      $display("BENCH FAIL: no core period, +core_period_ns=NS must be given");
+      $finish;
+    end
     void'($urandom(seed));
     for (int lane = 0; lane < 4; lane++) begin
       lane_period[lane] = 38.1432 + 0.0076 * real'($urandom_range(1000)) / 1000.0;
@@ -412,7 +422,7 @@ module lane_tb;
     slow = 1'b0;
     check_latency = 1'b0;
     worst_latency = 0.0;
-    latency_limit = 3.0 * SOURCE_PERIOD + 5.0 * CORE_PERIOD;
+    latency_limit = 3.0 * LANE_PERIOD + 5.0 * core_period;
     void'($value$plusargs("latency_limit_ns=%f", latency_limit));
     overflow_clear = 4'h0;
     skew_clear = 4'h0;
@@ -588,6 +598,7 @@ module lane_tb;
       fail($sformatf("only %0d marker latencies measured", latency_checks));
     end
 
+    $display("core period %0.2f ns", core_period);
     $display("samples %0d, marker latency checks %0d, worst %0.1f ns (limit %0.1f)", samples, latency_checks,
              worst_latency, latency_limit);
     if (errors == 0) begin

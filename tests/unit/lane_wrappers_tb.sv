@@ -2,7 +2,9 @@
 
 module lane_wrappers_tb;
 
-  localparam real PERIOD = 12.0;
+  // The kit's macro models give read data 3 ns after the falling edge, so the capture is timed at the grade's
+  // core period (+core_period_ns).
+  real         period;
 
   logic        clock;
   logic        unit_enable;
@@ -79,8 +81,12 @@ module lane_wrappers_tb;
 
   initial begin
     clock = 1'b0;
+    if (!$value$plusargs("core_period_ns=%f", period) || period <= 0.0) begin
+      $display("BENCH FAIL: no core period, +core_period_ns=NS must be given");
+      $finish;
+    end
     forever begin
-      #(PERIOD / 2.0);
+      #(period / 2.0);
       clock = ~clock;
     end
   end
