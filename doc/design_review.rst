@@ -8,7 +8,9 @@ S8), each first shown failing on the frozen RTL and then fixed after the freeze.
 three more (S9 to S11), one in the documents and two in the flow. A reading of release 1.1 found that its power
 figure left out the lanes (S12), which the workload run now streams. The plan's compact derivative was reviewed
 against the requirements, the plan and the released layout's scripts and figures (C1 to C4), and a reading of
-release 1.2 found one fault in the README (R3.1).
+release 1.2 found one fault in the README (R3.1). The plan's 100 MHz speed grade was reviewed against the
+requirements, the locked limits and the released project (F1 to F3), and a reading of release 1.3 found one gap
+in the run records (R4.1).
 
 Bench runs are named by their plusargs (``test=align`` and so on, see tb/README.rst). Runs of the flow and of
 sign-off are named by their make target or sign-off check.
@@ -240,3 +242,43 @@ sign-off are named by their make target or sign-off check.
      - low
      - Caption corrected.
      - README, compared with the macro table in the UNBRX plan, section Macros
+   * - F1
+     - Shared RTL changes for the 100 MHz grade spend the released builds' power: carry-save loops would add about
+       1.9 mW at 83.3 MHz, over the 50.0 mW goal of unbrx (48.84 mW) and unbrx_compact (48.76 mW), and any
+       hand-written adder changes both released netlists.
+     - high
+     - Structures that only the fast grade needs sit behind the define UNBRX_FAST, which only design_fast.json sets;
+       each change is priced from the register-group power report first. None was needed: synthesized at 10.0 ns,
+       the released RTL meets 10.0 ns, so the three grades share the RTL and the 83.3 MHz netlist did not change.
+     - the timing of the released layout at 10.0 ns and of the grade's own netlist at placement, tree and routing
+       (runs/fast01_timing.rst); unbrx's and unbrx_compact's routed DEFs byte for byte release 1.3's in the first
+       build and the release run; the power of all three builds in the release run (runs/release_1_4.rst)
+   * - F2
+     - The own checks were fixed at 83.3 MHz: the bench script, the lane unit bench and the checks' make include
+       used 12.0 ns, so the marker latency was held to 174.5 ns, and the align, four-state and gate checks never
+       ran at 100 MHz.
+     - medium
+     - The bench script takes the runs, the period and the defines from the grade's design file, and the unit and
+       marker runs take the period and defines from the configuration. The marker limit is 3 lane plus 5 core
+       cycles of the grade: 164.4 ns at 10.0 ns.
+     - every own check of unbrx_fast at 10.0 ns; the marker check fails on a copy of the RTL eight core cycles
+       slower (worst 169.7 ns against 164.4 ns), which passes a 174.4 ns limit (runs/fast_own_checks.rst)
+   * - F3
+     - The configuration and SDCs were fixed at 12.0 ns: the shared sign-off file set the design file and modes,
+       which an including file cannot override, and synthesis, the tree's repair and the ECO read a flow SDC at
+       12.0 ns.
+     - medium
+     - The design file and modes are set in each configuration's file. The SDC bodies take core_clk's period from
+       a variable that each grade's SDC sets (constraints/unbrx_*.sdc at 12.0 ns, constraints/unbrx_fast_*.sdc at
+       10.0 ns), and the 100 MHz grade is synthesized and laid out in build/fast.
+     - the sdc and slack checks of unbrx_fast at 10.0 ns in the release run; ``make synth-period`` for each grade
+       (core_clk 10.00 ns in build/fast/flow/reports/synth_clocks.txt, 12.00 ns in build/flow), seen to fail when
+       the grade's period is wrong
+   * - R4.1
+     - The compact build's worst setup path (u_sample_buffer.sample_count[9] to
+       u_demodulator.u_slots.waiting[63], +0.196 ns against +0.617 ns in unbrx) is named in the run records but
+       not explained.
+     - low
+     - The release record gives, for each configuration, the worst path of each mode at ss and ff and what limits
+       it.
+     - runs/release_1_4.rst, section Worst paths per mode

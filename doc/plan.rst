@@ -1036,6 +1036,61 @@ the ECO's balance aims at the latest group, which the shorter routed wires bring
 build the skew was 0.85 ns, because legalization had pushed one widened delay cell 132 um from its tap; the ECO
 now returns such a cell to its place (runs/compact03_clock_and_route.rst).
 
+Speed grade
+-----------
+
+The 100 MHz speed grade, configuration unbrx_fast, is the same function, RTL, outline, pins and targets with
+core_clk at 10.0 ns, for a chip whose PLL and packet processor run faster. The chip top can take either grade in
+the release outline. Its limits are unbrx's with core_clk's period at 10.0 ns in func and the standard cells'
+power over the full-load symbol held to 60.0 mW, the 0.60 nJ per core cycle of the 83.3 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - unbrx, unbrx_compact
+     - unbrx_fast
+   * - core_clk period, uncertainty
+     - 12.0 ns; 0.36 ns setup, 0.05 ns hold
+     - 10.0 ns; the same
+   * - core_clk insertion and skew at ss; lane clocks, scan_clk and Gray buses
+     - at most 3.8 and 0.7 ns; as specified
+     - the same
+   * - frame and register port budgets
+     - ns from the mean clock arrival
+     - the same ns
+   * - func scan port budgets
+     - half the period, 6.0 ns
+     - half the period, 5.0 ns
+   * - outline, pins, macros
+     - release outline (unbrx), compact outline
+     - release outline
+   * - standard-cell power, full-load symbol with the lanes streaming
+     - at most 50.0 mW
+     - at most 60.0 mW
+   * - SRAM power
+     - at most 72.0 mW
+     - the same
+   * - full-load symbol
+     - at most 833,000 cycles
+     - the same cycles
+   * - marker to aligned sample
+     - 3 lane plus 5 core cycles, 174.4 ns
+     - 3 lane plus 5 core cycles, 164.4 ns
+
+Each grade's SDCs set core_clk's period and source the shared bodies (constraints/func_mode.tcl,
+capture_mode.tcl and flow_mode.tcl), which also put the func and capture scan port budgets at half the period.
+The fast configuration has its own design file, design_fast.json, which gives the bench core_clk at 10.0 ns and
+sets the grade's RTL define UNBRX_FAST, and its own modes. Synthesis, placement, the tree's repair and the ECO all
+read the grade's flow SDC, and the grade builds in build/fast, in the release outline's file.
+
+Structures that only the fast grade would need, and that add registers or power, go behind UNBRX_FAST, so that the
+83.3 MHz netlist keeps its released power (1.16 and 1.24 mW under the 50.0 mW goal). None was needed. The
+released layout fails 685 endpoints at 10.0 ns, but it was synthesized and repaired for 12.0 ns; synthesized at
+10.0 ns, the same RTL maps its adders to faster structures for 4% more cells and meets 10.0 ns after placement,
+the tree and routing (runs/fast01_timing.rst). The define therefore guards no code at this release, and the
+three grades share the RTL.
+
 Clock structure
 ---------------
 
