@@ -7,10 +7,13 @@ register port beside it. The core clock, reset and scan pins sit at the south-we
 on met5. What is seen at the ports and registers is specified in the interface note (doc/interface.rst), and the
 floorplan and clocking in the plan (doc/plan.rst).
 
-The block comes in two outlines from one netlist: the release outline, configuration unbrx, which the sections
-below describe, and the compact outline, configuration unbrx_compact, which section Compact outline describes.
-Release 1.3 is commit ``539e6fa``: its run release_1_3 passed the sign-off command's release bars for both, with
-the release outline's layout unchanged from release 1.2, and built both sets of views (runs/release_1_3.rst).
+The block comes in two speed grades and two outlines. At 83.3 MHz one netlist is laid out in the release outline,
+configuration unbrx, which the sections below describe, and in the compact outline, configuration unbrx_compact,
+which section Compact outline describes. The 100 MHz grade, configuration unbrx_fast, has its own netlist in the
+release outline (section Speed grade). Release 1.3 is commit ``539e6fa``: its run release_1_3 passed the sign-off
+command's release bars for both outlines, with the release outline's layout unchanged from release 1.2, and built
+both sets of views (runs/release_1_3.rst). Release 1.4 adds the 100 MHz grade with the 83.3 MHz layouts
+unchanged (runs/release_1_4.rst).
 
 The views below are built by ``make handoff`` from the routed database of the signed-off build. Figures are from
 run signoff12 (``make signoff`` from a clean checkout of commit ``f4dc416``, runs/signoff12_operating_load.rst),
@@ -159,6 +162,50 @@ names as the release outline's and its own manifest. Figures here are from run s
      - met2
      - x 25.07 to 153.87
      - 4.60 um
+
+Speed grade
+-----------
+
+The 100 MHz grade, configuration unbrx_fast, is the same function and RTL with core_clk at 10.0 ns, synthesized
+and laid out for that period in the release outline (UNBRX plan, section Speed grade). Its views come from
+``make CONFIG=unbrx_fast handoff-config`` (or ``make handoff``) under build/fast/handoff, with the same file names
+and its own manifest. Figures here are from run signoff14f (runs/fast02_route_signoff.rst).
+
+.. list-table:: Views by grade
+   :header-rows: 1
+
+   * - view
+     - 83.3 MHz, release outline (unbrx)
+     - 83.3 MHz, compact outline (unbrx_compact)
+     - 100 MHz, release outline (unbrx_fast)
+   * - routed netlist, SPEF, Liberty at ss, tt and ff
+     - build/handoff
+     - build/compact/handoff
+     - build/fast/handoff
+   * - SDC by mode
+     - build/handoff, core_clk at 12.0 ns
+     - build/compact/handoff, 12.0 ns
+     - build/fast/handoff, 10.0 ns, func scan ports at 5.0 ns
+   * - LEF and GDS
+     - release outline
+     - compact outline
+     - release outline
+
+- LEF and pins: unbrx and unbrx_fast have the same macro size (3,258.40 x 2,046.40 um), pin names, layers and
+  positions, obstructions and supply pins. Their LEFs differ only in the pins' antenna figures, which follow each
+  netlist's routing, so a chip top can swap the grades in place. It takes the netlist, SPEF, Liberty, SDC and GDS
+  of one grade as a set.
+- Clocks: core_clk reaches the registers between 2.93 and 3.73 ns at ss, mean 3.47 ns (unbrx: 3.45 ns), with
+  0.69 ns of skew at ss, 0.38 ns at tt and 0.26 ns at ff. The chip top balances the packet processor's clock to
+  that mean; the two grades' means differ by 0.02 ns, which a chip top that swaps them can leave in the port
+  budgets. The lane clocks reach their registers in 1.20 to 1.70 ns at ss.
+- Constraints: the port budgets are the same ns as at 83.3 MHz, counted from the mean arrival, and the func and
+  capture scan ports get half the period, 5.0 ns. The committed SDCs of the grade are constraints/unbrx_fast_*.sdc;
+  the written copies in build/fast/handoff resolve the budgets' reference pins on the grade's routed netlist.
+- Hold at the ports: at least +0.090 ns at ff in every mode (reg_addr[0] in shift), above the +0.05 ns that a flat chip top
+  needs.
+- Power at the operating load: 96.06 mW, 56.98 mW in the standard cells (at most 60.0 mW) and 39.08 mW for the
+  SRAMs; IR drop 0.43 mV fed at the 74 straps of each rail.
 
 Supplies
 --------

@@ -39,3 +39,31 @@ RTL changes need a reason from a report, a review finding or a failing test, nam
 
 The growth from 36,771 to 48,535 cells comes from scan (all flops swapped in place), 1,111 leaf copies of the
 three clock gates, the local clock trees, and hold and timing repair.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - change
+     - report, finding or test that calls for it
+   * - 1.0
+     - ``039f216``
+     - a refused track's copy ends, and contexts are freed only while the detector is idle
+     - two cases of the frames run that failed on the frozen RTL (design review S7 and S8)
+   * - 1.1
+     - ``771023b``, ``9d37ff5``, ``e3d9de2``
+     - clock gates by register group (conditioner; detector queue storage and engine mask) and on the SRAM ports
+     - the power reports of runs/power_recovery.rst (12.7 mW of conditioner flops, 10.2 mW, 35.5 mW of SRAM views)
+   * - 1.2, 1.3
+     - none
+     -
+     -
+   * - 1.4
+     - none
+     - the 100 MHz grade takes the frozen RTL; its define UNBRX_FAST guards no code
+     - runs/fast01_timing.rst: synthesized at 10.0 ns, the grade meets 10.0 ns at placement (+0.168 ns, ideal
+       clocks), after the tree (+0.582 ns) and routed (+0.407 ns by the flow's timer), so no path calls for a change

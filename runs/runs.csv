@@ -61,3 +61,10 @@ signoff13c,rtl,signoff,0.196,0.000,0.071,n/a,0,707880,54209,make signoff CONFIGS
 signoff13u,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,make signoff CONFIGS=unbrx from a clean checkout of 1c34747 beside signoff13c: SIGNOFF PASS (30 passed; record within 2% of signoff12); every own script passes; routed DEF byte for byte release 1.2's
 release_1_3u,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,make signoff --release and make handoff from a clean checkout of 539e6fa (configuration unbrx): SIGNOFF PASS with the release bars (30 passed; lock record and goals pass); every own script passes; routed DEF byte for byte release 1.2's; views equal to release 1.2's but the GDS date fields
 release_1_3c,rtl,signoff,0.196,0.000,0.071,n/a,0,707880,54209,the same run (configuration unbrx_compact): SIGNOFF PASS with the release bars (30 passed; lock record and goals pass); every own script passes; die 5604228 um2 (5668000); cell_power_mw 48.761 and macro_power_mw 38.589; routed DEF equal to signoff13c
+fast00,rtl,signoff,-1.645,-375.219,n/a,n/a,n/a,710613,54447,release 1.3's routed unbrx timed at 10.0 ns with its ss SPEF by make slack-by-unit: 685 setup endpoints fail (conditioner 323; engine datapaths 104 and control 83; detector 125; register port 18; demodulator 24; sample buffer 8)
+fast01p,fast,place,0.168,0.000,0.448,n/a,n/a,670499,53769,make CONFIG=unbrx_fast place: synthesis at 10.0 ns (42348 cells against 40689); ideal clocks; 8 endpoints under 0.75 ns and none failing
+fast01c,fast,cts,0.582,0.000,0.082,n/a,n/a,715095,57218,make CONFIG=unbrx_fast cts: setup at ss and hold at ff on placement parasitics behind the tree and its repair; no RTL change called for
+fast02r,fast,route,0.407,0.000,0.123,8,0,718007,57577,make CONFIG=unbrx_fast final route-report (flow's timer): 8 gcell edges over the adjusted capacity with free tracks; router and antenna clean; core_clk skew 0.691 ns at ss
+fast02s,fast,signoff,0.558,0.000,0.090,n/a,0,718007,57577,signoff run on the first build: 29 checks pass and record fails (no unbrx_fast row yet); cell_power_mw 56.984 (60.0) and macro_power_mw 39.076 (72.0)
+signoff14f,fast,signoff,0.558,0.000,0.090,n/a,0,718007,57577,make CONFIG=unbrx_fast signoff-config SIGNOFF_ARGS=--record from a clean checkout of cbe3138: SIGNOFF PASS (29 passed; record written); every own script passes at 10.0 ns; routed DEF equal to fast02s
+first14u,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,first build of release 1.4 (working tree of 54ff458 to cbe3138; configuration unbrx): routed DEF and 83.3 MHz netlist byte for byte release 1.3's; signoff run SIGNOFF PASS (30 passed; record within 2%); views equal to release 1.3's but the GDS date fields

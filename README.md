@@ -6,7 +6,7 @@ two antennas at 26.2144 MS/s on their own recovered clocks. The block aligns the
 an NCO and integrator engine over drift hypotheses, demodulates the 10 ms DBPSK symbols against an averaged
 reference, adds a frame's three copies and sends frames east on a 32-bit valid/ready stream. A request/acknowledge
 register port configures it and gives test access to all nine SRAM macros. It is one flat sky130hd block at
-83.3 MHz with about 37,000 cells.
+83.3 MHz with about 37,000 cells, with a 100 MHz speed grade in the same outline.
 
 ![Routed layout, sign-off build](runs/unbrx_route_small.png)
 
@@ -14,7 +14,35 @@ The routed layout of the release outline, unbrx, in the release 1.3 build (run r
 release 1.1's and 1.2's layout: three sample-buffer banks (SB0 to SB2) and the FFT memory in the south row, three
 banks (SB3 to SB5) and the context memory in the north row, the soft-bit memory at the east end under the context
 memory, lanes on the west edge and the frame and register ports on the east edge. Supply straps are left out of
-the picture. The compact outline, unbrx_compact, is runs/unbrx_compact_route.png.
+the picture. The compact outline, unbrx_compact, is runs/unbrx_compact_route.png, and the 100 MHz grade,
+unbrx_fast, which has the same floorplan, is runs/unbrx_fast_route.png.
+
+## Release 1.4
+
+Release 1.4 adds the 100 MHz speed grade, configuration unbrx_fast: the same function, RTL, outline, pins and
+targets with core_clk at 10.0 ns, so that the chip top can take either grade in the release outline. unbrx and
+unbrx_compact stay as released in 1.3. The figures of the grade's table below come from run signoff14f
+(`make CONFIG=unbrx_fast signoff-config SIGNOFF_ARGS=--record` in a clean checkout of commit `cbe3138`,
+runs/fast02_route_signoff.rst), which gave SIGNOFF PASS with every own script passing at 10.0 ns.
+
+What changed:
+
+- Each grade's SDCs set core_clk's period (constraints/unbrx_*.sdc at 12.0 ns, constraints/unbrx_fast_*.sdc at
+  10.0 ns) and source shared bodies (constraints/*_mode.tcl), which also put the func and capture scan port
+  budgets at half the period. Each configuration sets its own design file and modes; the shared sign-off file
+  keeps only what the grades share. `make CONFIG=unbrx_fast` synthesizes at 10.0 ns in build/fast/flow and lays
+  the netlist out in the release outline in build/fast, and `make signoff` and `make handoff` take all three
+  configurations.
+- The own checks take core_clk's period and the RTL define from the configuration: the bench script, the unit
+  benches and the marker latency, whose limit is 3 lane plus 5 core cycles (164.4 ns at 10.0 ns, 174.4 ns at
+  12.0 ns). A copy of the RTL eight core cycles slower fails it at 10.0 ns and would pass the old limit
+  (runs/fast_own_checks.rst).
+- No RTL changed. The released layout fails 685 endpoints at 10.0 ns, worst -1.645 ns, but the same RTL
+  synthesized at 10.0 ns meets it at placement, after the tree and routed (runs/fast01_timing.rst), so the grade
+  define UNBRX_FAST, which only design_fast.json sets, guards no code. The 83.3 MHz netlist is byte for byte
+  release 1.3's, and so are the routed DEFs of unbrx and unbrx_compact.
+- The review's findings F1 to F3 and the reading's R4.1 are in doc/design_review.rst. The plan has a section
+  Speed grade, and doc/integration.rst says which views belong to which grade.
 
 ## Release 1.3
 
@@ -190,6 +218,41 @@ gates, 12.22 mW in clock buffers and 10.67 mW in logic, against 17.50, 8.16, 12.
 outline. The shorter wires save 0.25 mW of logic, and the 56 more clock-gate copies of the denser placement take
 0.22 mW of it back.
 
+### unbrx_fast
+
+Figures of the 100 MHz grade come from run signoff14f: `make CONFIG=unbrx_fast signoff-config
+SIGNOFF_ARGS=--record` in a clean checkout of commit `cbe3138` (runs/fast02_route_signoff.rst), which gave SIGNOFF
+PASS, with its own netlist synthesized at 10.0 ns and the same outline, bench, corners and derates as unbrx. The
+bench and every own script ran at 10.0 ns.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core_clk period | 10.0 ns | 10.0 ns in every mode's SDC; synthesis targets 10.00 ns | sign-off sdc, synth-period |
+| die and utilization | the release outline, 6,660,000 to 6,670,000 um2 | 3,258.40 x 2,046.40 um (6,667,990 um2); 48.9% placed, 49.6% routed | sign-off placement and goals, floorplan-check-final |
+| cells (synthesized; placed, without fill and taps) | about 37,000, at most 74,000 | 42,348 (sign-off count 42,339); 57,577 placed, with 155 hold buffers | synthesis, sign-off placement |
+| setup slack, every mode | at least 0 | +0.558 ns worst (func and capture, ss) | sign-off slack |
+| hold slack at ss and ff, every mode | at least 0 | +0.090 ns worst (shift, ff, reg_addr[0]); +0.117 ns in func and capture | sign-off slack |
+| port hold slack at ff, every mode | at least +0.05 ns (flat chip top) | +0.090 ns (shift, reg_addr[0]); func and capture at least +0.117 ns | sign-off slack reports |
+| core_clk insertion at ss | at most 3.8 ns | 3.73 ns (2.07 tt, 1.41 ff) | route-clocks |
+| core_clk skew at ss | at most 0.7 ns | 0.69 ns (0.38 tt, 0.26 ff) | route-clocks |
+| lane clock insertion and skew at ss | at most 3.0 and 0.5 ns | 1.20 to 1.70 ns (0.65 to 0.93 tt), skew 0.13 to 0.18 ns | route-clocks |
+| clock pin slew at tt | at most 150 ps | 134.3 ps | sign-off clocks |
+| Gray buses, delay and bit spread | at most 6.0 and 1.5 ns per corner | 1.27, 0.65 and 0.41 ns at ss, tt and ff; spread 0.51, 0.26 and 0.16 ns | gray-check |
+| marker to aligned sample | at most 3 lane + 5 core cycles (164.4 ns) | 89.9 ns worst over 64 seeds (seed 11) | marker-latency |
+| aligned samples bit-exact | within 50,000 cycles | 2,996 cycles worst over 80 runs (first at seed 1) | align-seeds |
+| symbol at full load, bursts, detections, hypotheses | at most 833,000 cycles; 64; 32; 1 to 4 | 615,296 cycles, 64 tracked bursts, 32 new detections, 1 hypothesis a read | bench `test=workload` |
+| standard-cell power over the full-load symbol, lanes streaming | at most 60.0 mW | 56.98 mW (unbrx 48.84 mW at 83.3 MHz) | sign-off power, goals |
+| SRAM power over the full-load symbol, lanes streaming | at most 72.0 mW | 39.08 mW: 3.08 mW from the views, 36.0 mW added by the configuration | sign-off power, goals |
+| static IR drop, per rail | at most 3% | 0.024% (0.43 mV), fed at the 74 met5 pin shapes of each rail | sign-off ir |
+| signal layers | met1 to met4 | met1 to met4, 3.41 m of wire | sign-off routing |
+| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
+| RTL line and branch coverage; mutants caught | 90%; 85% of all and 70% in control | 98.5% and 95.9%; 96.7% and 90%, survivors 0, 90 and 97 as at 83.3 MHz | sign-off coverage, mutants |
+| scan shift, four-state bench, equivalence of the routed netlist, unit and group gates, SRAM accesses | pass | pass at 10.0 ns | own scripts |
+
+The grade's power by unit is in runs/power/power14f_fast.txt: 20.14 mW in flops, 9.50 mW in clock gates, 14.16 mW
+in clock buffers and 13.18 mW in logic, against 17.50, 8.16, 12.25 and 10.92 mW at 83.3 MHz. At 1.2 times the
+clock the cells draw 1.17 times the power, 0.570 nJ a core cycle against 0.586 nJ.
+
 ## What is closed and what is open
 
 Closed:
@@ -233,6 +296,10 @@ Closed:
   rules' coinciding taps, each seen once (runs/compact01_floorplan.rst, runs/compact02_early_clock.rst). The unbrx
   build from the same scripts keeps release 1.2's routed DEF byte for byte. Both sets of hand-off views are built
   by `make handoff`, and doc/integration.rst says how the chip top takes either outline.
+- The 100 MHz grade, unbrx_fast, is signed off in the release outline at 10.0 ns with every target of the
+  release outline and its own power goal of 60.0 mW met (run signoff14f), from the same RTL, synthesized for its
+  period. Every own check runs at the grade's period, and the marker check's limit follows it. The 83.3 MHz
+  netlist and both of its routed DEFs are byte for byte release 1.3's, checked in the first build of release 1.4.
 
 Open:
 
@@ -260,6 +327,10 @@ Open:
 - The compact outline's timing margins are smaller than the release outline's: setup +0.196 ns against +0.617 ns,
   and port hold in shift at ff +0.071 ns against +0.091 ns, above the +0.05 ns that a flat chip top needs. Its
   sign-off rtl check left 35 compare points on random cycles where the unbrx runs left 32, on the same netlist.
+- The 100 MHz grade's core_clk skew at ss is 0.691 ns, 9 ps under the 0.7 ns target (unbrx 0.648 ns), and its
+  standard cells take 56.98 mW at the operating load, 3.0 mW under 60.0 mW on the one workload. Its sign-off rtl
+  check leaves 33 compare points on random cycles. The define UNBRX_FAST is set and passed to every tool but
+  guards no code, since no path called for a fast-only structure.
 - SRAM timing and power rest on typical-only views and are estimates. Metal fill is not inserted and density is
   not checked in the block: fill is left to the chip top (doc/integration.rst, section Left to the chip top).
 
@@ -274,8 +345,9 @@ and `e3d9de2` (SRAM port clocks, 35.5 mW of SRAM views). The model, the bench an
 and every bench run stays bit-exact. The netlist now has 40,680 cells and 11,627 registers after synthesis
 (2,985,633 um2 with the SRAM macros' 2,467,020 um2), and 54,447 cells with 710,613 um2 of cell area after
 routing, scan and repair (release 1.0: 36,861 and 49,190 cells). Release 1.2 changed no RTL, only the workload
-run, the model's lane stream and the workload case (`f4dc416`). Later RTL changes need a reason from a report, a
-review finding or a failing test, named in the commit.
+run, the model's lane stream and the workload case (`f4dc416`). Releases 1.3 and 1.4 changed no RTL: the 100 MHz
+grade meets 10.0 ns with the frozen RTL synthesized for it (runs/fast01_timing.rst, runs/rtl_freeze.rst). Later
+RTL changes need a reason from a report, a review finding or a failing test, named in the commit.
 
 ## Building and testing
 
@@ -288,21 +360,24 @@ latency check, the align criterion over 16 seeds and the directed extremes, the 
 register group gate check, the SRAM access count, the four-state bench, the sign-off command's lock, design, bench,
 coverage and mutant checks, the flow through placement, the placed-design check, early sign-off on the placed DEF,
 the floorplan and scan targets check, the scan shift simulation and equivalence of the placed netlist with the RTL,
-then the compact outline through placement with its placed-design check, early sign-off and floorplan check, and
-ends with a line counting the passed and failed checks. CI leaves the clock tree, routing and sign-off of both
-outlines to `make signoff`, which takes about 40 minutes an outline. A run of `.ci/run` with an empty HOME in a
-fresh clone of commit `539e6fa` passed all 20 checks in 10 minutes 53 seconds.
+then the compact outline through placement with its placed-design check, early sign-off and floorplan check,
+then the 100 MHz grade's synthesis at 10.0 ns (its period checked), placement, placed-design check and early
+sign-off, and ends with a line counting the passed and failed checks. The 83.3 MHz netlist's synthesis period is
+checked too. CI leaves the clock tree, routing and sign-off of the three configurations to `make signoff`, which
+takes about 40 minutes each, and the fast grade's own checks at 10.0 ns to `make CONFIG=unbrx_fast own-checks`,
+since CI keeps to about 20 minutes.
 
 | target | does |
 |---|---|
-| `CONFIG=unbrx_compact` | any target below for the compact outline, built in build/compact (default `CONFIG=unbrx`, in build) |
-| `make synth` | synthesis into build/flow/synth/unbrx.v, the one netlist of both outlines |
+| `CONFIG=unbrx_compact`, `CONFIG=unbrx_fast` | any target below for the compact outline, built in build/compact, or for the 100 MHz grade, built in build/fast (default `CONFIG=unbrx`, in build) |
+| `make synth`, `make synth-period` | synthesis into build/flow/synth/unbrx.v, the 83.3 MHz netlist of both outlines (build/fast/flow/synth for unbrx_fast), and the check that it targeted the grade's period |
 | `make floorplan`, `make place` | floorplan, grid, early clock and scan, then placement, with ss timing reports in build/flow/reports |
 | `make cts` | the clock tree stage, with the clock insertion and skew check on placement parasitics |
 | `make final` | routing, the ECO stage, fill and the final database, DEF, netlist and GDS in build/flow/final |
 | `make spef`, `make route-report` | extraction at ss, tt and ff, and routed timing at each corner |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, the func, shift and capture SDC and a MANIFEST, for each outline of `CONFIGS` (both by default) in build/handoff and build/compact/handoff |
-| `make signoff` | everything above from the committed files, the project's own scripts, then `signoff run` in every mode and corner, for each outline of `CONFIGS` in turn |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, the func, shift and capture SDC and a MANIFEST, for each configuration of `CONFIGS` (all three by default) in build/handoff, build/compact/handoff and build/fast/handoff |
+| `make signoff` | everything above from the committed files, the project's own scripts, then `signoff run` in every mode and corner, for each configuration of `CONFIGS` in turn |
+| `make slack-by-unit` | functional setup endpoints under a margin, grouped by unit, on any stage's database (`SLACK_DB`, `SLACK_MARGIN`) |
 | `make own-checks` | the project's own scripts on the routed database: clocks, Gray buses, marker latency, the align criterion over 64 seeds and 8 directed cases, the unit and group clock gate checks, the SRAM access count, scan shift, four-state bench, floorplan targets, equivalence |
 | `make group-gate-check`, `make sram-access` | every register group and macro port gate against its open condition; each macro's reads and writes over the full-load symbol |
 | `flow/power_report.py TABLE` | the sign-off power table summed by unit, register group and cell class (a report, not a check) |
@@ -327,9 +402,9 @@ tools/README.rst, which also gives their versions and the step that each runs.
 | tb/ | the top-level testbench |
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | generated test cases, unit benches, the scan shift bench |
-| constraints/ | the SDC by mode |
+| constraints/ | the SDC by mode and grade, with the shared mode bodies |
 | flow/ | floorplan, grid, clock, scan, routing, ECO, extraction and check scripts; flow/outline/ holds each outline's figures |
-| signoff/ | the sign-off configurations of both outlines, their shared part and the locked limits |
+| signoff/ | the sign-off configurations of the three configurations, their shared part and the locked limits |
 | runs/ | the run table, sign-off figures and a record of each run that decided something |
 | doc/ | the plan, the interface note, the review table and the integration notes |
 | tools/ | tool-specific scripts and settings |
