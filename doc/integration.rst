@@ -169,7 +169,8 @@ Speed grade
 The 100 MHz grade, configuration unbrx_fast, is the same function and RTL with core_clk at 10.0 ns, synthesized
 and laid out for that period in the release outline (UNBRX plan, section Speed grade). Its views come from
 ``make CONFIG=unbrx_fast handoff-config`` (or ``make handoff``) under build/fast/handoff, with the same file names
-and its own manifest. Figures here are from run signoff14f (runs/fast02_route_signoff.rst).
+and its own manifest. Figures here are from run signoff14f (runs/fast02_route_signoff.rst), which the release run
+release_1_4 repeats.
 
 .. list-table:: Views by grade
    :header-rows: 1
@@ -197,7 +198,7 @@ and its own manifest. Figures here are from run signoff14f (runs/fast02_route_si
   of one grade as a set.
 - Clocks: core_clk reaches the registers between 2.93 and 3.73 ns at ss, mean 3.47 ns (unbrx: 3.45 ns), with
   0.69 ns of skew at ss, 0.38 ns at tt and 0.26 ns at ff. The chip top balances the packet processor's clock to
-  that mean; the two grades' means differ by 0.02 ns, which a chip top that swaps them can leave in the port
+  that mean; the two grades' means differ by 0.03 ns, which a chip top that swaps them can leave in the port
   budgets. The lane clocks reach their registers in 1.20 to 1.70 ns at ss.
 - Constraints: the port budgets are the same ns as at 83.3 MHz, counted from the mean arrival, and the func and
   capture scan ports get half the period, 5.0 ns. The committed SDCs of the grade are constraints/unbrx_fast_*.sdc;

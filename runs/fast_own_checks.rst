@@ -220,12 +220,25 @@ Results at 12.0 ns
 At both grades the alignment takes about 30 us from the first marker (2,996 x 10.0 ns, 2,513 x 12.0 ns), since it
 is paced by the lane words.
 
-Not checked
------------
+On the routed layout
+--------------------
 
-- Equivalence was not run, since no 100 MHz netlist exists yet. ``make -n CONFIG=unbrx_fast eqcheck`` shows the
-  reference in ``build/fast/eqcheck/reference`` built with ``RTL_DEFINES="UNBRX_FAST"``, the placed netlist from
-  ``build/fast/flow/orfs`` and the hints from ``build/fast/flow/synth/stages``. The reference was built once,
-  and a two-line probe module showed that the define reaches it.
-- The RTL has no ``UNBRX_FAST`` section yet, so the 10.0 ns runs differ from the 12.0 ns ones only in the clock.
-- The Gray bus, scan shift and floorplan checks need a fast layout and were not run.
+The checks that need the grade's layout ran in signoff14f (runs/fast02_route_signoff.rst), a clean checkout of
+``cbe3138`` built with ``make CONFIG=unbrx_fast signoff-config``, and every own script passed at 10.0 ns::
+
+    PASS unbrx_fast route-clocks (5 s)
+    PASS unbrx_fast gray-check (4 s)
+    PASS unbrx_fast marker-latency (10 s)
+    PASS unbrx_fast align-seeds (53 s)
+    PASS unbrx_fast gate-check (10 s)
+    PASS unbrx_fast group-gate-check (9 s)
+    PASS unbrx_fast sram-access (14 s)
+    PASS unbrx_fast scan-sim-final (38 s)
+    PASS unbrx_fast sim-four-state (41 s)
+    PASS unbrx_fast floorplan-check-final (37 s)
+    PASS unbrx_fast eqcheck-final (17 s)
+    own scripts of unbrx_fast: 0 failed
+
+The equivalence run on the routed netlist built its reference with ``UNBRX_FAST`` from build/fast/flow and ended
+``Verdict: EQUIVALENT (exit 0)``. The RTL has no ``UNBRX_FAST`` section, so the 10.0 ns runs differ from the
+12.0 ns ones only in the clock.

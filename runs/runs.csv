@@ -68,3 +68,8 @@ fast02r,fast,route,0.407,0.000,0.123,8,0,718007,57577,make CONFIG=unbrx_fast fin
 fast02s,fast,signoff,0.558,0.000,0.090,n/a,0,718007,57577,signoff run on the first build: 29 checks pass and record fails (no unbrx_fast row yet); cell_power_mw 56.984 (60.0) and macro_power_mw 39.076 (72.0)
 signoff14f,fast,signoff,0.558,0.000,0.090,n/a,0,718007,57577,make CONFIG=unbrx_fast signoff-config SIGNOFF_ARGS=--record from a clean checkout of cbe3138: SIGNOFF PASS (29 passed; record written); every own script passes at 10.0 ns; routed DEF equal to fast02s
 first14u,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,first build of release 1.4 (working tree of 54ff458 to cbe3138; configuration unbrx): routed DEF and 83.3 MHz netlist byte for byte release 1.3's; signoff run SIGNOFF PASS (30 passed; record within 2%); views equal to release 1.3's but the GDS date fields
+first14c,rtl,signoff,0.196,0.000,0.071,n/a,0,707880,54209,first build of release 1.4 (configuration unbrx_compact): routed DEF byte for byte release 1.3's; signoff run SIGNOFF PASS (30 passed; record within 2%)
+ci14,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of d087f38: 25 of 25 checks passed in 803 s (the fast grade's synthesis period; placement; placed check and early sign-off added)
+release_1_4u,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,make signoff --release and make handoff from a clean checkout of d087f38 (configuration unbrx): SIGNOFF PASS with the release bars (30 passed; lock record and goals pass); every own script passes; routed DEF byte for byte release 1.3's; views equal to release 1.3's but the GDS date fields
+release_1_4c,rtl,signoff,0.196,0.000,0.071,n/a,0,707880,54209,the same run (configuration unbrx_compact): SIGNOFF PASS with the release bars (30 passed); every own script passes; routed DEF byte for byte release 1.3's
+release_1_4f,fast,signoff,0.558,0.000,0.090,n/a,0,718007,57577,the same run (configuration unbrx_fast): SIGNOFF PASS with the release bars (30 passed; record within 2% of signoff14f); every own script passes at 10.0 ns; cell_power_mw 56.984 (60.0); routed DEF equal to signoff14f

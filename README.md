@@ -10,8 +10,8 @@ register port configures it and gives test access to all nine SRAM macros. It is
 
 ![Routed layout, sign-off build](runs/unbrx_route_small.png)
 
-The routed layout of the release outline, unbrx, in the release 1.3 build (run release_1_3, commit `539e6fa`), which is
-release 1.1's and 1.2's layout: three sample-buffer banks (SB0 to SB2) and the FFT memory in the south row, three
+The routed layout of the release outline, unbrx, in the release 1.4 build (run release_1_4, commit `d087f38`), which is
+release 1.1's to 1.3's layout: three sample-buffer banks (SB0 to SB2) and the FFT memory in the south row, three
 banks (SB3 to SB5) and the context memory in the north row, the soft-bit memory at the east end under the context
 memory, lanes on the west edge and the frame and register ports on the east edge. Supply straps are left out of
 the picture. The compact outline, unbrx_compact, is runs/unbrx_compact_route.png, and the 100 MHz grade,
@@ -19,11 +19,16 @@ unbrx_fast, which has the same floorplan, is runs/unbrx_fast_route.png.
 
 ## Release 1.4
 
-Release 1.4 adds the 100 MHz speed grade, configuration unbrx_fast: the same function, RTL, outline, pins and
-targets with core_clk at 10.0 ns, so that the chip top can take either grade in the release outline. unbrx and
-unbrx_compact stay as released in 1.3. The figures of the grade's table below come from run signoff14f
-(`make CONFIG=unbrx_fast signoff-config SIGNOFF_ARGS=--record` in a clean checkout of commit `cbe3138`,
-runs/fast02_route_signoff.rst), which gave SIGNOFF PASS with every own script passing at 10.0 ns.
+Release 1.4 is commit `d087f38`. It adds the 100 MHz speed grade, configuration unbrx_fast: the same function,
+RTL, outline, pins and targets with core_clk at 10.0 ns, so that the chip top can take either grade in the release
+outline. unbrx and unbrx_compact stay as released in 1.3. From a clean checkout of it beside the locked limits,
+`make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for all three configurations, each with 30 checks passed,
+the lock, record and goals checks among them, and every own script passing for each at its period; `make handoff`
+then built each configuration's views and manifest in its own folder (run release_1_4, runs/release_1_4.rst, with
+the worst path of each mode for each configuration). The routed DEFs of unbrx and unbrx_compact are byte for byte
+release 1.3's. The figures of the grade's table below come from run signoff14f (`make CONFIG=unbrx_fast
+signoff-config SIGNOFF_ARGS=--record` in a clean checkout of commit `cbe3138`, runs/fast02_route_signoff.rst),
+whose layout and figures the release run repeats.
 
 What changed:
 
@@ -264,7 +269,7 @@ Closed:
   capture modes at ss, tt and ff, with both power goals at the operating load: unbrx at commit `f4dc416`
   (runs/signoff12_operating_load.rst) and again at release 1.3, unbrx_compact at commit `1c34747`
   (runs/signoff13_compact.rst) and at release 1.3 (runs/release_1_3.rst), and every own script passes in the same
-  builds. Nothing is pending: the project keeps no tb/pending rows, so neither outline has an open item. Both are
+  builds. Nothing is pending: the project keeps no tb/pending rows, so no configuration has an open item. Both are
   signed off at the requirements' targets, with the SRAM figures as estimates.
 - Power: 67 clock gates of the RTL (the three unit gates, 46 register group gates and 18 SRAM port gates) keep the
   clock off every group that holds. Every gate has scan_en as its test enable. `make group-gate-check` compares each
@@ -299,7 +304,8 @@ Closed:
 - The 100 MHz grade, unbrx_fast, is signed off in the release outline at 10.0 ns with every target of the
   release outline and its own power goal of 60.0 mW met (run signoff14f), from the same RTL, synthesized for its
   period. Every own check runs at the grade's period, and the marker check's limit follows it. The 83.3 MHz
-  netlist and both of its routed DEFs are byte for byte release 1.3's, checked in the first build of release 1.4.
+  netlist and both of its routed DEFs are byte for byte release 1.3's, checked in the first build of release 1.4
+  and in its release run, which gave SIGNOFF PASS with the release bars for all three configurations.
 
 Open:
 
@@ -365,7 +371,8 @@ then the 100 MHz grade's synthesis at 10.0 ns (its period checked), placement, p
 sign-off, and ends with a line counting the passed and failed checks. The 83.3 MHz netlist's synthesis period is
 checked too. CI leaves the clock tree, routing and sign-off of the three configurations to `make signoff`, which
 takes about 40 minutes each, and the fast grade's own checks at 10.0 ns to `make CONFIG=unbrx_fast own-checks`,
-since CI keeps to about 20 minutes.
+since CI keeps to about 20 minutes. A run of `.ci/run` with an empty HOME in a fresh clone of commit `d087f38`
+passed all 25 checks in 13 minutes 23 seconds.
 
 | target | does |
 |---|---|
