@@ -300,3 +300,24 @@ slack-by-unit: flow/slack_by_unit.tcl
 	@sed -n '1,/^$$/p' $(SLACK_REPORT)
 
 .PHONY: slack-by-unit
+
+# ECO SOURCES
+# The metal-only ECO's RTL, model and bench are the released files with the patches of eco/unbrx_eco1 applied,
+# in name order, to a copy in build/eco1/src. A file is rewritten only when its content changes, so the stamps
+# of later stages see the copy as unchanged.
+ECO_NAME := unbrx_eco1
+ECO_SRC := build/eco1/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_COPIED := rtl model tb tests
+
+eco-src: $(ECO_PATCHES)
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	cp -r $(ECO_COPIED) $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_SRC).new -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	@mkdir -p $(ECO_SRC) && rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new
+	@find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep . && { echo "eco-src: rejected hunks"; exit 1; } || true
+
+.PHONY: eco-src

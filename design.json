@@ -31,6 +31,7 @@
     "rtl/lane_rx.sv",
     "rtl/reg_port.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_bit.sv",
     "rtl/sample_buffer.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_512x32.sv",

@@ -245,7 +245,7 @@ Addresses are word addresses.
    * - 0x00
      - CAPABILITY
      - read
-     - 31:16 0x5542, 3:0 HYPOTHESES
+     - 31:16 0x5542, 7:4 METAL_REVISION, 3:0 HYPOTHESES
      - 0x5542000P
    * - 0x01
      - CONTROL
@@ -380,7 +380,8 @@ Addresses are word addresses.
      - 0
 
 Counters wrap at their width unless saturation is stated. The reset value of CAPABILITY carries HYPOTHESES in
-bits 3:0. Writes to CONTROL bits 1 and 2 take effect between jobs: a unit that is disabled finishes its current
+bits 3:0 and the metal revision in bits 7:4, which reads 0 in the base layout. Each metal-only change of the layout
+raises it by one and is listed below. Writes to CONTROL bits 1 and 2 take effect between jobs: a unit that is disabled finishes its current
 block or job and then takes no new one.
 
 Memory access
@@ -510,3 +511,30 @@ With scan_mode and scan_en high, the five clock roots are switched to scan_clk a
 scan_in to scan_out. Chains 0 to 3 hold lanes 0 to 3, and chains 4 to 11 the core domain. With scan_en low the
 functional clocks are selected again, so capture is done with one functional clock pulsed at a time. In the RTL
 the scan_in inputs are unread and scan_out is driven low. The chains are stitched in the layout.
+
+Metal revisions
+---------------
+
+A late fix can be made in the metal layers alone, on the spare cells of the base layout. Each such revision is
+its own hand-off and raises CAPABILITY bits 7:4 (METAL_REVISION). Everything not listed here behaves as in
+revision 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - METAL_REVISION
+     - configuration
+     - CAPABILITY
+     - change
+   * - 0
+     - unbrx, unbrx_compact, unbrx_fast
+     - 0x5542000P
+     - base layout
+   * - 1
+     - unbrx_eco1 (release outline, 83.3 MHz)
+     - 0x5542001P
+     - both halves of DETECT_OVERRUN saturate at 65,535 instead of wrapping
+
+In revision 1, DETECT_OVERRUN bits 15:0 stop at 65,535 while further detections are lost to a full queue, and
+bits 31:16 stop at 65,535 while further blocks are skipped. Either half that has stopped stays at 65,535 until a
+core reset, and the other half counts on. The queue, the detections and the other counters are unchanged.

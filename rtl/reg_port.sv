@@ -133,6 +133,14 @@ module reg_port #(
   assign test_address = address[8:0];
   assign test_write_data = write_data;
 
+  // METAL REVISION
+  logic [3:0]  metal_revision;
+
+  revision_bit u_revision0 (.value (metal_revision[0]));
+  revision_bit u_revision1 (.value (metal_revision[1]));
+  revision_bit u_revision2 (.value (metal_revision[2]));
+  revision_bit u_revision3 (.value (metal_revision[3]));
+
   // DECODE
   logic        in_registers;
   logic        in_buffer;
@@ -153,7 +161,7 @@ module reg_port #(
 
   always_comb begin
     case (address[5:0])
-      6'h00: register_value = {16'h5542, 12'd0, 4'(HYPOTHESES)};
+      6'h00: register_value = {16'h5542, 8'd0, metal_revision, 4'(HYPOTHESES)};
       6'h01: register_value = {20'd0, output_shift, 4'd0,
                                dc_enable, engine_enable, detector_enable, conditioner_enable};
       6'h02: register_value = {5'd0, raw_count, 15'd0, raw_busy};
