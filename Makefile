@@ -46,8 +46,11 @@ REPORT_SCRIPTS := flow/report.tcl flow/image.tcl flow/check_floorplan.tcl flow/g
 TREE_SCRIPTS := flow/cts.tcl flow/clock_gates.tcl flow/clock_local.tcl flow/clock_fit.tcl flow/after_cts.tcl flow/clock_skew.tcl \
   flow/cts_report.tcl flow/check_placed.tcl
 STAGE_SCRIPTS := flow/before_global_route.tcl flow/after_global_route.tcl flow/before_detail_route.tcl \
-  flow/clock_layers.tcl flow/eco.tcl flow/extract.tcl flow/abstract.tcl
-LAYOUT_SCRIPTS := flow/config.mk $(OUTLINE) $(filter-out $(REPORT_SCRIPTS) $(TREE_SCRIPTS) $(STAGE_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
+  flow/clock_layers.tcl flow/eco.tcl flow/fill.tcl flow/extract.tcl flow/abstract.tcl
+# The metal-only ECO's scripts run on the routed database only (section ECO).
+METAL_ECO_SCRIPTS := $(wildcard flow/eco1*.tcl)
+LAYOUT_SCRIPTS := flow/config.mk $(OUTLINE) $(filter-out $(REPORT_SCRIPTS) $(TREE_SCRIPTS) $(STAGE_SCRIPTS) \
+  $(METAL_ECO_SCRIPTS),$(sort $(wildcard flow/*.tcl)))
 
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib

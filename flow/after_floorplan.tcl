@@ -7,6 +7,10 @@ source $flow_dir/clock_trunk.tcl
 source $flow_dir/clock_taps.tcl
 source $flow_dir/clock_report.tcl
 
+# SPARE CELLS
+# Placed and fixed ahead of global placement, like the early clock, so that the logic is placed around them.
+source $flow_dir/spares.tcl
+
 # SUPPLIES
 # Cells made by these scripts join the supply nets by the rules of the grid script.
 global_connect

@@ -1,6 +1,7 @@
-# CORE CLOCK TAPS AND SCAN CHAINS
+# CORE CLOCK TAPS, REVISION CELLS AND SCAN CHAINS
 set flow_dir [file dirname [info script]]
 source $flow_dir/clock_taps.tcl
+source $flow_dir/revision_cells.tcl
 source $flow_dir/scan_stitch.tcl
 
 # SUPPLIES

@@ -56,12 +56,18 @@ foreach inst [$block getInsts] {
 # floorplan, and scan flops, the early clock and repair add about two points by the end of placement; the
 # compact core starts at about 54.5%, which its area cap forces. A core much fuller or emptier than its
 # window no longer matches the netlist.
+# Decap counts with the fill, not with the cells: it is CLASS CORE in the LEF, not a spacer, and has supply pins
+# alone, like the taps, which do count.
 source $::env(OUTLINE)
 lassign $outline(utilization) lowest highest
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller]} continue
+  if {[$master getType] eq "CORE" && ![llength [lmap mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set mterm
+    }]]} continue
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
@@ -269,9 +275,11 @@ for {set chain 0} {$chain < 12} {incr chain} {
   lappend lengths $length
   incr chained $length
 }
+# The spare flops are on no chain and their SCE is tied low, so they are left out of this count and of the
+# scan enable's below.
 set flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr flops
   }
 }

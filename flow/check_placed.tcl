@@ -7,11 +7,31 @@ read_sdc $::env(SDC)
 set failures {}
 
 # UNCONSTRAINED ENDPOINTS
-# Names in the SDC that match nothing are warnings of read_sdc, which make counts in this script's log.
+# Names in the SDC that match nothing are warnings of read_sdc, which make counts in this script's log. The
+# spare flops' clock pins are tied low, so they read as unclocked registers: the pins of spare_* cells are left
+# out, and a warning that lists nothing else with them.
 with_output_to_variable setup_report {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
-if {[string trim $setup_report] ne ""} {
-  lappend failures "check_setup: [lindex [split [string trim $setup_report] \n] 0]"
-  puts $setup_report
+set spare_pins 0
+set findings {}
+foreach line [split $setup_report \n] {
+  if {[regexp {^\s+spare_[0-9]+_\S+$} $line]} {
+    incr spare_pins
+  } elseif {[regexp {^\s} $line]} {
+    lappend findings $line
+  } elseif {[string trim $line] ne ""} {
+    if {[llength $findings] && ![regexp {^\s} [lindex $findings end]]} {
+      set findings [lrange $findings 0 end-1]
+    }
+    lappend findings $line
+  }
+}
+if {[llength $findings] && ![regexp {^\s} [lindex $findings end]]} {
+  set findings [lrange $findings 0 end-1]
+}
+puts "check_setup: $spare_pins pins of spare cells left out"
+if {[llength $findings]} {
+  lappend failures "check_setup: [lindex $findings 0]"
+  puts [join $findings \n]
 }
 
 # MACROS
@@ -69,6 +89,40 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# REVISION AND SPARE CELLS
+# The four revision tie cells and every spare cell stand fixed, as the floorplan put them, and every input of a
+# spare cell is still on its own cluster's tie net, so that no repair has buffered or split one.
+set revision_cells 0
+set spare_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_reg_port\.u_revision[0-3]\.u_tie$} $name]} {
+    incr revision_cells
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" || [$inst getPlacementStatus] ne "FIRM"} {
+      lappend failures "revision cell $name is [[$inst getMaster] getName], [$inst getPlacementStatus]"
+    }
+  }
+  if {![regexp {^spare_([0-9]+)_} $name -> cluster]} continue
+  incr spare_cells
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    lappend failures "spare cell $name is [$inst getPlacementStatus]"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp "^spare_${cluster}_(low|high)\$" [$net getName]]} {
+      lappend failures "spare pin $name/[[$iterm getMTerm] getName] is not on its cluster's tie net"
+    }
+  }
+}
+if {$revision_cells != 4} {
+  lappend failures "$revision_cells revision tie cells, not 4"
+}
+if {$spare_cells == 0} {
+  lappend failures "no spare cells"
+}
+puts "revision cells: $revision_cells, spare cells: $spare_cells"
 
 # PLACEMENT
 if {[catch {check_placement -verbose} message]} {

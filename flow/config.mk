@@ -74,3 +74,10 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/before_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export OR_SEED = 1
+
+# ROW FILL
+# Free row sites take decap, widest first, and the gaps too narrow for decap_3 take plain fill. The hook first
+# puts a fill_1 beside every tie cell, since the fill step does not keep the conb_1 padding.
+export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
+  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/fill.tcl

@@ -32,14 +32,33 @@ set tap_area 0.0
 set macro_area 0.0
 set clock_cells 0
 set clock_gates 0
+set spare_cells 0
+set spare_area 0.0
+set decap_cells 0
+set decap_area 0.0
+set fill_cells 0
+set fill_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
-  } elseif {![$master isFiller]} {
+  } elseif {[$master isFiller]} {
+    incr fill_cells
+    set fill_area [expr {$fill_area + $area}]
+  } elseif {[$master getType] eq "CORE" && ![llength [lmap mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set mterm
+    }]]} {
+    incr decap_cells
+    set decap_area [expr {$decap_area + $area}]
+  } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[string match *sdlclkp* [$master getName]]} {
@@ -65,6 +84,12 @@ puts $report [format "clock_cells     %d" $clock_cells]
 puts $report [format "clock_gates     %d" $clock_gates]
 puts $report [format "cell_area_um2   %.0f" $cell_area]
 puts $report [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+puts $report [format "spare_cells     %d" $spare_cells]
+puts $report [format "spare_area_um2  %.0f" $spare_area]
+puts $report [format "decap_cells     %d" $decap_cells]
+puts $report [format "decap_area_um2  %.0f" $decap_area]
+puts $report [format "fill_cells      %d" $fill_cells]
+puts $report [format "fill_area_um2   %.0f" $fill_area]
 puts $report [format "setup_wns_ns    %.3f" [worst_slack -max]]
 puts $report [format "setup_tns_ns    %.3f" [total_negative_slack -max]]
 puts $report [format "hold_wns_ns     %.3f" [worst_slack -min]]

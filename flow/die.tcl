@@ -27,3 +27,21 @@ set core_height [expr {$die_height - 2 * $die_margin}]
 utl::report [format "outline %s: core %.1f x %.1f um: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   $::outline(name) $core_width $core_height $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# REVISION CELLS
+# The four tie cells of METAL_REVISION stay as synthesized, because a metal-only change moves a bit's net to the
+# other pin of the same cell. The flow's tie repair would put a new tie beside each load instead, so the cells
+# and their nets are held before it runs.
+set revision_cells [get_cells u_reg_port.u_revision*.u_tie]
+if {[llength $revision_cells] != 4} {
+  error "expected 4 revision tie cells, found [llength $revision_cells]"
+}
+foreach cell $revision_cells {
+  set inst [$block findInst [get_full_name $cell]]
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}

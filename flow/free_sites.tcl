@@ -1,6 +1,6 @@
 # FREE SITES
 # A cell placed by script goes on the row site nearest the point asked for (its centre, in microns) that no
-# placed cell or macro holds. The map of taken sites is read once and then kept up to date here.
+# placed cell, macro or hard blockage holds. The map of taken sites is read once and then kept up to date here.
 proc free_site_map {} {
   global free_rows free_taken
   set free_rows {}
@@ -15,12 +15,27 @@ proc free_site_map {} {
     set box [$inst getBBox]
     lappend free_taken([$box yMin]) [list [$box xMin] [$box xMax]]
   }
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    foreach row $free_rows {
+      lassign $row row_lx row_ly row_ux row_uy
+      if {$row_ly < [$box yMax] && $row_uy > [$box yMin] && $row_lx < [$box xMax] && $row_ux > [$box xMin]} {
+        lappend free_taken($row_ly) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
 }
 
-proc free_site_place {inst x y status} {
+# A tie cell asks for a padding of one site: the sites on either side must be free as well, and they are kept
+# free as hard blockages, since the legalizer pads the cells that it moves but not those that are fixed.
+proc free_site_place {inst x y status {padding 0}} {
   global free_rows free_taken
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set width [[$inst getMaster] getWidth]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set site_width [[[$inst getMaster] getSite] getWidth]
+  set pad [expr {$padding * $site_width}]
+  set width [expr {[[$inst getMaster] getWidth] + 2 * $pad}]
   set want_x [expr {round($x * $dbu) - $width / 2}]
   set want_y [expr {round($y * $dbu)}]
   set window [expr {100 * $dbu}]
@@ -65,7 +80,13 @@ proc free_site_place {inst x y status} {
   }
   lassign $best location_x location_y orient
   $inst setOrient $orient
-  $inst setLocation $location_x $location_y
+  $inst setLocation [expr {$location_x + $pad}] $location_y
   $inst setPlacementStatus $status
   lappend free_taken($location_y) [list $location_x [expr {$location_x + $width}]]
+  if {$pad > 0} {
+    set height [[$inst getMaster] getHeight]
+    odb::dbBlockage_create $block $location_x $location_y [expr {$location_x + $pad}] [expr {$location_y + $height}]
+    odb::dbBlockage_create $block [expr {$location_x + $width - $pad}] $location_y [expr {$location_x + $width}] \
+      [expr {$location_y + $height}]
+  }
 }

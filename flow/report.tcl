@@ -41,6 +41,48 @@ puts $report [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_ar
 puts $report [format "setup_wns_ns    %.3f" [worst_slack -max]]
 puts $report [format "setup_tns_ns    %.3f" [total_negative_slack -max]]
 puts $report [format "hold_wns_ns     %.3f" [worst_slack -min]]
+
+# SPARE REACH
+# Distance from every register to the centre of its nearest spare cluster, the cluster's tie cell.
+set clusters {}
+set spare_cells 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  incr spare_cells
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match *_tie [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend clusters [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+  }
+}
+set farthest 0.0
+set beyond 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || [[$inst getMaster] findMTerm CLK] eq "NULL" ||
+      [[$inst getMaster] findMTerm Q] eq "NULL"} continue
+  set box [$inst getBBox]
+  set x [expr {double([$box xCenter]) / $dbu}]
+  set y [expr {double([$box yCenter]) / $dbu}]
+  set nearest {}
+  foreach cluster $clusters {
+    set distance [expr {hypot([lindex $cluster 0] - $x, [lindex $cluster 1] - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq ""} continue
+  if {$nearest > 150.0} {
+    incr beyond
+    puts [format "spare reach: %s %.0f um from the nearest cluster" [$inst getName] $nearest]
+  }
+  set farthest [expr {max($farthest, $nearest)}]
+}
+puts $report [format "spare_clusters  %d" [llength $clusters]]
+puts $report [format "spare_cells     %d" $spare_cells]
+puts $report [format "spare_area_um2  %.0f" $spare_area]
+puts $report [format "spare_reach_um  %.0f (%d registers beyond 150 um)" $farthest $beyond]
 close $report
 
 # PATHS

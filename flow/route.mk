@@ -2,7 +2,8 @@
 # Global and detailed routing, fill and the final database carry on in the tree's work folder. The GDS is
 # merged from the final DEF, and its pin shapes are copied to the drawing datatype.
 ROUTE_SCRIPTS := flow/before_global_route.tcl flow/after_global_route.tcl flow/before_detail_route.tcl \
-  flow/clock_layers.tcl flow/eco.tcl flow/clock_fit.tcl flow/padding.tcl tools/net_layers.tcl
+  flow/clock_layers.tcl flow/eco.tcl flow/clock_fit.tcl flow/padding.tcl flow/fill.tcl flow/free_sites.tcl \
+  tools/net_layers.tcl
 FINAL := $(BUILD)/final
 FINAL_REPORTS := $(FINAL)/reports
 TYPICAL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib

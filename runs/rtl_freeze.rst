@@ -68,7 +68,7 @@ Changes after the freeze
      - runs/fast01_timing.rst: synthesized at 10.0 ns, the grade meets 10.0 ns at placement (+0.168 ns, ideal
        clocks), after the tree (+0.582 ns) and routed (+0.407 ns by the flow's timer), so no path calls for a change
    * - 1.5
-     - this release's RTL commit
+     - ``b28b35d``
      - CAPABILITY bits 7:4 (METAL_REVISION) come from four tie cells behind a wrapper (rtl/revision_bit.sv), so
        that a metal-only change can set them; the base reads 0
      - design review R5.1 (no spare cells and no revision field, so no metal-only change is possible)
