@@ -55,7 +55,40 @@ foreach port $ports {
 # Tap, fill and decap cells have only supply pins, which the netlist leaves out. They are removed here so
 # that the checker can run without guessing and still stop at any other cell it cannot read.
 set removed [regsub -all {(?n)^[ \t]*(?!module\M)[A-Za-z_][\w$]*[ \t]+\S+[ \t]*\([ \t]*\)[ \t]*;[ \t]*\n} $text {} text]
-puts "$output: [llength $ports] output ports and $removed unconnected instances removed"
+# UNUSED SPARE CELLS
+# A spare cell whose pins all sit on its cluster's tie nets feeds nothing, and its flops would read as registers
+# without a partner. Such cells are removed, and then each tie cell that no remaining cell uses, with its nets.
+# A spare that a metal-only change has wired in stays.
+set statement {\n[ \t]*[A-Za-z_][\w$]*[ \t]+(spare_[0-9]+_\w+)[ \t]*\(([^;]*)\);}
+set spares 0
+set found {}
+foreach {match name connections} [regexp -all -inline -indices $statement $text] {
+  set found [linsert $found 0 [list $match [string range $text {*}$name] [string range $text {*}$connections]]]
+}
+foreach entry $found {
+  lassign $entry match name connections
+  set nets [lmap {pin net} [regexp -all -inline {\.\w+\(([^)]*)\)} $connections] { string trim $net }]
+  if {[string match *_tie $name] || [llength [lsearch -all -not -regexp $nets {^spare_[0-9]+_(low|high)$}]]} continue
+  set text [string replace $text {*}$match]
+  incr spares
+}
+foreach {match name connections} [regexp -all -inline $statement $text] {
+  if {![string match *_tie $name]} continue
+  set nets [lmap {pin net} [regexp -all -inline {\.\w+\(([^)]*)\)} $connections] { string trim $net }]
+  set used 0
+  foreach net $nets {
+    if {[regexp -all "\\(\[ \t\]*$net\[ \t\]*\\)" $text] > 1} {
+      set used 1
+    }
+  }
+  if {$used} continue
+  set text [string map [list $match {}] $text]
+  foreach net $nets {
+    regsub "(?n)^\[ \t\]*wire\[ \t\]+$net;\[ \t\]*\n" $text {} text
+  }
+  incr spares
+}
+puts "$output: [llength $ports] output ports, $removed unconnected instances and $spares unused spare cells removed"
 
 set file [open $output w]
 puts -nonewline $file $text
