@@ -544,3 +544,10 @@ def test_workload_word_is_centred_on_its_buffer_sample():
         i, q = [model.signed_byte(words[block] >> (8 * byte)) for byte in range(2)]
         gain = model.conditioner_gain(0.3) * 16000 / model.DECIMATION
         assert abs(i - gain * math.cos(angle)) <= 1.5 and abs(q - gain * math.sin(angle)) <= 1.5
+
+
+# REVISION
+
+def test_capability_carries_the_metal_revision():
+    assert model.METAL_REVISION == 0
+    assert [model.capability(hypotheses) for hypotheses in (1, 2, 4)] == [0x5542_0001, 0x5542_0002, 0x5542_0004]

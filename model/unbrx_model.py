@@ -11,6 +11,8 @@ CONTEXTS = 64
 QUEUE_ENTRIES = 64
 SLOTS = 64
 WORDS_PER_CYCLE = 813.8
+IDENTITY = 0x5542
+METAL_REVISION = 0
 
 
 # ARITHMETIC
@@ -655,6 +657,10 @@ class Counters:
     searches_failed: int = 0
     searches_succeeded: int = 0
     symbols: int = 0
+
+
+def capability(hypotheses):
+    return IDENTITY << 16 | METAL_REVISION << 4 | hypotheses
 
 
 class Receiver:
