@@ -8,24 +8,28 @@ THREADS := 4
 # design file (design_fast.json: the bench's period and the grade's RTL define), SDCs (constraints/unbrx_fast_*)
 # and netlist, synthesized at 10.0 ns in build/fast/flow. Each configuration's layout, checks, sign-off run and
 # hand-off views build in a folder of its own (build for unbrx, build/compact for unbrx_compact, build/fast for
-# unbrx_fast). CONFIG selects the configuration of a stage; CONFIGS, those that signoff and handoff take.
-CONFIGS ?= unbrx unbrx_compact unbrx_fast
+# unbrx_fast). unbrx_eco1 is the metal-only ECO on unbrx's routed database, at unbrx's grade and outline, with its
+# own patched sources, design file (design_eco1.json) and reference netlist, all in build/eco1 (section ECO).
+# CONFIG selects the configuration of a stage; CONFIGS, those that signoff and handoff take.
+CONFIGS ?= unbrx unbrx_compact unbrx_fast unbrx_eco1
 CONFIG ?= unbrx
-ifeq ($(filter $(CONFIG),unbrx unbrx_compact unbrx_fast),)
-$(error CONFIG must be unbrx, unbrx_compact or unbrx_fast)
+ifeq ($(filter $(CONFIG),unbrx unbrx_compact unbrx_fast unbrx_eco1),)
+$(error CONFIG must be unbrx, unbrx_compact, unbrx_fast or unbrx_eco1)
 endif
-OUT := $(if $(filter unbrx,$(CONFIG)),build,$(if $(filter unbrx_compact,$(CONFIG)),build/compact,build/fast))
+OUT := $(if $(filter unbrx,$(CONFIG)),build,$(if $(filter unbrx_compact,$(CONFIG)),build/compact,$(if \
+  $(filter unbrx_fast,$(CONFIG)),build/fast,build/eco1)))
 FAST_GRADE := $(filter unbrx_fast,$(CONFIG))
+METAL_ECO := $(filter unbrx_eco1,$(CONFIG))
 # The grade: its SDCs' name, design file, RTL define and core_clk period, and its netlist's folder.
 GRADE := $(if $(FAST_GRADE),unbrx_fast,unbrx)
-DESIGN_FILE := $(if $(FAST_GRADE),design_fast.json,design.json)
+DESIGN_FILE := $(if $(FAST_GRADE),design_fast.json,$(if $(METAL_ECO),design_eco1.json,design.json))
 RTL_DEFINES := $(if $(FAST_GRADE),UNBRX_FAST)
 CORE_PERIOD_NS := $(if $(FAST_GRADE),10.0,12.0)
 SHARED := build/flow
-SYNTH_OUT := $(if $(FAST_GRADE),build/fast/flow,build/flow)
+SYNTH_OUT := $(if $(FAST_GRADE),build/fast/flow,$(if $(METAL_ECO),build/eco1/flow,build/flow))
 BUILD := $(OUT)/flow
 STAMPS := $(BUILD)/stamps
-OUTLINE := flow/outline/$(if $(FAST_GRADE),unbrx,$(CONFIG)).tcl
+OUTLINE := flow/outline/$(if $(FAST_GRADE)$(METAL_ECO),unbrx,$(CONFIG)).tcl
 export CONFIG DESIGN_FILE RTL_DEFINES CORE_PERIOD_NS
 
 include tools/tools.mk
@@ -36,7 +40,15 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 
 # INPUTS
-RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+# The ECO's RTL is the patched copy that eco-src writes (section ECO SOURCES), file for file. Its simulations,
+# unit benches and equivalence reference take that copy too, and its placement and scan chains are unbrx's.
+RTL_SOURCES := $(patsubst rtl/%,$(if $(METAL_ECO),build/eco1/src/rtl,rtl)/%,$(sort $(wildcard rtl/*.sv)))
+ifneq ($(METAL_ECO),)
+UNIT_SOURCES := $(RTL_SOURCES)
+PLACED_RESULTS := build/flow/orfs/results/sky130hd/$(TOP)/base
+export RTL_SOURCES
+export BENCH_RTL := build/eco1/src/rtl
+endif
 RTL_PARAMETERS ?=
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 # The hooks source further scripts of flow/, so every layout script counts for both stages, but for the
@@ -70,7 +82,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT) CONFIG=$(CONFIG) $(FLOW_TOOL_ARGS)
 
 .PHONY: all synth floorplan place report clean FORCE
-all: place
+all: $(if $(METAL_ECO),eco,place)
 
 # STAMPS
 # A stage reruns only when the content of its inputs changes: each stamp is rewritten only when the hash of
@@ -204,11 +216,14 @@ model-test:
 # CONTINUOUS INTEGRATION
 # Each check runs in turn with its log in build/ci; the last line counts them.
 # The compact configuration runs through placement and its checks there, and the 100 MHz grade through
-# synthesis at 10.0 ns, placement and the early sign-off checks.
+# synthesis at 10.0 ns, placement and the early sign-off checks. The metal-only ECO's patches are applied to a
+# copy of the sources, whose model tests, unit benches, four-state bench and sign-off bench run here; its layout
+# and the long overrun run are left to make signoff.
 CI_CHECKS ?= model-test hypotheses-check unit-tests marker-latency align-seeds-ci gate-check group-gate-check \
   sram-access sim-four-state bench synth-period place placed-check early floorplan-check scan-sim eqcheck \
   compact-place compact-placed-check compact-early compact-floorplan-check \
-  fast-synth-period fast-place fast-placed-check fast-early
+  fast-synth-period fast-place fast-placed-check fast-early \
+  eco-model-test eco-unit-tests eco-sim-four-state eco-bench
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
@@ -324,3 +339,140 @@ eco-src: $(ECO_PATCHES)
 	@find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep . && { echo "eco-src: rejected hunks"; exit 1; } || true
 
 .PHONY: eco-src
+
+# ECO (unbrx_eco1)
+# The metal-only ECO rewires free spare cells of unbrx's routed database: DETECT_OVERRUN's two counters saturate,
+# and METAL_REVISION reads 1. Its final database, DEF, netlist and GDS stand where a routed build's would (in
+# build/eco1/cts), so that extraction, the routed reports, the own checks and the hand-off views take it as they
+# take a routed build. The patched RTL is synthesized as unbrx's is, in build/eco1/flow, as the reference for
+# equivalence. unbrx itself, with its parasitics, is brought up to date first by its own rules.
+ECO_BASE_RESULTS := build/cts/orfs/results/sky130hd/$(TOP)/base
+ECO_START_DEF := build/flow/final/$(TOP).def
+ECO_WORK := $(OUT)/eco
+ECO_LEFS := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+ECO_SCRIPTS := flow/eco1_access.tcl flow/eco1_hold.tcl flow/eco1.tcl flow/eco1_route.tcl flow/eco1_splice.tcl
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CTS_WORK) NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT) CONFIG=unbrx $(FLOW_TOOL_ARGS)
+
+ifneq ($(METAL_ECO),)
+.PHONY: eco eco-base eco-paths eco-lef-check
+
+$(RTL_SOURCES): eco-src ;
+
+sim sim-four-state gate-check group-gate-check sram-access: eco-src
+
+eco-base:
+	$(MAKE) --no-print-directory CONFIG=unbrx final spef
+
+$(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_START_DEF): eco-base ;
+
+$(eval $(call stamp,eco,$(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_START_DEF) \
+  $(ECO_SCRIPTS) $(ECO_LEFS),$(PNR_VERSION)))
+
+# PROBE, EDIT, ROUTE AND SPLICE
+# The router first lists the open pins of spares and revision cells that it cannot reach past the base's wires.
+# The netlist is then changed on a copy of the routed database, and the touched nets lose their wires. They are
+# routed in a session of their own from DEF, which holds every other net, and their new wires are then written
+# into the patched database, which the flow's final report takes.
+$(CTS_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.hash
+	@mkdir -p $(ECO_WORK) $(@D)
+	rm -f $@ $(ECO_WORK)/record.txt
+	LEFS="$(ECO_LEFS)" BASE_DEF=$(ECO_START_DEF) UNREACHABLE_PINS=$(ECO_WORK)/unreachable_pins.txt REPORT_DIR=$(ECO_WORK) \
+	  $(PNR_COMMAND) flow/eco1_access.tcl > $(ECO_WORK)/access.log 2>&1 || { tail -20 $(ECO_WORK)/access.log; exit 1; }
+	BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb LIBS="$(SLOW_LIB) $(MACRO_LIBS)" \
+	  UNREACHABLE_PINS=$(ECO_WORK)/unreachable_pins.txt PATCHED_DB=$(ECO_WORK)/patched.odb \
+	  PATCHED_DEF=$(ECO_WORK)/patched.def TOUCHED_NETS=$(ECO_WORK)/touched_nets.txt RECORD=$(ECO_WORK)/record.txt \
+	  $(PNR_COMMAND) flow/eco1.tcl > $(ECO_WORK)/eco1.log 2>&1 || { tail -20 $(ECO_WORK)/eco1.log; exit 1; }
+	LEFS="$(ECO_LEFS)" PATCHED_DEF=$(ECO_WORK)/patched.def TOUCHED_NETS=$(ECO_WORK)/touched_nets.txt \
+	  ROUTED_DEF=$(ECO_WORK)/routed.def REPORT_DIR=$(ECO_WORK) \
+	  $(PNR_COMMAND) flow/eco1_route.tcl > $(ECO_WORK)/route.log 2>&1 || { tail -20 $(ECO_WORK)/route.log; exit 1; }
+	PATCHED_DB=$(ECO_WORK)/patched.odb ROUTED_DEF=$(ECO_WORK)/routed.def \
+	  BASE_DEF=$(ECO_START_DEF) TOUCHED_NETS=$(ECO_WORK)/touched_nets.txt ECO_DEF=$(ECO_WORK)/$(CONFIG).def \
+	  RECORD=$(ECO_WORK)/record.txt REPORT_DIR=$(ECO_WORK) OUTPUT_DB=$@.new \
+	  $(PNR_COMMAND) flow/eco1_splice.tcl > $(ECO_WORK)/splice.log 2>&1 || { tail -20 $(ECO_WORK)/splice.log; exit 1; }
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(@D)/6_1_fill.sdc
+	mv $@.new $@
+	@cat $(ECO_WORK)/record.txt
+
+# FINISH
+# The flow's final report writes the database, DEF and netlist, and its GDS merge the layout, as for unbrx.
+$(CTS_RESULTS)/6_final.odb $(CTS_RESULTS)/6_final.def $(CTS_RESULTS)/6_final.v &: $(CTS_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report
+
+$(CTS_RESULTS)/6_final.gds: $(CTS_RESULTS)/6_final.def
+	$(ORFS_ECO) do-gds
+
+eco: synth final spef
+	@cat $(ECO_WORK)/record.txt
+
+# PATHS OF THE ECO
+# Setup and hold at ss and ff into the counters and from them, on unbrx and on the ECO, each with its own
+# extracted parasitics.
+eco-paths: spef flow/eco1_paths.tcl constraints/$(GRADE)_func.sdc
+	@status=0; for layout in base eco; do for corner in ss ff; do \
+	  if [ $$layout = base ]; then db=$(ECO_BASE_RESULTS)/6_final.odb; spef=$(dir $(ECO_START_DEF))$(TOP)_$$corner.spef; \
+	  else db=$(FINAL_DB); spef=$(FINAL)/$(TOP)_$$corner.spef; fi; \
+	  if [ $$corner = ss ]; then lib=$(SLOW_LIB); else lib=$(FAST_LIB); fi; \
+	  report=$(ECO_WORK)/paths_$${layout}_$$corner.txt; \
+	  STAGE_DB=$$db SPEF=$$spef SDC=constraints/$(GRADE)_func.sdc LIBS="$$lib $(MACRO_LIBS)" REPORT=$$report \
+	    $(PNR_COMMAND) flow/eco1_paths.tcl > $${report%.txt}.log 2>&1 || { tail -20 $${report%.txt}.log; status=1; }; \
+	  echo "$$layout at $$corner:"; sed -n '/^WORST/q;p' $$report; \
+	done; done; exit $$status
+
+# HAND-OFF LEF
+# The chip top swaps GDS, netlist, SPEF and Liberty only, so the ECO's abstract must equal unbrx's.
+ECO_LEF_REFERENCE ?= build/handoff/$(TOP).lef
+
+eco-lef-check: $(HANDOFF)/$(TOP).lef
+	$(if $(filter build/handoff/$(TOP).lef,$(ECO_LEF_REFERENCE)),$(MAKE) --no-print-directory CONFIG=unbrx $(ECO_LEF_REFERENCE))
+	@[ -s $(ECO_LEF_REFERENCE) ] || { echo "lef check: FAIL, no $(ECO_LEF_REFERENCE)"; exit 1; }
+	@ours=$$(sha256sum < $(HANDOFF)/$(TOP).lef | cut -d' ' -f1); \
+	  reference=$$(sha256sum < $(ECO_LEF_REFERENCE) | cut -d' ' -f1); \
+	  echo "lef check: $(HANDOFF)/$(TOP).lef $$ours"; echo "lef check: $(ECO_LEF_REFERENCE) $$reference"; \
+	  if [ "$$ours" = "$$reference" ]; then echo "lef check: equal"; else echo "lef check: FAIL, the LEFs differ"; exit 1; fi
+
+handoff-config: eco-lef-check
+
+own-checks signoff-config: synth
+endif
+
+# ECO TESTS
+# The ECO's model tests, unit benches and testbench runs, on the patched copy of the sources and at unbrx's grade.
+# The unit benches run from the copy's root, so each is its patched bench of tests/unit, and the detector's bench
+# adds its overrun run. eco-overrun drives the lost-detection count through the ports past 65,535, which takes
+# 344 blocks (5.8 million core cycles, about a minute in Verilator), too long for the design file's runs.
+ECO_TESTS := build/eco1/tests
+ECO_UNIT_RUNS := $(UNIT_RUNS) detector_tb+overrun
+
+eco-model-test: eco-src
+	python3 -m pytest -q $(ECO_SRC)/model
+
+eco-unit-tests: eco-src
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tools/checks.mk unit-tests OUT=$(CURDIR)/$(ECO_TESTS) \
+	  CORE_PERIOD_NS=12.0 RTL_DEFINES= UNIT_RUNS="$(ECO_UNIT_RUNS)"
+
+eco-sim: eco-src
+	BENCH_RTL=$(ECO_SRC)/rtl $(MAKE) --no-print-directory CONFIG=unbrx OUT=$(ECO_TESTS) DESIGN_FILE=design_eco1.json sim
+
+eco-sim-four-state: eco-src
+	BENCH_RTL=$(ECO_SRC)/rtl $(MAKE) --no-print-directory CONFIG=unbrx OUT=$(ECO_TESTS) DESIGN_FILE=design_eco1.json \
+	  sim-four-state
+
+eco-overrun: eco-src
+	BENCH_BUILD=$(ECO_TESTS)/bench BENCH_RTL=$(ECO_SRC)/rtl DESIGN_FILE=design_eco1.json \
+	  bash tools/bench.sh test=overrun,blocks=344
+
+eco-tests: eco-model-test eco-unit-tests eco-sim eco-sim-four-state eco-overrun
+
+# The sign-off command's lock, design and bench checks on the patched copy.
+eco-bench: eco-src
+	$(MAKE) --no-print-directory CONFIG=unbrx_eco1 bench BENCH_CHECKS=lock,design,bench
+
+# The ECO's own scripts add its model tests, unit benches and the long overrun run; its bench and four-state runs
+# are the own scripts' sim-four-state and the sign-off command's bench on the patched copy.
+ifneq ($(METAL_ECO),)
+OWN_CHECKS += eco-model-test eco-unit-tests eco-overrun
+endif
+
+.NOTPARALLEL: eco-tests
+.PHONY: eco-model-test eco-unit-tests eco-sim eco-sim-four-state eco-overrun eco-tests eco-bench

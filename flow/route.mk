@@ -11,6 +11,9 @@ RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 
 .PHONY: route final spef route-report route-clocks route-check
 
+# A metal-only ECO (METAL_ECO) writes its final database, DEF, netlist and GDS into this folder by rules of its
+# own (Makefile, section ECO). The rules after this block serve it as they serve a routed build.
+ifeq ($(METAL_ECO),)
 $(CTS_RESULTS)/5_route.odb: $(CTS_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS) $(CTS_SDC) flow/config.mk
 	$(ORFS_CTS) do-route
 
@@ -21,6 +24,7 @@ $(CTS_RESULTS)/6_final.gds: $(CTS_RESULTS)/6_final.def
 	$(ORFS_CTS) do-gds
 
 route: $(CTS_RESULTS)/5_route.odb
+endif
 
 # HAND-OFF LAYOUT
 $(FINAL)/$(TOP).gds: $(CTS_RESULTS)/6_final.gds flow/gds_pins.py
