@@ -8,6 +8,12 @@ estimate_parasitics -placement
 
 # SETUP AND HOLD AT SS AND FF
 repair_timing_helper
+
+# POWER RECOVERY
+# Cells on paths with more than 5% of the core period of setup slack are sized down, which takes the switched
+# capacitance of the logic that has time to spare.
+set recovery_margin [expr {0.05 * $::env(CORE_PERIOD_NS)}]
+repair_timing -recover_power 100 -setup_margin $recovery_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

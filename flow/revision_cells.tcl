@@ -30,3 +30,14 @@ foreach cell [get_cells u_reg_port.u_revision*.u_tie] {
 if {$placed != 4} {
   error "expected 4 revision tie cells, found $placed"
 }
+
+# HI PIN ACCESS
+# A later revision moves a bit's net to its cell's HI pin, so the router must leave that pin reachable: met1
+# over each HI pin is blocked while the base is routed. The flow's final report removes the blockages, and
+# they are not in the routed DEF.
+set met1 [[ord::get_db_tech] findLayer met1]
+foreach cell [get_cells u_reg_port.u_revision*.u_tie] {
+  set box [[[$block findInst [get_full_name $cell]] findITerm HI] getBBox]
+  odb::dbObstruction_create $block $met1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+utl::report "revision cells: met1 blocked over the 4 HI pins until the final report"
