@@ -433,6 +433,15 @@ eco-lef-check: $(HANDOFF)/$(TOP).lef
 
 handoff-config: eco-lef-check
 
+# HAND-OFF SDC
+# The ECO keeps unbrx's constraints, so its SDC views are unbrx's. The reference pins for the mean clock arrival
+# that they name are registers of both netlists, and the ECO's own timing session would only pick another
+# register within picoseconds of the same mean.
+$(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)_capture.sdc: $(HANDOFF)/%: FORCE
+	$(MAKE) --no-print-directory CONFIG=unbrx build/handoff/$*
+	@mkdir -p $(@D)
+	cmp -s build/handoff/$* $@ || cp build/handoff/$* $@
+
 own-checks signoff-config: synth
 endif
 

@@ -101,7 +101,7 @@ $(HANDOFF)/$(TOP)_ff.lib: HANDOFF_LIBS = $(FAST_LIB) $(MACRO_LIBS)
 $(HANDOFF)/$(TOP)_%.lib: $(CTS_RESULTS)/6_final.odb $(FINAL)/$(TOP)_%.spef flow/abstract.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	STAGE_DB=$< SPEF=$(FINAL)/$(TOP)_$*.spef SDC=constraints/$(GRADE)_func.sdc LIBS="$(HANDOFF_LIBS)" CORNER=$* \
-	  LIBERTY=$@ LEF=$(HANDOFF)/$(TOP).lef OUTPUT_SDC=$(HANDOFF)/$(TOP)_func.sdc TIMING_VIEW=1 \
+	  LIBERTY=$@ LEF=$(HANDOFF)/$(TOP).lef OUTPUT_SDC=$(HANDOFF_FUNC_SDC) TIMING_VIEW=1 \
 	  $(PNR_COMMAND) flow/abstract.tcl > $(HANDOFF)/abstract_$*.log 2>&1 || { tail -20 $(HANDOFF)/abstract_$*.log; exit 1; }
 
 $(HANDOFF)/$(TOP).%: $(FINAL)/$(TOP).%
@@ -112,17 +112,23 @@ $(HANDOFF)/$(TOP)_%.spef: $(FINAL)/$(TOP)_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The func SDC comes with the slow timing model; shift and capture are written in sessions of their own.
-$(HANDOFF)/$(TOP)_func.sdc: $(HANDOFF)/$(TOP)_ss.lib
+# The func SDC comes with the slow timing model; shift and capture are written in sessions of their own. A
+# metal-only ECO takes its base's SDC views instead (Makefile, section ECO), and its func SDC from the timing
+# model's session is kept beside them for comparison.
+HANDOFF_FUNC_SDC := $(HANDOFF)/$(if $(METAL_ECO),written_func.sdc,$(TOP)_func.sdc)
+
+$(HANDOFF_FUNC_SDC): $(HANDOFF)/$(TOP)_ss.lib
 
 $(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_ss.lib
 
+ifeq ($(METAL_ECO),)
 $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)_capture.sdc: $(HANDOFF)/$(TOP)_%.sdc: $(CTS_RESULTS)/6_final.odb \
   $(FINAL)/$(TOP)_ss.spef flow/mode_sdc.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	STAGE_DB=$< SPEF=$(FINAL)/$(TOP)_ss.spef SDC=constraints/$(if $(filter shift,$*),unbrx,$(GRADE))_$*.sdc LIBS="$(SLOW_LIB) $(MACRO_LIBS)" \
 	  OUTPUT_SDC=$@ TIMING_VIEW=1 \
 	  $(PNR_COMMAND) flow/mode_sdc.tcl > $(HANDOFF)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$*.log; exit 1; }
+endif
 
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef \
   _func.sdc _shift.sdc _capture.sdc)
