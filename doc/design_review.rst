@@ -10,7 +10,9 @@ figure left out the lanes (S12), which the workload run now streams. The plan's 
 against the requirements, the plan and the released layout's scripts and figures (C1 to C4), and a reading of
 release 1.2 found one fault in the README (R3.1). The plan's 100 MHz speed grade was reviewed against the
 requirements, the locked limits and the released project (F1 to F3), and a reading of release 1.3 found one gap
-in the run records (R4.1).
+in the run records (R4.1). The plan's spare cells and first metal-only ECO were reviewed against the requirements,
+the plan, the released project and the sign-off command's documentation (E1 to E5), and a reading of release 1.4
+found three more items (R5.1 to R5.3).
 
 Bench runs are named by their plusargs (``test=align`` and so on, see tb/README.rst). Runs of the flow and of
 sign-off are named by their make target or sign-off check.
@@ -282,3 +284,60 @@ sign-off are named by their make target or sign-off check.
      - The release record gives, for each configuration, the worst path of each mode at ss and ff and what limits
        it.
      - runs/release_1_4.rst, section Worst paths per mode
+   * - E1
+     - The ECO's [frozen] table as first written fails every ECO run: every layer under layers must be unchanged,
+       and the ECO rewires met1 to met4 and their vias. A start on the router's database cannot be read by the
+       sign-off session, so the check cannot run.
+     - high
+     - start is unbrx's routed DEF, the file that sign-off reads; layers are met5 and via4, the grid; keep is
+       base_layers, pins, pin_order, outline and clock_tree. The rewired layers are judged by the frozen figures,
+       with cells added, removed, moved and resized held to 0 and the rerouted nets listed by name.
+     - the frozen check of unbrx_eco1 in its sign-off runs, with its figures in the record (runs/eco1_metal_only.rst,
+       runs/release_1_5.rst)
+   * - E2
+     - Decap breaks the floorplan check in every build: decap_3 to decap_12 are core cells with supply pins, so
+       the 2.9 mm2 of row fill that becomes decap reads as cells, over 90% against the 45 to 52% window.
+     - high
+     - The floorplan check counts decap with fill.
+     - floorplan-check-final on each build with decap in the rows, passing; the check seen to fail once with decap
+       counted as cells, 95.2% against the compact window of 53 to 61% (runs/base15_spares_decap.rst)
+   * - E3
+     - The spare flops' tied clock pins read as unclocked registers in the placed check that CI runs, so every
+       landing with spares would fail CI. The floorplan check's chain and scan-enable counts see them too.
+     - high
+     - The own scripts leave spare_* out by name with the reason; the sign-off command needs no entry.
+     - the placed check of all three builds in CI, passing with the spares; the check seen to fail once on a real
+       register with its clock pin cut and once on a spare flop renamed (runs/base15_spares_decap.rst)
+   * - E4
+     - A fixed skew margin of 0.03 ns for every build does not close for the fast grade (0.691 ns in release 1.4),
+       with the same clock structure and fixed clusters that disturb its local trees.
+     - medium
+     - Every build is held to the 0.7 ns target; where a build stays within 0.02 ns of it, the record names the
+       leaves that set it and what was tried.
+     - route-clocks of each build at ss, tt and ff in the release record (runs/release_1_5.rst); unbrx at 0.690 ns
+       named with its leaves in runs/base15_spares_decap.rst
+   * - E5
+     - Naming the spares in [[allow]], [[inserted]] or [[retimed]] fails those checks: tied inputs raise no
+       structure finding, a retimed name must be a register of the RTL, and a flop that feeds nothing is no compare
+       point.
+     - medium
+     - The spares are named in no sign-off table.
+     - structure, equiv and rtl passing on all three builds with the spares in and no entry for them
+       (runs/release_1_5.rst)
+   * - R5.1
+     - The released builds have no spare cells and no revision field, so no metal-only change is possible.
+     - high
+     - Spare clusters in every build and CAPABILITY bits 7:4 from four tie cells; the first metal-only ECO,
+       unbrx_eco1, uses them.
+     - the placed check of each build (spares and revision cells fixed, tie nets unsplit); the sign-off runs of
+       unbrx_eco1 (runs/eco1_metal_only.rst)
+   * - R5.2
+     - The rows are filled with the platform's plain fill cells, a stock setting, with no decap.
+     - medium
+     - Decap_12 down to decap_3 ahead of fill_2 and fill_1, with fill_1 beside every tie cell.
+     - drc, lvs and power in the sign-off runs of all builds with decap in the rows (runs/base15_spares_decap.rst)
+   * - R5.3
+     - unbrx_fast's core_clk skew at ss is 0.691 ns against 0.7 ns, the smallest margin of any released target.
+     - medium
+     - See E4.
+     - route-clocks of unbrx_fast at ss, tt and ff (runs/base15_spares_decap.rst)

@@ -10,18 +10,21 @@ floorplan and clocking in the plan (doc/plan.rst).
 The block comes in two speed grades and two outlines. At 83.3 MHz one netlist is laid out in the release outline,
 configuration unbrx, which the sections below describe, and in the compact outline, configuration unbrx_compact,
 which section Compact outline describes. The 100 MHz grade, configuration unbrx_fast, has its own netlist in the
-release outline (section Speed grade). Release 1.3 is commit ``539e6fa``: its run release_1_3 passed the sign-off
-command's release bars for both outlines, with the release outline's layout unchanged from release 1.2, and built
-both sets of views (runs/release_1_3.rst). Release 1.4 adds the 100 MHz grade with the 83.3 MHz layouts
-unchanged (runs/release_1_4.rst).
+release outline (section Speed grade). Every build carries spare cells for metal-only changes, and the first
+metal-only ECO, configuration unbrx_eco1, is revision 1 of unbrx (section Metal revisions). Release 1.3 is commit
+``539e6fa``: its run release_1_3 passed the sign-off command's release bars for both outlines, with the release
+outline's layout unchanged from release 1.2, and built both sets of views (runs/release_1_3.rst). Release 1.4
+adds the 100 MHz grade with the 83.3 MHz layouts unchanged (runs/release_1_4.rst).
 
-The views below are built by ``make handoff`` from the routed database of the signed-off build. Figures are from
-run signoff12 (``make signoff`` from a clean checkout of commit ``f4dc416``, runs/signoff12_operating_load.rst),
-whose layout is release 1.1's, unless another run is named. Release 1.2 is commit ``e4ef159``: its run
-release_1_2 passed the sign-off command's release bars with the same layout and figures, and built the views
-below, whose sizes and checksums its manifest lists (runs/release_1_2.rst). Release 1.1 is commit ``66e304d``
-(runs/release_1_1.rst), with the same layout and views but for the GDS's date fields, and its power measured with
-the lanes stopped. Release 1.0 is commit ``3c5b9b6`` (runs/release_1_0.rst).
+The views below are built by ``make handoff`` from the routed database of the signed-off build. Release 1.5 lays
+every build out again with the spare cells and decap; its clock, hold and power figures are in the README's targets
+tables (runs signoff15u, signoff15c and signoff15f), and where a figure below differs, those tables hold. Figures
+below are from run signoff12 (``make signoff`` from a clean checkout of commit ``f4dc416``,
+runs/signoff12_operating_load.rst), whose layout is release 1.1's, unless another run is named. Release 1.2 is
+commit ``e4ef159``: its run release_1_2 passed the sign-off command's release bars with the same layout and
+figures, and built the views below, whose sizes and checksums its manifest lists (runs/release_1_2.rst). Release
+1.1 is commit ``66e304d`` (runs/release_1_1.rst), with the same layout and views but for the GDS's date fields, and
+its power measured with the lanes stopped. Release 1.0 is commit ``3c5b9b6`` (runs/release_1_0.rst).
 
 Hand-off views
 --------------
@@ -44,7 +47,7 @@ Hand-off views
        SRAMs' paths rest on their typical-only view and are estimates
    * - routed netlist, with the scan chains
      - unbrx.v
-     - filler, tap and diode cells left out
+     - filler, tap and diode cells left out; decap cells and spare cells in
    * - SPEF
      - unbrx_ss.spef, unbrx_tt.spef, unbrx_ff.spef
      - the kit's max, nominal and min rules
@@ -196,17 +199,51 @@ release_1_4 repeats.
   positions, obstructions and supply pins. Their LEFs differ only in the pins' antenna figures, which follow each
   netlist's routing, so a chip top can swap the grades in place. It takes the netlist, SPEF, Liberty, SDC and GDS
   of one grade as a set.
-- Clocks: core_clk reaches the registers between 2.93 and 3.73 ns at ss, mean 3.47 ns (unbrx: 3.45 ns), with
-  0.69 ns of skew at ss, 0.38 ns at tt and 0.26 ns at ff. The chip top balances the packet processor's clock to
-  that mean; the two grades' means differ by 0.03 ns, which a chip top that swaps them can leave in the port
-  budgets. The lane clocks reach their registers in 1.20 to 1.70 ns at ss.
+- Clocks: in release 1.5 core_clk reaches the registers between 2.98 and 3.71 ns at ss, mean 3.50 ns (unbrx:
+  3.40 ns), with 0.62 ns of skew at ss, 0.36 ns at tt and 0.25 ns at ff. The chip top balances the packet
+  processor's clock to that mean; the two grades' means differ by 0.10 ns, which a chip top that swaps them must
+  take into its balance or its port budgets. The lane clocks reach their registers in 1.17 to 1.70 ns at ss.
 - Constraints: the port budgets are the same ns as at 83.3 MHz, counted from the mean arrival, and the func and
   capture scan ports get half the period, 5.0 ns. The committed SDCs of the grade are constraints/unbrx_fast_*.sdc;
   the written copies in build/fast/handoff resolve the budgets' reference pins on the grade's routed netlist.
-- Hold at the ports: at least +0.090 ns at ff in every mode (reg_addr[0] in shift), above the +0.05 ns that a flat chip top
-  needs.
-- Power at the operating load: 96.06 mW, 56.98 mW in the standard cells (at most 60.0 mW) and 39.08 mW for the
-  SRAMs; IR drop 0.43 mV fed at the 74 straps of each rail.
+- Hold at the ports: at least +0.053 ns at ff in every mode (reg_addr[1] in shift), above the +0.05 ns that a flat
+  chip top needs, with 3 ps to spare.
+- Power at the operating load: 96.35 mW, 57.28 mW in the standard cells (at most 60.0 mW) and 39.07 mW for the
+  SRAMs; IR drop 0.43 mV fed at the 74 straps of each rail (run signoff15f).
+
+Metal revisions
+---------------
+
+Every build carries spare cells and a revision field for later changes in the metal layers alone (UNBRX plan,
+section Spare cells and metal-only changes). CAPABILITY bits 7:4 read the metal revision (interface note, section
+Metal revisions). Revision 0 is the base: unbrx, unbrx_compact and unbrx_fast. Revision 1 is the first metal-only
+ECO, configuration unbrx_eco1, on unbrx's routed database, with both halves of DETECT_OVERRUN saturating at
+65,535. Its views are built by ``make CONFIG=unbrx_eco1 handoff-config`` (or ``make handoff``) under
+build/eco1/handoff, with the same file names and a manifest of their own.
+
+.. list-table:: Views by revision of the release outline at 83.3 MHz
+   :header-rows: 1
+
+   * - view
+     - revision 0 (unbrx)
+     - revision 1 (unbrx_eco1)
+   * - GDS, routed netlist, SPEF at ss, tt and ff, Liberty at ss, tt and ff
+     - build/handoff
+     - build/eco1/handoff
+   * - LEF
+     - build/handoff
+     - the same file; make handoff checks that the checksums are equal
+   * - SDC by mode
+     - build/handoff
+     - build/eco1/handoff, from the same constraints
+
+A chip top that takes revision 1 in place of revision 0 swaps the GDS, the netlist, the SPEF and the Liberty
+only. The base layers, the cells and their places, the pins, the outline, the clock tree and the met5 grid are
+unchanged, which the ECO's frozen check holds, so the chip's base masks, floorplan, grid connections and clock
+balance stay as they are. The ECO's 62 rerouted nets lie on met1 to met4 inside the block.
+
+The routed netlist of every build now lists the decap cells of the rows (about 254,000 in the release outline),
+since they connect to the supplies; filler, tap and diode cells are still left out.
 
 Supplies
 --------

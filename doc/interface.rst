@@ -379,10 +379,10 @@ Addresses are word addresses.
      - 15:0 copies dropped on a busy or repeated slot, 31:16 bad headers
      - 0
 
-Counters wrap at their width unless saturation is stated. The reset value of CAPABILITY carries HYPOTHESES in
-bits 3:0 and the metal revision in bits 7:4, which reads 0 in the base layout. Each metal-only change of the layout
-raises it by one and is listed below. Writes to CONTROL bits 1 and 2 take effect between jobs: a unit that is disabled finishes its current
-block or job and then takes no new one.
+Counters wrap at their width unless saturation is stated. The reset value of CAPABILITY carries HYPOTHESES in bits
+3:0 and the metal revision in bits 7:4, which reads 0 in the base layout. Each metal-only change of the layout
+raises it by one and is listed below. Writes to CONTROL bits 1 and 2 take effect between jobs: a unit that is
+disabled finishes its current block or job and then takes no new one.
 
 Memory access
 -------------

@@ -1091,6 +1091,132 @@ released layout fails 685 endpoints at 10.0 ns, but it was synthesized and repai
 the tree and routing (runs/fast01_timing.rst). The define therefore guards no code at this release, and the
 three grades share the RTL.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Every build carries a base for late logic fixes in the metal layers alone: clusters of spare cells, a revision
+field that metal can set, and decap in the free row sites. A metal-only change then leaves every base layer as
+it is, so the chip keeps its base masks.
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster holds 18 cells and one tie cell, about 160 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - inv_2, nand2_2, nor2_2, nand4_1, sdfrtp_1
+     - 2 each
+   * - buf_2, nand3_1, nor3_1, nor4_1, a21oi_1, o21ai_1, mux2_1, xor2_1
+     - 1 each
+   * - conb_1 (tie cell)
+     - 1
+
+The tie cell's LO pin holds every gate input and the flops' D, SCD, SCE and CLK low, and its HI pin holds the
+flops' RESET_B high, so the flops stay out of reset and never clock. Outputs are open. A cluster's cells are named
+spare_N_KIND_I, its tie cell spare_N_tie and its tie nets spare_N_low and spare_N_high. One tie cell serves the
+cluster's 48 low pins, at most 0.16 pF against the 1.92 pF that conb_1 may drive, and neither the Liberty nor the
+SDC sets a fanout limit.
+
+The clusters stand on a grid of 200 um over the core, so no point of the standard-cell area lies more than 141 um
+(half the grid's diagonal) from one. A second grid on the corners of the first covers the logic band from the
+middle of the last sample-buffer bank of the south row to the middle of the FFT memory, where the register port's
+read logic, the buffer's read multiplexers and the units' control are placed. A point on a macro, its keep-out or
+the soft channel is dropped, and one on a capture region or within 15 um of a blocked area moves to the nearest
+free place. Every cluster keeps 40 um from the early clock's taps and trunk cells, where the local trees crowd.
+A stretch of a capture region that no cluster reaches within 150 um gets a cluster of its own beside the region.
+flow/spares.tcl finds all of this by query from the outline's core, macros, blockages and regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - clusters
+     - spare cells
+     - area (um2)
+     - farthest register from a cluster
+   * - unbrx, unbrx_fast
+     - 108
+     - 2,052
+     - 17,567
+     - 142 um (unbrx); 487 um in unbrx_fast, for three write-mask flops in the strip under the FFT memory
+   * - unbrx_compact
+     - 81
+     - 1,539
+     - 13,175
+     - 296 um; 38 registers lie over 150 um away, 32 of them the context memory's read registers
+
+The clusters are placed and fixed before global placement, as the early clock is, so placement packs the logic
+round them. Their cells and tie nets are marked dont_touch, so repair, the tree builder and the routed stage's
+repair never size, buffer, move or remove them. They are on no scan chain, because the scan swap and stitch take
+only the synthesized registers, and on no clock tree, since their clock pins are tied. The sign-off
+configurations name them nowhere: a tied input raises no structure finding, and a flop that feeds nothing is no
+compare point. The project's own scripts leave them out by name, each for its reason:
+
+- the placed check, because the tied clock pins read as unclocked registers; it checks instead that every spare
+  and revision cell is fixed and that every spare input is still on its own cluster's tie net;
+- the floorplan check's chain and scan-enable counts, because the spare flops are scan flops on no chain;
+- the netlist that equivalence compares, from which spares that feed nothing are removed, so that the spares
+  that an ECO wires in stay.
+
+Revision field
+~~~~~~~~~~~~~~
+
+CAPABILITY bits 7:4 (METAL_REVISION) come from four conb_1 cells, u_reg_port.u_revision0 to 3, behind
+rtl/revision_bit.sv. Each bit's net is on the cell's LO pin in the base, so the base reads 0. Synthesis keeps the
+cells by name. The layout holds them and their nets before the flow's tie repair, which would put a new tie
+beside each load, and fixes each at the free site nearest the read logic that it drives once global placement has
+placed that logic. A new revision moves a bit's net to the HI pin of the same cell.
+
+Decap
+~~~~~
+
+The fill step places decap_12, decap_8, decap_6, decap_4 and decap_3 in the free row sites ahead of fill_2 and
+fill_1. A conb_1 beside some cells breaks the kit's npc.2 rule, so every free site next to a tie cell takes a
+fill_1 first, and the decap goes round it. The release outline takes about 255,000 decap cells (3.04 mm2) and
+28,100 plain fill cells, and the compact outline about 171,000 (2.01 mm2) and 26,600. Decap has supply pins only
+and is not a spacer in the kit's LEF, so the floorplan check counts it with fill, not with the cells.
+
+Metal-only ECO procedure
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change is its own configuration. The frozen design's RTL and scripts stay as they are, so ``make``
+rebuilds the base's routed database. The RTL, model and bench changes are patches in eco/NAME, which ``make
+eco-src`` applies to a copy (build/eco1/src for unbrx_eco1); that copy is synthesized with the base's settings as
+the reference for equivalence, and its bench, unit benches and model tests are the ECO's tests. The ECO script
+then runs on a copy of the base's routed database in four sessions:
+
+#. An access probe lists the spare outputs and revision HI pins that the router cannot reach past the base's
+   wires. Such spares are not used.
+#. The edit finds the logic to change by query, not by name: for unbrx_eco1, the two counters' registers by
+   their RTL names, and each counter's increment net as the net nearest the registers that lies in the next-state
+   cone of all sixteen, carries none of their outputs and reaches no other register, macro or port. Its active
+   value is confirmed by case analysis on the counter's next state. The nearest free clusters are then taken, a
+   spare being free while every input is still on its cluster's tie net. Each pin moves with its dont_touch
+   mark lifted and set again, and only the nets whose pins changed lose their wires. The script stops if any cell
+   was added, removed, moved or resized.
+#. The touched nets are routed on met1 to met4 in a session read from DEF, in which every other net is held as
+   special wiring. Routed in place, the router moved the wires of one to five other nets in trials.
+#. The new wires are written back into the patched database, and every touched net is compared with the router's
+   result and every other net with the base's DEF. The flow's final report, GDS merge and extraction follow.
+
+The sign-off configuration includes the base's limits and adds a [frozen] table: start is the base's routed DEF,
+keep is base_layers, pins, pin_order, outline and clock_tree, and layers is met5 and via4, the grid. met1 to met4
+are left out of that list because the ECO rewires them; the frozen figures judge them instead, with cells added,
+removed, moved and resized held to 0 and the number of rerouted nets to the ECO's own, whose names its record
+lists. The next ECO takes the clusters that are still free; a cluster that gave up inputs keeps its other cells
+on the tie net.
+
+unbrx_eco1 gates each counter's increment with an all-ones detect. Each half of a counter, eight neighbouring
+registers, takes one cluster: two nand4 on four outputs each, a nor2 that flags the half full, and a buf_2 to drive
+the wire to the gate. The first version, a nor4 driving that wire, reached 3.8 ns of slew at ss against the SDC's
+0.75 ns, so the seven cells a counter first planned became eleven. Two nand2 and an inverter of a cluster beside
+the increment net join the halves and gate the increment. The two counters take 22 spares from five clusters and
+reroute 62 nets.
+
 Clock structure
 ---------------
 
