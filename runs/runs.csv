@@ -73,3 +73,13 @@ ci14,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh cl
 release_1_4u,rtl,signoff,0.617,0.000,0.091,n/a,0,710613,54447,make signoff --release and make handoff from a clean checkout of d087f38 (configuration unbrx): SIGNOFF PASS with the release bars (30 passed; lock record and goals pass); every own script passes; routed DEF byte for byte release 1.3's; views equal to release 1.3's but the GDS date fields
 release_1_4c,rtl,signoff,0.196,0.000,0.071,n/a,0,707880,54209,the same run (configuration unbrx_compact): SIGNOFF PASS with the release bars (30 passed); every own script passes; routed DEF byte for byte release 1.3's
 release_1_4f,fast,signoff,0.558,0.000,0.090,n/a,0,718007,57577,the same run (configuration unbrx_fast): SIGNOFF PASS with the release bars (30 passed; record within 2% of signoff14f); every own script passes at 10.0 ns; cell_power_mw 56.984 (60.0); routed DEF equal to signoff14f
+signoff15a_u,rtl,signoff,0.496,0.000,0.079,n/a,0,732494,56346,first build of the release 1.5 base (spares; revision cells; decap) in a clean checkout of 8f9be3b (configuration unbrx): SIGNOFF PASS (29 passed); every own script passes; cell_power_mw 49.136 is 0.86 mW under 50.0 where the release asks 1.0; core_clk skew 0.690 at ss
+signoff15a_c,rtl,signoff,1.135,0.000,0.060,n/a,0,724584,55923,the same (configuration unbrx_compact): SIGNOFF PASS (29 passed); every own script passes; cell_power_mw 48.442
+signoff15a_f,fast,signoff,0.186,0.000,0.081,n/a,0,734127,58716,the same (configuration unbrx_fast): SIGNOFF PASS (29 passed); every own script passes; cell_power_mw 57.621
+pw,rtl,signoff,n/a,n/a,n/a,n/a,n/a,725877,56359,trial: power recovery after the tree at 5% of the period of setup slack (unbrx); signoff run --only power: cell_power_mw 48.748 against 49.136; routed flow setup +0.269 ns at ss
+eco1_dev,rtl,eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,metal-only ECO trials on early bases: routed in place the router moved 1 to 5 other nets; a nor4 driving the gate wire reached 3.8 ns of slew at ss; revision bit HI pins unreachable on two bases; fixed by routing in a session that holds every other net; a buffered nor2 per half; met1 blocked over the HI pins in the base
+signoff15u,rtl,signoff,0.667,0.000,0.074,n/a,0,723769,56272,release 1.5 base in a clean checkout of 8a28226 (configuration unbrx): SIGNOFF PASS (29 passed); every own script passes; cell_power_mw 48.328 (50.0); core_clk skew 0.540 at ss; runs/signoff.csv recorded from this run
+signoff15c,rtl,signoff,0.841,0.000,0.070,n/a,0,717024,56798,the same (configuration unbrx_compact): SIGNOFF PASS (29 passed); every own script passes; cell_power_mw 48.163; core_clk skew 0.560 at ss
+signoff15f,fast,signoff,0.260,0.000,0.053,n/a,0,728634,58504,the same (configuration unbrx_fast): 28 passed; the routing check ended at the machine's memory limit (exit -9 with four runs side by side) and passed alone (--only routing); every own script passes at 10.0 ns; cell_power_mw 57.275 (60.0)
+ci15,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of 8a28226: 29 of 29 checks passed in 1195 s with four sign-off runs beside it (the ECO's model tests; unit benches; four-state bench and sign-off bench added)
+signoff15e,eco,signoff,0.662,0.000,0.074,n/a,0,723769,56272,metal-only ECO unbrx_eco1 in a clean checkout of 8a28226 (unbrx's base built first): SIGNOFF PASS (30 passed; frozen 7 of 7: cells added removed moved resized 0; nets rerouted 62); every own script passes (14 with the ECO's model tests; unit benches and 344-block overrun run); cell_power_mw 48.331

@@ -6,16 +6,56 @@ two antennas at 26.2144 MS/s on their own recovered clocks. The block aligns the
 an NCO and integrator engine over drift hypotheses, demodulates the 10 ms DBPSK symbols against an averaged
 reference, adds a frame's three copies and sends frames east on a 32-bit valid/ready stream. A request/acknowledge
 register port configures it and gives test access to all nine SRAM macros. It is one flat sky130hd block at
-83.3 MHz with about 37,000 cells, with a 100 MHz speed grade in the same outline.
+83.3 MHz with about 37,000 cells, with a 100 MHz speed grade in the same outline. Every build carries spare cells
+and a metal revision field, so that a late logic fix can be made in the metal layers alone; the first such ECO
+is configuration unbrx_eco1.
 
 ![Routed layout, sign-off build](runs/unbrx_route_small.png)
 
-The routed layout of the release outline, unbrx, in the release 1.4 build (run release_1_4, commit `d087f38`), which is
-release 1.1's to 1.3's layout: three sample-buffer banks (SB0 to SB2) and the FFT memory in the south row, three
-banks (SB3 to SB5) and the context memory in the north row, the soft-bit memory at the east end under the context
-memory, lanes on the west edge and the frame and register ports on the east edge. Supply straps are left out of
-the picture. The compact outline, unbrx_compact, is runs/unbrx_compact_route.png, and the 100 MHz grade,
-unbrx_fast, which has the same floorplan, is runs/unbrx_fast_route.png.
+The routed layout of the release outline, unbrx, in the release 1.5 build (run signoff15u, commit `8a28226`):
+three sample-buffer banks (SB0 to SB2) and the FFT memory in the south row, three banks (SB3 to SB5) and the
+context memory in the north row, the soft-bit memory at the east end under the context memory, lanes on the west
+edge and the frame and register ports on the east edge. The blue squares are the 108 clusters of spare cells.
+Supply straps are left out of the picture. The compact outline, unbrx_compact, is runs/unbrx_compact_route.png,
+and the 100 MHz grade, unbrx_fast, which has the same floorplan, is runs/unbrx_fast_route.png.
+
+## Release 1.5
+
+Release 1.5 puts the base for metal-only changes into all three builds and makes the first metal-only ECO on unbrx
+as its own configuration, unbrx_eco1 (doc/plan.rst, section Spare cells and metal-only changes). It is not
+released yet: the four configurations were built and signed off from clean checkouts of commit `8a28226` in the
+record runs signoff15u, signoff15c, signoff15f and signoff15e, but the release run (`make signoff
+SIGNOFF_ARGS=--release` and `make handoff` from one clean checkout of the release commit) has not been made.
+
+| configuration | record run | verdict |
+|---|---|---|
+| unbrx | signoff15u | SIGNOFF PASS, 29 passed; every own script passed |
+| unbrx_compact | signoff15c | SIGNOFF PASS, 29 passed; every own script passed |
+| unbrx_fast | signoff15f | 28 passed; the routing check was ended by the machine's memory limit (exit -9 with four sign-off runs side by side) and passed in a run of its own (`--only routing`); every own script passed |
+| unbrx_eco1 | signoff15e | SIGNOFF PASS, 30 passed, the frozen check among them (cells added, removed, moved and resized 0; 62 nets rerouted); every own script passed |
+
+What changed:
+
+- CAPABILITY bits 7:4 (METAL_REVISION) come from four kit tie cells behind rtl/revision_bit.sv, held through
+  synthesis and the flow's tie repair and fixed beside the read logic they drive; the base reads 0, so the locked
+  bench holds (review R5.1, runs/rtl_freeze.rst).
+- Every build carries spare clusters of 18 cells and a tie cell on a 200 um grid, denser over the register port
+  and the units' control: 108 clusters (2,052 cells, 17,567 um2) in the release outline and 81 in the compact one.
+  They are fixed before global placement, held from every repair, on no scan chain or clock tree, and named in no
+  sign-off table; the placed check, the floorplan check and the equivalence netlist leave them out by name
+  (E3, E5).
+- Free row sites take decap_12 down to decap_3 ahead of plain fill, with a fill_1 beside every tie cell: about
+  255,000 decap cells (3.04 mm2) in the release outline. The floorplan check counts decap with fill (R5.2, E2).
+- The tree's repair sizes down cells on paths with more than 5% of the period of setup slack. With the spares in,
+  the release outline's cells had taken 49.14 mW, 0.86 mW under their goal; they now take 48.33 mW
+  (runs/base15_spares_decap.rst).
+- unbrx_eco1 saturates both halves of DETECT_OVERRUN at 65,535 and reads METAL_REVISION 1, from 22 spares of five
+  clusters, with no cell added, removed, moved or resized and 62 nets rerouted on met1 to met4 (runs/eco1_metal_only.rst).
+  Its RTL, model and bench changes are patches in eco/unbrx_eco1; its LEF and SDC views are unbrx's, so a chip
+  top swaps the GDS, netlist, SPEF and Liberty only (doc/integration.rst, section Metal revisions).
+- The review's findings E1 to E5 and the reading's R5.1 to R5.3 are in doc/design_review.rst.
+
+Open: the release run; the items under "What is closed and what is open".
 
 ## Release 1.4
 
@@ -128,42 +168,44 @@ It stays buildable from its commit.
 
 ## Targets and results
 
-Figures come from run signoff12: `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit `f4dc416`
-(runs/signoff12_operating_load.rst), which gave SIGNOFF PASS, at HYPOTHESES = 1. Its layout is release 1.1's. Timing
-is from extracted parasitics with 5% OCV and the specification's uncertainty: max RC at ss_100C_1v60, min RC at
-ff_n40C_1v95, nominal at tt_025C_1v80. SRAM timing and power rest on the kit's typical-only Liberty, with a 10%
-derate on its cells, and are estimates. The own scripts named in the last column ran in the same build.
+Figures come from run signoff15u: `make CONFIG=unbrx signoff-config SIGNOFF_ARGS=--record` in a clean checkout
+of commit `8a28226` (runs/base15_spares_decap.rst), which gave SIGNOFF PASS, at HYPOTHESES = 1, with the spare
+cells, revision cells and decap in the layout. Timing is from extracted parasitics with 5% OCV and the
+specification's uncertainty: max RC at ss_100C_1v60, min RC at ff_n40C_1v95, nominal at tt_025C_1v80. SRAM timing
+and power rest on the kit's typical-only Liberty, with a 10% derate on its cells, and are estimates. The own
+scripts named in the last column ran in the same build.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| cells (synthesized) | about 37,000, at most 74,000 | 40,680 (sign-off count 40,666 without buffers and ties) | synthesis, sign-off size |
-| cells (placed, without fill and taps) | | 54,447, with 127 hold buffers | sign-off placement |
+| cells (synthesized) | about 37,000, at most 74,000 | 40,730 (sign-off count 40,721 without buffers and ties) | synthesis, sign-off size |
+| cells (placed, without fill, decap and taps) | | 56,272, with the 2,052 spare cells | sign-off placement |
 | macro area | at least 2,467,000 um2 | 2,467,020 um2 | sign-off goals |
 | die and aspect ratio | 1.6:1; die 6,660,000 to 6,670,000 um2 | 3,258.40 x 2,046.40 um (6,667,990 um2), 1.59:1, fixed at RTL freeze | sign-off placement and goals |
-| utilization | 46% at the start | 46% at freeze with taps, by which the outline was fixed (doc/plan.rst, section Floorplan); 49.5% routed | floorplan, sign-off placement |
-| setup slack, every mode | at least 0 | +0.617 ns worst (func and capture, ss) | sign-off slack |
-| hold slack at ss and ff, every mode | at least 0 | +0.091 ns worst (shift, ff, reg_wdata[3]); +0.097 ns in func | sign-off slack |
-| port hold slack at ff, every mode | at least +0.05 ns (flat chip top) | +0.091 ns (shift, reg_wdata[3]); func and capture above +0.097 ns | sign-off slack reports |
-| core_clk insertion at ss | at most 3.8 ns | 3.69 ns (2.08 tt, 1.42 ff) | route-clocks |
-| core_clk skew at ss | at most 0.7 ns | 0.65 ns (0.36 tt, 0.24 ff) | route-clocks |
-| lane clock insertion at ss | at most 3.0 ns | 1.27 to 1.75 ns (0.70 to 0.96 tt) | route-clocks |
-| lane clock skew at ss | at most 0.5 ns | 0.13 to 0.20 ns | route-clocks |
-| clock pin slew at tt | at most 150 ps | 135.4 ps | sign-off clocks |
-| Gray buses, source to first synchronizer | at most 6.0 ns per corner | 0.97 ns ss, 0.48 ns tt, 0.31 ns ff | gray-check |
-| Gray bus bit spread | at most 1.5 ns per corner | 0.22 ns ss, 0.10 ns tt, 0.07 ns ff | gray-check |
-| marker to aligned sample | at most 3 lane + 5 core cycles (174.5 ns) | 107.6 ns worst over 64 seeds (seed 37) | marker-latency |
+| utilization | 46% at the start | 46% at freeze with taps, by which the outline was fixed (doc/plan.rst, section Floorplan); 49.7% routed | floorplan, sign-off placement |
+| setup slack, every mode | at least 0 | +0.667 ns worst (func and capture, ss) | sign-off slack |
+| hold slack at ss and ff, every mode | at least 0 | +0.074 ns worst (shift, ff, reg_req); +0.107 ns in func and capture | sign-off slack |
+| port hold slack at ff, every mode | at least +0.05 ns (flat chip top) | +0.074 ns (shift, reg_req); func and capture above +0.107 ns | sign-off slack reports |
+| core_clk insertion at ss | at most 3.8 ns | 3.60 ns (2.02 tt, 1.38 ff) | route-clocks |
+| core_clk skew at ss | at most 0.7 ns | 0.54 ns (0.32 tt, 0.23 ff) | route-clocks |
+| lane clock insertion at ss | at most 3.0 ns | 1.25 to 1.88 ns | route-clocks |
+| lane clock skew at ss | at most 0.5 ns | 0.12 to 0.25 ns | route-clocks |
+| clock pin slew at tt | at most 150 ps | 127.6 ps | sign-off clocks |
+| Gray buses, source to first synchronizer | at most 6.0 ns per corner | 0.99 ns ss, 0.48 ns tt, 0.30 ns ff | gray-check |
+| Gray bus bit spread | at most 1.5 ns per corner | 0.24 ns ss, 0.12 ns tt, 0.08 ns ff | gray-check |
+| marker to aligned sample | at most 3 lane + 5 core cycles (174.4 ns) | 107.6 ns worst over 64 seeds (seed 37) | marker-latency |
 | aligned samples bit-exact | within 50,000 cycles | 2,513 cycles worst over 80 runs (64 seeds and 8 directed cases, two seeds each; first at seed 1) | align-seeds |
 | symbol at full load | at most 833,000 cycles | 615,120 cycles, lanes streaming | bench `test=workload` |
 | tracked bursts per symbol | at least 64 | 64 | bench `test=workload` |
 | new detections per symbol | at least 32 x P = 32 | 32 | bench `test=workload` |
 | hypotheses per read | 1 to 4 | 1 | bench `test=workload` |
-| standard-cell power over the full-load symbol, lanes streaming | at most 50.0 mW | 48.8 mW (75.7 mW on release 1.0's layout; 38.7 mW with the lanes stopped in release 1.1) | sign-off power, goals |
-| SRAM power over the full-load symbol, lanes streaming | at most 72.0 mW | 38.6 mW: 2.6 mW from the views, 36.0 mW added by the configuration (71.5 mW on release 1.0's layout) | sign-off power, goals |
+| standard-cell power over the full-load symbol, lanes streaming | at most 50.0 mW, with at least 1.0 mW to spare | 48.33 mW (48.83 mW in release 1.4; 75.7 mW on release 1.0's layout) | sign-off power, goals |
+| SRAM power over the full-load symbol, lanes streaming | at most 72.0 mW | 38.59 mW: 2.59 mW from the views, 36.0 mW added by the configuration | sign-off power, goals |
 | static IR drop, per rail | at most 3% | 0.023% (0.42 mV), fed at the 74 met5 pin shapes of each rail | sign-off ir |
-| signal layers | met1 to met4 | met1 to met4, 3.43 m of wire | sign-off routing |
-| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
+| signal layers | met1 to met4 | met1 to met4, 3.45 m of wire | sign-off routing |
+| DRC, LVS, antennas | clean | clean, with decap in the rows | sign-off drc, lvs, antenna |
 | RTL line and branch coverage | at least 90% | 98.5% and 95.9% | sign-off coverage |
 | mutants caught | 85% of all, 70% in control | 96.7% (29 of 30), 90% (18 of 20) | sign-off mutants |
+| spare cells | clusters within about 150 um of every register | 108 clusters, 2,052 cells; farthest register 142 um | flow/spares.tcl, runs/base15_spares_decap.rst |
 
 The power over the symbol at full load, at tt, by part. Release 1.2 measures it with the four lanes streaming
 (615,155 core cycles of the workload run); releases 1.0 and 1.1 measured it with the lanes stopped (614,168
@@ -189,8 +231,8 @@ runs/power holds the reports of flow/power_report.py by unit, register group and
 
 ### unbrx_compact
 
-Figures of the compact outline come from run signoff13c: `make signoff CONFIGS=unbrx_compact
-SIGNOFF_ARGS=--record` in a clean checkout of commit `1c34747` (runs/signoff13_compact.rst), which gave SIGNOFF
+Figures of the compact outline come from run signoff15c: `make CONFIG=unbrx_compact signoff-config
+SIGNOFF_ARGS=--record` in a clean checkout of commit `8a28226` (runs/base15_spares_decap.rst), which gave SIGNOFF
 PASS, with the same netlist, bench, corners and derates as above. Figures of the RTL and the bench (cells
 synthesized, symbol cycles, bursts, coverage, mutants, marker latency, align seeds) are the same as unbrx's and
 were measured again in that run.
@@ -198,65 +240,92 @@ were measured again in that run.
 | target | limit | measured | source |
 |---|---|---|---|
 | die area and aspect ratio | at most 5,668,000 um2, 1.6:1 | 2,993.20 x 1,872.32 um (5,604,228 um2, 16.0% below the release outline), 1.60:1 | sign-off placement and goals |
-| utilization | stated for this outline | 54.2% at the floorplan, forced by the area cap (doc/plan.rst, section Compact outline); 57.9% placed, 58.6% routed, within the check's 53 to 61% | floorplan, floorplan-check-final |
-| cells (synthesized; placed, without fill and taps) | about 37,000, at most 74,000 | 40,680; 54,209 placed, with 105 hold buffers | synthesis, sign-off placement |
-| setup slack, every mode | at least 0 | +0.196 ns worst (func and capture, ss) | sign-off slack |
-| hold slack at ss and ff, every mode | at least 0 | +0.071 ns worst (shift, ff, reg_wdata[26]); +0.113 ns in func and capture | sign-off slack |
-| port hold slack at ff, every mode | at least +0.05 ns (flat chip top) | +0.071 ns (shift, reg_wdata[26]); func and capture at least +0.113 ns | sign-off slack reports |
-| core_clk insertion at ss | at most 3.8 ns | 3.52 ns (1.97 tt, 1.35 ff); 3.62 ns expected from the early clock | route-clocks |
-| core_clk skew at ss | at most 0.7 ns | 0.64 ns (0.37 tt, 0.26 ff) | route-clocks |
-| lane clock insertion and skew at ss | at most 3.0 and 0.5 ns | 1.24 to 1.56 ns (0.67 to 0.84 tt), skew 0.15 to 0.18 ns | route-clocks |
-| clock pin slew at tt | at most 150 ps | 132.6 ps | sign-off clocks |
-| Gray buses, delay and bit spread | at most 6.0 and 1.5 ns per corner | 0.96, 0.47 and 0.30 ns at ss, tt and ff; spread 0.18, 0.09 and 0.06 ns | gray-check |
-| marker to aligned sample; aligned samples | 174.5 ns; 50,000 cycles | 107.6 ns worst over 64 seeds; 2,513 cycles worst over 80 runs | marker-latency, align-seeds |
+| utilization | stated for this outline | 54.2% at the floorplan, forced by the area cap (doc/plan.rst, section Compact outline); 58.8% routed, within the check's 53 to 61% | floorplan, floorplan-check-final |
+| cells (synthesized; placed, without fill, decap and taps) | about 37,000, at most 74,000 | 40,730; 56,798 placed, with the 1,539 spare cells | synthesis, sign-off placement |
+| setup slack, every mode | at least 0 | +0.841 ns worst (func and capture, ss) | sign-off slack |
+| hold slack at ss and ff, every mode | at least 0 | +0.070 ns worst (shift, ff, reg_wdata[4]); +0.107 ns in func and capture | sign-off slack |
+| port hold slack at ff, every mode | at least +0.05 ns (flat chip top) | +0.070 ns (shift, reg_wdata[4]); func and capture at least +0.107 ns | sign-off slack reports |
+| core_clk insertion at ss | at most 3.8 ns | 3.50 ns (1.96 tt, 1.34 ff) | route-clocks |
+| core_clk skew at ss | at most 0.7 ns | 0.56 ns (0.32 tt, 0.22 ff) | route-clocks |
+| lane clock insertion and skew at ss | at most 3.0 and 0.5 ns | 1.24 to 1.61 ns, skew 0.12 to 0.16 ns | route-clocks |
+| clock pin slew at tt | at most 150 ps | 134.8 ps | sign-off clocks |
+| Gray buses, delay and bit spread | at most 6.0 and 1.5 ns per corner | 0.98, 0.50 and 0.32 ns at ss, tt and ff; spread 0.25, 0.13 and 0.08 ns | gray-check |
+| marker to aligned sample; aligned samples | 174.4 ns; 50,000 cycles | 107.6 ns worst over 64 seeds; 2,513 cycles worst over 80 runs | marker-latency, align-seeds |
 | symbol at full load, bursts, detections, hypotheses | as unbrx | 615,120 cycles, 64 tracked bursts, 32 new detections, 1 hypothesis a read | bench `test=workload` |
-| standard-cell power over the full-load symbol, lanes streaming | at most 50.0 mW | 48.76 mW (unbrx 48.84 mW) | sign-off power, goals |
+| standard-cell power over the full-load symbol, lanes streaming | at most 50.0 mW, with at least 1.0 mW to spare | 48.16 mW (unbrx 48.33 mW) | sign-off power, goals |
 | SRAM power over the full-load symbol, lanes streaming | at most 72.0 mW | 38.59 mW: 2.59 mW from the views, 36.0 mW added by the configuration | sign-off power, goals |
 | static IR drop, per rail | at most 3% | 0.022% (0.40 mV), fed at the 68 met5 pin shapes of each rail | sign-off ir |
-| signal layers | met1 to met4 | met1 to met4, 3.39 m of wire | sign-off routing |
-| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
+| signal layers | met1 to met4 | met1 to met4, 3.37 m of wire | sign-off routing |
+| DRC, LVS, antennas | clean | clean, with decap in the rows | sign-off drc, lvs, antenna |
 | RTL line and branch coverage; mutants caught | 90%; 85% of all and 70% in control | 98.5% and 95.9%; 96.7% and 90%, survivors 0, 90 and 97 as in unbrx | sign-off coverage, mutants |
 | scan shift, four-state bench, equivalence of the routed netlist, group gates, SRAM accesses | pass | pass, 12 chains restitched on the compact placement | own scripts |
+| spare cells | clusters within about 150 um of every register | 81 clusters, 1,539 cells; 38 registers lie farther, up to 296 um (runs/base15_spares_decap.rst) | flow/spares.tcl |
 
-The compact outline's power by unit is in runs/power/power13c_compact.txt: 17.49 mW in flops, 8.38 mW in clock
-gates, 12.22 mW in clock buffers and 10.67 mW in logic, against 17.50, 8.16, 12.25 and 10.92 mW on the release
-outline. The shorter wires save 0.25 mW of logic, and the 56 more clock-gate copies of the denser placement take
-0.22 mW of it back.
+The compact outline's power by unit is in runs/power/power15c_compact.txt: 17.39 mW in flops, 7.94 mW in clock
+gates, 11.99 mW in clock buffers and 10.85 mW in logic, against 17.52, 8.22, 11.89 and 10.70 mW on the release
+outline (runs/power/power15u_unbrx.txt).
 
 ### unbrx_fast
 
-Figures of the 100 MHz grade come from run signoff14f: `make CONFIG=unbrx_fast signoff-config
-SIGNOFF_ARGS=--record` in a clean checkout of commit `cbe3138` (runs/fast02_route_signoff.rst), which gave SIGNOFF
-PASS, with its own netlist synthesized at 10.0 ns and the same outline, bench, corners and derates as unbrx. The
-bench and every own script ran at 10.0 ns.
+Figures of the 100 MHz grade come from run signoff15f: `make CONFIG=unbrx_fast signoff-config
+SIGNOFF_ARGS=--record` in a clean checkout of commit `8a28226` (runs/base15_spares_decap.rst), with its own netlist
+synthesized at 10.0 ns and the same outline, bench, corners and derates as unbrx. Its routing check was ended by
+the machine's memory limit with four sign-off runs side by side, and passed in a run of its own on the same
+build; every other check passed. The bench and every own script ran at 10.0 ns.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core_clk period | 10.0 ns | 10.0 ns in every mode's SDC; synthesis targets 10.00 ns | sign-off sdc, synth-period |
-| die and utilization | the release outline, 6,660,000 to 6,670,000 um2 | 3,258.40 x 2,046.40 um (6,667,990 um2); 48.9% placed, 49.6% routed | sign-off placement and goals, floorplan-check-final |
-| cells (synthesized; placed, without fill and taps) | about 37,000, at most 74,000 | 42,348 (sign-off count 42,339); 57,577 placed, with 155 hold buffers | synthesis, sign-off placement |
-| setup slack, every mode | at least 0 | +0.558 ns worst (func and capture, ss) | sign-off slack |
-| hold slack at ss and ff, every mode | at least 0 | +0.090 ns worst (shift, ff, reg_addr[0]); +0.117 ns in func and capture | sign-off slack |
-| port hold slack at ff, every mode | at least +0.05 ns (flat chip top) | +0.090 ns (shift, reg_addr[0]); func and capture at least +0.117 ns | sign-off slack reports |
-| core_clk insertion at ss | at most 3.8 ns | 3.73 ns (2.07 tt, 1.41 ff) | route-clocks |
-| core_clk skew at ss | at most 0.7 ns | 0.69 ns (0.38 tt, 0.26 ff) | route-clocks |
-| lane clock insertion and skew at ss | at most 3.0 and 0.5 ns | 1.20 to 1.70 ns (0.65 to 0.93 tt), skew 0.13 to 0.18 ns | route-clocks |
-| clock pin slew at tt | at most 150 ps | 134.3 ps | sign-off clocks |
-| Gray buses, delay and bit spread | at most 6.0 and 1.5 ns per corner | 1.27, 0.65 and 0.41 ns at ss, tt and ff; spread 0.51, 0.26 and 0.16 ns | gray-check |
+| die and utilization | the release outline, 6,660,000 to 6,670,000 um2 | 3,258.40 x 2,046.40 um (6,667,990 um2); 49.8% routed | sign-off placement and goals, floorplan-check-final |
+| cells (synthesized; placed, without fill, decap and taps) | about 37,000, at most 74,000 | 42,614 (sign-off count 42,605); 58,504 placed, with the 2,052 spare cells | synthesis, sign-off placement |
+| setup slack, every mode | at least 0 | +0.260 ns worst (func and capture, ss) | sign-off slack |
+| hold slack at ss and ff, every mode | at least 0 | +0.053 ns worst (shift, ff, reg_addr[1]); +0.094 ns in func and capture | sign-off slack |
+| port hold slack at ff, every mode | at least +0.05 ns (flat chip top) | +0.053 ns (shift, reg_addr[1]); func and capture at least +0.094 ns | sign-off slack reports |
+| core_clk insertion at ss | at most 3.8 ns | 3.71 ns (2.07 tt, 1.41 ff) | route-clocks |
+| core_clk skew at ss | at most 0.7 ns | 0.62 ns (0.36 tt, 0.25 ff) | route-clocks |
+| lane clock insertion and skew at ss | at most 3.0 and 0.5 ns | 1.17 to 1.70 ns, skew 0.12 to 0.17 ns | route-clocks |
+| clock pin slew at tt | at most 150 ps | 131.0 ps | sign-off clocks |
+| Gray buses, delay and bit spread | at most 6.0 and 1.5 ns per corner | 0.96, 0.48 and 0.31 ns at ss, tt and ff; spread 0.23, 0.10 and 0.06 ns | gray-check |
 | marker to aligned sample | at most 3 lane + 5 core cycles (164.4 ns) | 89.9 ns worst over 64 seeds (seed 11) | marker-latency |
 | aligned samples bit-exact | within 50,000 cycles | 2,996 cycles worst over 80 runs (first at seed 1) | align-seeds |
 | symbol at full load, bursts, detections, hypotheses | at most 833,000 cycles; 64; 32; 1 to 4 | 615,296 cycles, 64 tracked bursts, 32 new detections, 1 hypothesis a read | bench `test=workload` |
-| standard-cell power over the full-load symbol, lanes streaming | at most 60.0 mW | 56.98 mW (unbrx 48.84 mW at 83.3 MHz) | sign-off power, goals |
-| SRAM power over the full-load symbol, lanes streaming | at most 72.0 mW | 39.08 mW: 3.08 mW from the views, 36.0 mW added by the configuration | sign-off power, goals |
+| standard-cell power over the full-load symbol, lanes streaming | at most 60.0 mW, with at least 1.0 mW to spare | 57.28 mW (56.98 mW in release 1.4) | sign-off power, goals |
+| SRAM power over the full-load symbol, lanes streaming | at most 72.0 mW | 39.07 mW: 3.07 mW from the views, 36.0 mW added by the configuration | sign-off power, goals |
 | static IR drop, per rail | at most 3% | 0.024% (0.43 mV), fed at the 74 met5 pin shapes of each rail | sign-off ir |
-| signal layers | met1 to met4 | met1 to met4, 3.41 m of wire | sign-off routing |
-| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
+| signal layers | met1 to met4 | met1 to met4, 3.52 m of wire | sign-off routing |
+| DRC, LVS, antennas | clean | clean, with decap in the rows | sign-off drc, lvs, antenna |
 | RTL line and branch coverage; mutants caught | 90%; 85% of all and 70% in control | 98.5% and 95.9%; 96.7% and 90%, survivors 0, 90 and 97 as at 83.3 MHz | sign-off coverage, mutants |
 | scan shift, four-state bench, equivalence of the routed netlist, unit and group gates, SRAM accesses | pass | pass at 10.0 ns | own scripts |
+| spare cells | clusters within about 150 um of every register | 108 clusters, 2,052 cells; 3 registers lie farther, up to 487 um (runs/base15_spares_decap.rst) | flow/spares.tcl |
 
-The grade's power by unit is in runs/power/power14f_fast.txt: 20.14 mW in flops, 9.50 mW in clock gates, 14.16 mW
-in clock buffers and 13.18 mW in logic, against 17.50, 8.16, 12.25 and 10.92 mW at 83.3 MHz. At 1.2 times the
-clock the cells draw 1.17 times the power, 0.570 nJ a core cycle against 0.586 nJ.
+The grade's power by unit is in runs/power/power15f_fast.txt: 20.23 mW in flops, 9.68 mW in clock gates, 14.33 mW
+in clock buffers and 13.04 mW in logic, against 17.52, 8.22, 11.89 and 10.70 mW at 83.3 MHz.
+
+### unbrx_eco1
+
+Figures of the metal-only ECO come from run signoff15e: `make CONFIG=unbrx_eco1 signoff-config
+SIGNOFF_ARGS=--record` in a clean checkout of commit `8a28226`, which built unbrx's base first and gave SIGNOFF
+PASS with 30 checks passed (runs/eco1_metal_only.rst). It has unbrx's limits, outline, grade, corners and derates,
+with its own design file (the patched RTL, bench and model) and the patched RTL's netlist as the reference for
+equivalence. Every unbrx target above holds for it; the table gives its own targets and the figures that moved.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | sign-off frozen, goals |
+| base layers, pins, pin order, outline, clock tree, met5 and via4 | unchanged from unbrx's routed DEF | unchanged (7 of 7 items) | sign-off frozen |
+| nets rerouted | the ECO's nets only, listed in its record | 62: the 32 counter outputs, the two increment nets, 22 new nets, the tie nets of five clusters and the revision bit (runs/eco1_metal_only.rst) | sign-off frozen, goals |
+| CAPABILITY; DETECT_OVERRUN halves | 0x5542001P; saturate at 65,535 | 0x5542001P in every bench run; both halves hold at 65,535 (unit bench; the lost count also through the ports in 344 blocks) | bench, `make eco-overrun`, `make eco-unit-tests` |
+| equivalence with the patched RTL's netlist | pass | pass (40,811 synthesized cells in the sign-off count) | sign-off equiv, rtl |
+| setup and hold slack, every mode | at least 0; port hold +0.05 ns | +0.662 ns (func and capture, ss); +0.074 ns (shift, ff, reg_req), +0.107 ns in func and capture | sign-off slack |
+| ECO paths at ss | at least 0 | lost counter D +2.998 ns (+3.856 ns in unbrx), skipped counter D +4.710 ns; worst new slew 0.467 ns | `make CONFIG=unbrx_eco1 eco-paths` |
+| core_clk insertion and skew at ss | at most 3.8 and 0.7 ns | 3.60 and 0.54 ns, as unbrx | route-clocks |
+| standard-cell power over the full-load symbol | at most 50.0 mW | 48.33 mW | sign-off power, goals |
+| static IR drop; wire | at most 3%; met1 to met4 | 0.023% (0.42 mV); 3.45 m | sign-off ir, routing |
+| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
+| coverage; mutants caught | 90%; 85% of all and 70% in control | 98.8% and 96.2%; 96.7% and 90% (survivors 0, 90 and 97) | sign-off coverage, mutants |
+| LEF, SDC views | equal to unbrx's | equal (SHA-256), so a chip top swaps GDS, netlist, SPEF and Liberty only | make handoff (eco-lef-check) |
+| own scripts | pass | all 14 pass, the ECO's model tests, unit benches and overrun run among them | own scripts |
+
 
 ## What is closed and what is open
 
@@ -307,8 +376,29 @@ Closed:
   netlist and both of its routed DEFs are byte for byte release 1.3's, checked in the first build of release 1.4
   and in its release run, which gave SIGNOFF PASS with the release bars for all three configurations.
 
+- Release 1.5 base: the spare clusters, the revision cells and the decap are in all three builds, which were laid
+  out again and signed off (runs signoff15u and signoff15c with SIGNOFF PASS; signoff15f with every check but the
+  routing check, which the machine's memory limit ended and which passed on its own) with every release 1.4
+  target met and the standard cells at least 1.67 mW under each power goal. The placed and floorplan checks leave
+  the spares out by name and were seen to fail on an unclocked register that is not a spare and with decap
+  counted as cells (runs/base15_spares_decap.rst).
+- The first metal-only ECO, unbrx_eco1, gives saturating overrun counts and METAL_REVISION 1 from 22 spares, with
+  no cell added, removed, moved or resized, the base layers, pins, outline, clock tree and grid unchanged, and
+  62 nets rerouted (runs/eco1_metal_only.rst). Its tests fail on the unpatched RTL and pass on the patched copy,
+  and its LEF and SDC views equal unbrx's.
+
 Open:
 
+- Release 1.5 has no release run yet: `make signoff SIGNOFF_ARGS=--release` and `make handoff` for the four
+  configurations from one clean checkout of the release commit remain to be run. The record runs of this release
+  ran from clean checkouts of commit `8a28226`.
+- The 100 MHz grade's worst port hold is +0.053 ns (reg_addr[1] in shift at ff), 3 ps above the +0.05 ns that a
+  flat chip top needs; the power recovery sized down that input path. Its setup slack is +0.260 ns.
+- The spare clusters reach every register within 150 um in the release outline only: in unbrx_fast three
+  write-mask flops of the FFT memory lie up to 487 um away, and in unbrx_compact 38 registers up to 296 um.
+- The ECO takes eleven spares a counter, not the seven first planned, because a nor4 driving the wire to the gate
+  broke the slew limit. The skipped-block count reaches 65,535 only in the detector's unit bench, and the
+  lost-detection count only in the own script `make eco-overrun` (344 blocks), not in the sign-off bench runs.
 - Against the RTL itself, the sign-off command's rtl check leaves 32 of 35,477 compare points (bits of the
   detector's multiplier) on 20,000 random cycles, not proved; the project's own equivalence run on the routed
   netlist (eqcheck-final) merges the leaf gate copies after a structural check.
@@ -321,21 +411,21 @@ Open:
 - The conditioner's logic grew by 6,062 cells (44,000 um2) in the routed netlist with its arrays, mostly their
   multiplexers, and the read multiplexers follow the slot counter on every cycle. At the operating load they and the conditioner's gates save 10.2 mW
   (doc/plan.rst, section Power), so they stay.
-- The standard cells take 48.8 mW at the operating load, 1.2 mW under their goal of 50.0 mW (48.76 mW in the
-  compact outline). The margin rests on the workload's lane samples (noise of about 4,300 rms with the tracked bursts) and was not measured at other
-  signal levels.
+- The standard cells take 48.33 mW at the operating load, 1.67 mW under their goal of 50.0 mW (48.16 mW in the
+  compact outline). The margin rests on the workload's lane samples (noise of about 4,300 rms with the tracked
+  bursts) and was not measured at other signal levels.
 - The workload's 32 new bursts end after their two preamble symbols, so block 6 of the measured symbol holds only
   the tracked bursts. A new burst that went on would be detected again once its search had been refused for lack
   of a context, at a cost of one more search a block, which the block-level model cannot time (tb/README.rst,
   section Workload stream).
 - The gates stay at leaf level. A gate placed higher would save at most the 2.6 mW of the mostly closed copies and
   costs insertion on the heaviest taps (doc/plan.rst, section Register group gates).
-- The compact outline's timing margins are smaller than the release outline's: setup +0.196 ns against +0.617 ns,
-  and port hold in shift at ff +0.071 ns against +0.091 ns, above the +0.05 ns that a flat chip top needs. Its
-  sign-off rtl check left 35 compare points on random cycles where the unbrx runs left 32, on the same netlist.
-- The 100 MHz grade's core_clk skew at ss is 0.691 ns, 9 ps under the 0.7 ns target (unbrx 0.648 ns), and its
-  standard cells take 56.98 mW at the operating load, 3.0 mW under 60.0 mW on the one workload. Its sign-off rtl
-  check leaves 33 compare points on random cycles. The define UNBRX_FAST is set and passed to every tool but
+- The compact outline's port hold in shift at ff is +0.070 ns (unbrx +0.074 ns), above the +0.05 ns that a flat
+  chip top needs; its setup slack is now +0.841 ns. Its sign-off rtl check left 35 compare points on random cycles
+  in release 1.4 where the unbrx runs left 32, on the same netlist.
+- The 100 MHz grade's standard cells take 57.28 mW at the operating load, 2.7 mW under 60.0 mW on the one
+  workload. Its sign-off rtl check leaves 33 compare points on random cycles. Its core_clk skew at ss, 0.691 ns in
+  release 1.4, is 0.620 ns. The define UNBRX_FAST is set and passed to every tool but
   guards no code, since no path called for a fast-only structure.
 - SRAM timing and power rest on typical-only views and are estimates. Metal fill is not inserted and density is
   not checked in the block: fill is left to the chip top (doc/integration.rst, section Left to the chip top).
@@ -352,8 +442,11 @@ and every bench run stays bit-exact. The netlist now has 40,680 cells and 11,627
 (2,985,633 um2 with the SRAM macros' 2,467,020 um2), and 54,447 cells with 710,613 um2 of cell area after
 routing, scan and repair (release 1.0: 36,861 and 49,190 cells). Release 1.2 changed no RTL, only the workload
 run, the model's lane stream and the workload case (`f4dc416`). Releases 1.3 and 1.4 changed no RTL: the 100 MHz
-grade meets 10.0 ns with the frozen RTL synthesized for it (runs/fast01_timing.rst, runs/rtl_freeze.rst). Later
-RTL changes need a reason from a report, a review finding or a failing test, named in the commit.
+grade meets 10.0 ns with the frozen RTL synthesized for it (runs/fast01_timing.rst, runs/rtl_freeze.rst). For
+release 1.5, `b28b35d` takes CAPABILITY bits 7:4 from four tie cells (review R5.1), so that a metal-only change
+can set the revision; the base reads 0. The first metal-only ECO's RTL change is a patch in eco/unbrx_eco1 and
+leaves rtl/ as it is. Later RTL changes need a reason from a report, a review finding or a failing test, named in
+the commit.
 
 ## Building and testing
 
@@ -368,21 +461,26 @@ coverage and mutant checks, the flow through placement, the placed-design check,
 the floorplan and scan targets check, the scan shift simulation and equivalence of the placed netlist with the RTL,
 then the compact outline through placement with its placed-design check, early sign-off and floorplan check,
 then the 100 MHz grade's synthesis at 10.0 ns (its period checked), placement, placed-design check and early
-sign-off, and ends with a line counting the passed and failed checks. The 83.3 MHz netlist's synthesis period is
-checked too. CI leaves the clock tree, routing and sign-off of the three configurations to `make signoff`, which
-takes about 40 minutes each, and the fast grade's own checks at 10.0 ns to `make CONFIG=unbrx_fast own-checks`,
-since CI keeps to about 20 minutes. A run of `.ci/run` with an empty HOME in a fresh clone of commit `d087f38`
-passed all 25 checks in 13 minutes 23 seconds.
+sign-off, then the metal-only ECO's patches applied to a copy of the sources with its model tests, unit benches,
+four-state bench and the sign-off command's bench on that copy, and ends with a line counting the passed and
+failed checks. The 83.3 MHz netlist's synthesis period is
+checked too. CI leaves the clock tree, routing and sign-off of the four configurations to `make signoff`, which
+takes about 40 minutes each, the fast grade's own checks at 10.0 ns to `make CONFIG=unbrx_fast own-checks`, and
+the ECO's layout and its 344-block overrun run to `make CONFIG=unbrx_eco1 signoff-config`, since CI keeps to about
+20 minutes. A run of `.ci/run` with an empty HOME in a fresh clone of commit `8a28226` passed all 29 checks in
+19 minutes 55 seconds, with four sign-off runs on the same machine.
 
 | target | does |
 |---|---|
-| `CONFIG=unbrx_compact`, `CONFIG=unbrx_fast` | any target below for the compact outline, built in build/compact, or for the 100 MHz grade, built in build/fast (default `CONFIG=unbrx`, in build) |
+| `CONFIG=unbrx_compact`, `CONFIG=unbrx_fast`, `CONFIG=unbrx_eco1` | any target below for the compact outline, built in build/compact, for the 100 MHz grade, built in build/fast, or for the metal-only ECO on unbrx's routed database, built in build/eco1 (default `CONFIG=unbrx`, in build) |
+| `make eco-src`, `make eco-tests` | the ECO's patches of eco/unbrx_eco1 applied to a copy of rtl, model, tb and tests in build/eco1/src; its model tests, unit benches, bench, four-state bench and 344-block overrun run |
+| `make CONFIG=unbrx_eco1 eco-paths` | setup and hold into and out of the ECO's counters on unbrx and on the ECO |
 | `make synth`, `make synth-period` | synthesis into build/flow/synth/unbrx.v, the 83.3 MHz netlist of both outlines (build/fast/flow/synth for unbrx_fast), and the check that it targeted the grade's period |
 | `make floorplan`, `make place` | floorplan, grid, early clock and scan, then placement, with ss timing reports in build/flow/reports |
 | `make cts` | the clock tree stage, with the clock insertion and skew check on placement parasitics |
 | `make final` | routing, the ECO stage, fill and the final database, DEF, netlist and GDS in build/flow/final |
 | `make spef`, `make route-report` | extraction at ss, tt and ff, and routed timing at each corner |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, the func, shift and capture SDC and a MANIFEST, for each configuration of `CONFIGS` (all three by default) in build/handoff, build/compact/handoff and build/fast/handoff |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, the func, shift and capture SDC and a MANIFEST, for each configuration of `CONFIGS` (all four by default) in build/handoff, build/compact/handoff, build/fast/handoff and build/eco1/handoff; the ECO's LEF is checked against unbrx's |
 | `make signoff` | everything above from the committed files, the project's own scripts, then `signoff run` in every mode and corner, for each configuration of `CONFIGS` in turn |
 | `make slack-by-unit` | functional setup endpoints under a margin, grouped by unit, on any stage's database (`SLACK_DB`, `SLACK_MARGIN`) |
 | `make own-checks` | the project's own scripts on the routed database: clocks, Gray buses, marker latency, the align criterion over 64 seeds and 8 directed cases, the unit and group clock gate checks, the SRAM access count, scan shift, four-state bench, floorplan targets, equivalence |
@@ -411,7 +509,8 @@ tools/README.rst, which also gives their versions and the step that each runs.
 | tests/ | generated test cases, unit benches, the scan shift bench |
 | constraints/ | the SDC by mode and grade, with the shared mode bodies |
 | flow/ | floorplan, grid, clock, scan, routing, ECO, extraction and check scripts; flow/outline/ holds each outline's figures |
-| signoff/ | the sign-off configurations of the three configurations, their shared part and the locked limits |
+| signoff/ | the sign-off configurations of the four configurations, their shared part and the locked limits |
+| eco/ | the patches of each metal-only ECO to the RTL, model and bench (eco/unbrx_eco1) |
 | runs/ | the run table, sign-off figures and a record of each run that decided something |
 | doc/ | the plan, the interface note, the review table and the integration notes |
 | tools/ | tool-specific scripts and settings |
