@@ -258,8 +258,8 @@ them inside the block, and at the chip top VDD and VSS join the 1.8 V core suppl
 - sky130 has no layer above met5, so the chip top joins the straps on met5 itself, over their whole length or at
   their ends.
 
-The block draws 87.4 mW over the symbol at full load at tt with the four lanes streaming, as in operation (run
-signoff12): 48.8 mW in the standard cells and 38.6 mW for the SRAMs. Of the SRAMs' figure, 2.6 mW is what their
+The block draws 86.9 mW over the symbol at full load at tt with the four lanes streaming, as in operation (run
+signoff15u; 87.4 mW in signoff12): 48.3 mW in the standard cells and 38.6 mW for the SRAMs. Of the SRAMs' figure, 2.6 mW is what their
 views give on the workload, since each port's clock runs only with an access, and 36.0 mW is the 4 mW a macro
 that the sign-off configuration adds for the IR drop assumption. The views are typical only, so the SRAM part is
 an estimate. The lanes account for 10.1 mW of the cells' figure (runs/power_operating_load.rst). Release 1.1
@@ -279,7 +279,7 @@ Clocks
 Insertion is from the clock pin to the registers, on the extracted wires with the SDC's 5% derates
 (``make route-clocks``).
 
-.. list-table:: Clock insertion and skew (ns)
+.. list-table:: Clock insertion and skew (ns), release 1.5 (run signoff15u)
    :header-rows: 1
 
    * - clock
@@ -290,34 +290,34 @@ Insertion is from the clock pin to the registers, on the extracted wires with th
      - skew at ss, tt, ff
    * - core_clk
      - 12.0
-     - 2.92 to 3.69
-     - 1.63 to 2.08
-     - 1.10 to 1.42
-     - 0.65, 0.36, 0.24
+     - 2.95 to 3.60
+     - 1.64 to 2.02
+     - 1.11 to 1.38
+     - 0.54, 0.32, 0.23
    * - lane_clk0
      - 38.14
-     - 1.10 to 1.28
-     - 0.60 to 0.70
-     - 0.40 to 0.47
-     - 0.14, 0.07, 0.05
+     - 1.22 to 1.51
+     - 0.66 to 0.81
+     - 0.44 to 0.54
+     - 0.24, 0.12, 0.08
    * - lane_clk1
      - 38.14
-     - 1.13 to 1.36
-     - 0.62 to 0.74
-     - 0.41 to 0.49
-     - 0.18, 0.10, 0.06
+     - 1.19 to 1.38
+     - 0.64 to 0.75
+     - 0.43 to 0.50
+     - 0.14, 0.08, 0.05
    * - lane_clk2
      - 38.14
-     - 1.10 to 1.27
-     - 0.60 to 0.70
-     - 0.41 to 0.47
-     - 0.13, 0.07, 0.05
+     - 1.07 to 1.25
+     - 0.59 to 0.68
+     - 0.39 to 0.46
+     - 0.12, 0.07, 0.05
    * - lane_clk3
      - 38.14
-     - 1.46 to 1.75
-     - 0.80 to 0.96
-     - 0.53 to 0.64
-     - 0.20, 0.11, 0.08
+     - 1.54 to 1.88
+     - 0.84 to 1.03
+     - 0.56 to 0.68
+     - 0.25, 0.13, 0.09
    * - scan_clk
      - 50.0, shift only
      - about 3.9 to the core registers
@@ -340,8 +340,9 @@ Ports
 An input delay is the time after the reference edge at which the chip top delivers a signal at the pin, and an
 output delay is the time that the chip top needs after the pin. The block takes the rest of the period. A minimum
 of 0.0 means that the block meets hold against zero external delay. The flow repairs the port paths to a hold
-margin of 0.10 ns, and at sign-off every port has at least +0.091 ns of hold at ff in every mode (reg_wdata[3] in
-shift), which covers the few picoseconds that a chip top timing the block flat reads below the block alone.
+margin of 0.10 ns, and at sign-off every port has at least +0.074 ns of hold at ff in every mode (reg_req in
+shift, run signoff15u; +0.091 ns in release 1.4), which covers the few picoseconds that a chip top timing the
+block flat reads below the block alone.
 
 .. list-table:: Port budgets, functional mode
    :header-rows: 1
