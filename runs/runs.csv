@@ -83,3 +83,4 @@ signoff15c,rtl,signoff,0.841,0.000,0.070,n/a,0,717024,56798,the same (configurat
 signoff15f,fast,signoff,0.260,0.000,0.053,n/a,0,728634,58504,the same (configuration unbrx_fast): 28 passed; the routing check ended at the machine's memory limit (exit -9 with four runs side by side) and passed alone (--only routing); every own script passes at 10.0 ns; cell_power_mw 57.275 (60.0)
 ci15,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of 8a28226: 29 of 29 checks passed in 1195 s with four sign-off runs beside it (the ECO's model tests; unit benches; four-state bench and sign-off bench added)
 signoff15e,eco,signoff,0.662,0.000,0.074,n/a,0,723769,56272,metal-only ECO unbrx_eco1 in a clean checkout of 8a28226 (unbrx's base built first): SIGNOFF PASS (30 passed; frozen 7 of 7: cells added removed moved resized 0; nets rerouted 62); every own script passes (14 with the ECO's model tests; unit benches and 344-block overrun run); cell_power_mw 48.331
+ci15b,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of 3fe86e7: 29 of 29 checks passed in 840 s

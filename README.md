@@ -467,8 +467,8 @@ failed checks. The 83.3 MHz netlist's synthesis period is
 checked too. CI leaves the clock tree, routing and sign-off of the four configurations to `make signoff`, which
 takes about 40 minutes each, the fast grade's own checks at 10.0 ns to `make CONFIG=unbrx_fast own-checks`, and
 the ECO's layout and its 344-block overrun run to `make CONFIG=unbrx_eco1 signoff-config`, since CI keeps to about
-20 minutes. A run of `.ci/run` with an empty HOME in a fresh clone of commit `8a28226` passed all 29 checks in
-19 minutes 55 seconds, with four sign-off runs on the same machine.
+20 minutes. A run of `.ci/run` with an empty HOME in a fresh clone of commit `3fe86e7` passed all 29 checks in
+14 minutes 0 seconds (19 minutes 55 seconds at `8a28226` with four sign-off runs on the same machine).
 
 | target | does |
 |---|---|
