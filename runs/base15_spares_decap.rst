@@ -204,6 +204,43 @@ build, three clusters short of the final grid, had 0.732 ns, over the target; wi
 trees' loads moved and the skew was 0.576 ns, and the final fast build has 0.620 ns. The skew moves by tens of
 picoseconds with small placement changes, so each build's figure is checked by route-clocks in every sign-off run.
 
+Worst paths per mode
+--------------------
+
+The worst setup path at ss and hold path at ff of each mode in the sign-off runs (slack in ns, start and end;
+capture times as func in every build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - func setup, ss
+     - func hold, ff
+     - shift hold, ff
+   * - unbrx
+     - +0.667, engine mixer: cosine_registered[3] to u_mixer1.i_cosine_upper[12]
+     - +0.107, u_demodulator.u_slots.opened[37][5] to opened[36][5]
+     - +0.074, reg_req to u_reg_port.request_seen
+   * - unbrx_compact
+     - +0.841, engine mixer: sine_registered[1] to u_mixer0.q_sine_lower[11]
+     - +0.107, u_demodulator.u_slots.expired[62] to expired[61]
+     - +0.070, reg_wdata[4] to u_reg_port.write_data[4]
+   * - unbrx_fast
+     - +0.260, u_mixer1.integral_im[14] to u_engine.best_reference[31]
+     - +0.094, scan_in[0] to u_lane_rx0.entries[174]
+     - +0.053, reg_addr[1] to u_reg_port.address[1]
+   * - unbrx_eco1
+     - +0.662, as unbrx
+     - +0.107, as unbrx
+     - +0.074, as unbrx
+
+Shift setup keeps over 22 ns everywhere (SRAM read data into the sample buffer's read registers). In the 83.3 MHz
+builds the engine's mixer now limits setup, where the compact build of release 1.4 was limited by the sample
+count into the demodulator's slot flags (+0.196 ns); the new placement of the compact build shortened that path.
+In the 100 MHz grade the mixer's integral into the best-reference compare limits it, with the power recovery
+having spent slack on the paths above 0.5 ns. Hold at ff is limited in shift by the register port inputs, whose
+budget counts from scan_clk's mean arrival.
+
 Checks seen to fail
 -------------------
 
