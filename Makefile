@@ -220,7 +220,7 @@ model-test:
 # copy of the sources, whose model tests, unit benches, four-state bench and sign-off bench run here; its layout
 # and the long overrun run are left to make signoff.
 CI_CHECKS ?= model-test hypotheses-check unit-tests marker-latency align-seeds-ci gate-check group-gate-check \
-  sram-access sim-four-state bench synth-period place placed-check early floorplan-check scan-sim eqcheck \
+  sram-access sim-four-state top-tests bench synth-period place placed-check early floorplan-check scan-sim eqcheck \
   compact-place compact-placed-check compact-early compact-floorplan-check \
   fast-synth-period fast-place fast-placed-check fast-early \
   eco-model-test eco-unit-tests eco-sim-four-state eco-bench
@@ -255,6 +255,23 @@ sim-four-state:
 
 .PHONY: sim sim-four-state
 
+# TOP-LEVEL RUNS OF THEIR OWN
+# Benches in tests/top, each holding one unbrx and working through its ports, in Verilator at the grade's period.
+# A run is TOP:PLUSARGS, with the plusargs as tools/bench.sh takes them, and TOP a module of one of those files.
+TOP_RUNS ?= lane_slip_tb:test=slip,seed=1 lane_slip_tb:test=repeat,seed=2 engine_busy_tb:test=busy,seed=1 \
+  header_drop_tb:test=header_drop queue_depth_tb:test=queue_depth queue_depth_tb:test=queue_depth,hold_engine \
+  queue_depth_p2_tb:test=queue_depth_p2 queue_depth_p2_tb:test=queue_depth_p2,hold_engine \
+  queue_depth_p1_tb:test=queue_depth_p1
+top-tests:
+	@failed=0; for run in $(TOP_RUNS); do \
+	  bench=$${run%%:*}; file=$$(grep -l "^module $$bench\b" tests/top/*.sv | head -1); \
+	  [ -n "$$file" ] || { echo "top-level runs: no bench $$bench"; failed=$$((failed + 1)); continue; }; \
+	  BENCH_TOP=$$bench BENCH_EXTRA=$$file BENCH_BUILD=$(OUT)/top/$$bench DESIGN_FILE=$(DESIGN_FILE) \
+	    bash tools/bench.sh $${run#*:} || failed=$$((failed + 1)); \
+	done; echo "top-level runs: $$failed failed"; [ $$failed -eq 0 ]
+
+.PHONY: top-tests
+
 # SIGN-OFF
 # The layout to GDS from the committed files, the project's own scripts on it, then the sign-off command in
 # every mode and corner, for each configuration of CONFIGS in turn. Each own script runs even when another
@@ -265,7 +282,7 @@ SIGNOFF_JOBS ?= 8
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which the record check holds later runs to.
 SIGNOFF_ARGS ?=
 OWN_CHECKS ?= route-clocks gray-check marker-latency align-seeds gate-check group-gate-check sram-access \
-  scan-sim-final sim-four-state floorplan-check-final eqcheck-final
+  scan-sim-final sim-four-state top-tests floorplan-check-final eqcheck-final
 
 scan-sim-final: $(FINAL_DB)
 	$(MAKE) --no-print-directory scan-sim PLACED_DB=$(FINAL_DB) CHECK_BUILD=$(FINAL_CHECKS)
