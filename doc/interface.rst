@@ -122,7 +122,9 @@ whose clock runs fast holds lane_validN low for a cycle now and then.
 The block aligns the lanes on their markers and forms one aligned sample of four words. The first aligned sample
 after alignment is a marker word on every present lane. Lanes whose markers arrive up to 8 words apart, as seen by
 the core, are aligned. The allowance is the 6-word skew, one word of lane phase and one word of synchronizer
-quantization.
+quantization. From then on the block counts the aligned samples, and a block starts 256 samples after the previous
+block start. A block starts earlier only at a sample where every lane in the aligned samples shows its marker,
+which means that the whole stream has lost a word.
 
 A lane is absent while it is in reset, or when it has no word while another present lane already holds 9 or more
 words. The aligned samples then carry zero in the absent lane's field and keep the other lanes' rate, so the sample
@@ -136,11 +138,16 @@ A lane buffer that overflows drops the incoming word, sets the lane's sticky ove
 alone: it becomes absent and rejoins at its next marker. The lane side flags each dropped word to the core through
 a synchronizer of its own, because the fill level that the core sees can stay below 16 while the core pops.
 
-A present lane whose word at a block start is not a marker has slipped. It leaves the aligned samples with a skew
-error and rejoins at a later marker. A lane whose first word after reset comes just after its own marker cannot be
-told from a late lane, so it is waited for and may set its skew error. Software clears LANE_STATUS once the lanes
-are aligned. A marker that arrives more than 8 words after the others
-sets the lane's sticky skew error.
+A present lane has slipped when its word at a block start is not a marker, or when it shows its marker at any other
+sample. A lane that lost or repeated a word therefore cannot move the block start. The slipped lane leaves the
+aligned samples with a skew error, reads zero and is counted in LANE_ABSENT, while the other lanes go on without a
+gap. It rejoins at its next marker that is in time for a block start. An early marker is kept at the head of the
+lane's buffer until the block start, unless it waits past the 8-word window, so a lane that lost a word normally
+misses only the samples up to the next block start. When no lane shows its marker 256 samples after the previous
+block start, every lane leaves in this way and the lanes align again as after reset. A lane whose first word after
+reset comes just after its own marker cannot be told from a late lane, so it is waited for and may set its skew
+error. Software clears LANE_STATUS once the lanes are aligned. A marker that arrives more than 8 words after the
+others sets the lane's sticky skew error.
 
 Frame stream
 ------------

@@ -31,8 +31,11 @@ module deskew (
   logic [3:0]        at_marker;
   logic [3:0]        stream;
   logic              stream_backlog;
-  logic              stream_marker;
+  logic              stream_held;        // a lane in the stream that is not starved
   logic [3:0]        starved;
+  logic [3:0]        marked;
+  logic [3:0]        unmarked;
+  logic [3:0]        ahead;
   logic [3:0]        misaligned;
   logic [3:0]        kept;
   logic [3:0]        seeking;
@@ -45,6 +48,8 @@ module deskew (
   logic [3:0]        leaving;
   logic [3:0]        emitted_lanes;
   logic [3:0]        skew_event;
+  logic [7:0]        block_count;        // aligned samples since the block start
+  logic              block_due;
   logic              block_start;
   logic              complete;
   logic              window_passed;
@@ -91,12 +96,33 @@ module deskew (
 
   assign stream = lane_aligned & ~view_reset & ~view_full;
   assign stream_backlog = |(stream & view_backlog);
-  assign stream_marker = |(stream & at_marker);
   assign starved = stream & ~view_available & {4{stream_backlog}};
+  assign stream_held = |(stream & (view_available | ~{4{stream_backlog}}));
+  assign marked = stream & at_marker;
+  assign unmarked = stream & view_available & ~at_marker;
+  assign complete = &(view_available | ~stream) | stream_backlog;
 
-  // A lane in the stream without its marker at a block start has slipped, and
-  // realigns like a returning lane.
-  assign misaligned = stream & view_available & ~at_marker & {4{stream_marker}};
+  // BLOCK START
+  // The count of aligned samples places the block start, so that one lane that
+  // lost or repeated a word cannot move it. An earlier marker on every lane in
+  // the stream starts a block, since the whole stream has lost a word.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      block_count <= 8'd0;
+    end else if (emit) begin
+      block_count <= block_start ? 8'd1 : block_count + 8'd1;
+    end
+  end
+
+  assign block_due = (block_count == 8'd0);
+  assign block_start = (|marked & (block_due | ~(|unmarked))) | (~stream_held & (|joining));
+
+  // A lane in the stream has slipped when it has no marker at a block start or
+  // shows one at any other sample, and it realigns like a returning lane. An
+  // early marker stays at the head of its buffer, where it can join the block
+  // start. With no marker at the due block start, every lane leaves.
+  assign ahead = marked & {4{complete & ~block_due & (|unmarked)}};
+  assign misaligned = (unmarked & {4{block_due}}) | ahead;
   assign kept = stream & ~starved & ~misaligned;
   assign leaving = lane_aligned & (view_reset | view_full | starved | misaligned);
 
@@ -107,11 +133,9 @@ module deskew (
   assign waiting = seeking & ~silent & ~at_marker;
 
   // EMIT DECISION
-  assign block_start = stream_marker | (~(|kept) & (|joining));
-  assign complete = &(view_available | ~kept);
-  assign window_passed = |((kept | joining) & view_backlog);
+  assign window_passed = |((marked | joining) & view_backlog);
   assign any_backlog = stream_backlog | window_passed;
-  assign ready_to_emit = complete & (block_start ? (~(|waiting) | window_passed) : (|kept));
+  assign ready_to_emit = complete & (block_start ? (~(|waiting) | window_passed) : (stream_held & ~block_due));
   assign slot_free = ~sample_valid | sample_ready;
   assign emit = view_fresh & slot_free & ready_to_emit;
   assign emitted_lanes = kept | (joining & {4{block_start}});
