@@ -363,7 +363,7 @@ Addresses are word addresses.
    * - 0x26
      - ENGINE_STATUS
      - read
-     - 0 busy (a job running or pending), 1 queue entry pending
+     - 0 busy (a job running or ready, or the engine looking for one), 1 queue entry pending
      - 0
    * - 0x30
      - SOFT_SHIFT
@@ -385,6 +385,11 @@ Addresses are word addresses.
      - read
      - 15:0 copies dropped on a busy or repeated slot, 31:16 bad headers
      - 0
+
+ENGINE_STATUS bit 0 rises with CONTROL bit 2 and stays 1 until the engine has done every ready job and found no
+other. A job is ready once its window has been written, so a queue head that waits for its window is no ready job
+and sets bit 1 alone. The bit is also 1 while the engine looks for a job after a block end or a new queue entry,
+which takes under 100 cycles, and while a disabled engine finishes its job.
 
 Counters wrap at their width unless saturation is stated. The reset value of CAPABILITY carries HYPOTHESES in bits
 3:0 and the metal revision in bits 7:4, which reads 0 in the base layout. Each metal-only change of the layout

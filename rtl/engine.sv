@@ -549,7 +549,8 @@ module engine #(
     end
   end
 
-  assign busy = (state != IDLE);
+  // A pending load or scan counts as busy, so that busy stays high through IDLE between two jobs.
+  assign busy = (state != IDLE) || load_request || (engine_enable && !enabled) || (enabled && scan_request);
   assign mask_busy = (state == WRITE && rebuild_after) || (state == SWEEP && sweep_kind != SWEEP_SCAN);
 
   // VALID TABLE
