@@ -210,9 +210,16 @@ A copy whose tracking is refused by window admission is dropped and counted in E
 payload, it counts as finished, and the values that it has already added stay in the slot. A refused symbol adds
 nothing to SOFT and is not counted in ENGINE_SYMBOLS.
 
-A burst's context is freed only while the detector holds no block that it has taken and not yet finished, so its
-bins stay masked until the detector has analysed or skipped the burst's last block. The burst is therefore not
-detected again from that block, and it stays counted in ENGINE_TRACKED until it is freed.
+A copy that is dropped at its header, as a repeated copy or a bad header, or whose tracking is refused keeps its
+context until the end of the burst's symbol 41. The context is muted (CTX word 0 bit 30): its bins stay masked and
+follow the burst's drift, so the detector does not find the burst's remaining blocks as a new burst, but nothing
+more of the copy is demodulated. A muted context is not counted in ENGINE_TRACKED, and its later symbols add
+nothing to ENGINE_SYMBOLS or ENGINE_DROPPED.
+
+A context is freed after the burst's symbol 41 and only while the detector holds no block that it has taken and
+not yet finished, so its bins stay masked until the detector has analysed or skipped the burst's last block. The
+burst is therefore not detected again from that block. A burst that is tracked stays counted in ENGINE_TRACKED
+until its context is freed.
 
 Register port
 -------------
@@ -353,7 +360,7 @@ Addresses are word addresses.
    * - 0x24
      - ENGINE_TRACKED
      - read
-     - 6:0 contexts in use
+     - 6:0 contexts in use that are not muted
      - 0
    * - 0x25
      - ENGINE_SYMBOLS
@@ -451,6 +458,9 @@ Context c (0 to 63) occupies CTX words 4c to 4c+3.
      - 31
      - valid
    * - 0
+     - 30
+     - muted: the copy was released before its burst's last symbol
+   * - 0
      - 29:21
      - bin of the detection
    * - 0
@@ -483,7 +493,8 @@ Context c (0 to 63) occupies CTX words 4c to 4c+3.
 
 Bits not listed are zero. A context is loaded through the register port while the engine is disabled. On the
 rising edge of CONTROL bit 2 the engine reads all 64 contexts before it takes a job, so contexts loaded through the
-register port are tracked. The start block is compared with the current block number modulo 4,096.
+register port are tracked. A context read with bit 30 set stays muted until its symbol 41, and its words 2 and 3
+are not used. The start block is compared with the current block number modulo 4,096.
 
 A core reset leaves no context valid in the engine, although CTX keeps its words, and the engine reads them again
 on the next rising edge of CONTROL bit 2. CONTROL bit 2 is set at reset, so leaving reset is no rising edge. CTX

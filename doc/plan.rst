@@ -167,9 +167,9 @@ A job is ready once its last sample has been written (W > last sample). It is ad
 s0 still has at least S words of slack, ``s0 + 3,072 - W >= S``, where S = ceil(job cycles / 813.8) + 1: 3 for
 tracking and 22, 12 and 7 for a search at P = 1, 2 and 4. A ready job that fails admission is dropped and counted.
 A dropped track is still handed to the demodulator as an aborted symbol (symbol_abort, no symbol values and no
-datapath run), so that a copy in its payload ends in its slot, and its context is then freed. Tracking jobs go
-first, lowest context first, then the queue head. When the engine takes the queue head it checks the bin against
-its mask again, and drops and counts a masked one as suppressed.
+datapath run), so that a copy in its payload ends in its slot, and its context is then muted or freed as below.
+Tracking jobs go first, lowest context first, then the queue head. When the engine takes the queue head it checks
+the bin against its mask again, and drops and counts a masked one as suppressed.
 
 NCO, mixer and integrator, for one hypothesis h:
 
@@ -190,15 +190,31 @@ after the 2,048 samples, n = 2, the start block b, previous decision 0, header 0
 
 A tracking job runs the context's own hypothesis from its stored phase and frequency over symbol n, and hands
 the symbol values to the demodulator with the context. It writes back the new phase, frequency, n + 1 and the
-demodulator's result, or frees the context when the demodulator releases it.
+demodulator's result.
 
-A context is freed only while the detector is idle, that is, while it holds no block that it has taken and not yet
-finished flagging. This applies to every release: the end of a burst, a copy dropped at its header, a bad header
-and a track refused by admission. Until then the context stays valid and its bins stay in the mask. The wait is
-needed because a burst's last track becomes ready when its last block is written, which is also when the detector
-takes that block. Without it a short track would clear the burst's bins before the detector flags the block, whose
-second half still holds the burst, and the burst would be queued again at the cost of a failed search. The wait
-lasts at most one detector pass per block.
+The demodulator releases a context after symbol 41, after a header that drops the copy (a repeated copy or a bad
+header, at symbol 9) and after an aborted symbol. The burst stays on the air until the end of its symbol 41, so a
+release at a symbol below 41 mutes the context instead of freeing it. The write-back then sets bit 30 of word 0
+with n + 1. A refused track ran no datapath, so it writes only words 0 and 1, with the frequency moved on as for a
+muted context below. A muted context stays valid and its bins stay in the mask, so the detector suppresses the
+burst's remaining blocks instead of queuing them as a new burst.
+
+A job for a muted context is ready as a track for the same n is, and admission does not apply to it because it
+reads no samples. It runs no datapath and offers nothing to the demodulator. It adds 1,024 d to the frequency, the
+NCO's change over one symbol, so that the current bin follows the burst's drift as a track's would, and writes
+back words 0 and 1 with n + 1. Words 2 and 3 keep their values. Such a job takes the sweep that finds it, about
+ten cycles, and a mask rebuild when the current bin moves. Such jobs count in neither ENGINE_SYMBOLS nor
+ENGINE_DROPPED, and ENGINE_TRACKED counts only the valid contexts that are not muted. A muted context in CTX stays
+muted when the engine reads CTX again on a rising edge of CONTROL bit 2. Its jobs whose windows have passed while
+the engine was disabled are ready at once and follow each other.
+
+A context is freed only after its burst's symbol 41, by that symbol's track or by the muted context's job for
+n = 41, and only while the detector is idle, that is, while it holds no block that it has taken and not yet
+finished flagging. Until then the context stays valid and its bins stay in the mask. The wait is needed because a
+burst's last job becomes ready when its last block is written, which is also when the detector takes that block.
+Without it a short job would clear the burst's bins before the detector flags the block, whose second half still
+holds the burst, and the burst would be queued again at the cost of a failed search. The wait lasts at most one
+detector pass per block.
 
 The engine waits for the detector in a state of its own, where mask_busy is low. The detector stops at a flagged
 bin while mask_busy is high, so a wait in the write state that leads into a rebuild would deadlock the two.
@@ -362,14 +378,14 @@ accesses leave free on that port.
    * - CTX
      - write (csb0)
      - ``context_write_enable``, decoded
-     - the write-back of a track or a new context (4 words), word 0 alone when a context is freed, a CTX test
-       write
+     - the write-back of a track or a new context (4 words), words 0 and 1 of a refused track or a muted
+       context, word 0 alone when a context is freed, a CTX test write
    * - CTX
      - read (csb1)
      - ``context_read_enable``, decoded
      - each sweep read (word 0 of all contexts after an enable, word 1 of the valid ones for a mask rebuild, word
-       0 of the valid ones to find a ready track), words 0 to 3 of a fetched track (0 and 1 for a refused one),
-       a CTX test read
+       0 of the valid ones to find a ready track), words 0 to 3 of a fetched track (0 and 1 for a refused one or
+       a muted context), a CTX test read
    * - SOFT
      - write (csb0)
      - ``soft_write_enable``, decoded

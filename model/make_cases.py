@@ -155,7 +155,7 @@ def engine_status(receiver):
     counters = receiver.counters
     return [(ENGINE_DROPPED, counters.context_refusals << 16 | counters.admission_drops),
             (ENGINE_SEARCHES, counters.searches_failed << 16 | counters.searches),
-            (ENGINE_TRACKED, sum(1 for context in receiver.contexts if context.valid))]
+            (ENGINE_TRACKED, receiver.tracked())]
 
 
 def frame_status(receiver):

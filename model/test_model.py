@@ -270,6 +270,9 @@ def test_context_words_round_trip():
     assert words[3] == 0x05FF7F80
     assert model.Context.from_words(words) == context
     assert model.Context().to_words() == [0, 0, 0, 0]
+    context.muted = True
+    assert context.to_words()[0] == words[0] | 1 << 30
+    assert model.Context.from_words(context.to_words()) == context
 
 
 # DEMODULATOR
@@ -336,7 +339,19 @@ def test_admission_drops_a_late_track():
     assert receiver.counters.admission_drops == 0 and receiver.counters.symbols == 1
     receiver.words = [0] * (3072 + 3072 - 2)
     receiver.run_tracking()
-    assert receiver.counters.admission_drops == 1 and not receiver.contexts[0].valid
+    # Refused at symbol 3, the context is muted and moves on through symbol 4, whose window is written.
+    muted = receiver.contexts[0]
+    assert receiver.counters.admission_drops == 1 and receiver.counters.symbols == 1
+    assert muted.valid and muted.muted and muted.next_symbol == 5 and receiver.tracked() == 0
+    assert muted.frequency == (10 << 15) + 3 * model.SYMBOL * model.drift(3, 4)
+    assert model.neighbours(model.current_bin(muted.frequency)) <= receiver.engine_mask()
+    receiver.words = [0] * (41 * model.SYMBOL + model.SYMBOL - 1)
+    receiver.run_tracking()
+    assert muted.next_symbol == 41 and receiver.contexts[0] is muted
+    receiver.words.append(0)
+    receiver.run_tracking()
+    assert not receiver.contexts[0].valid and receiver.engine_mask() == set()
+    assert receiver.counters.admission_drops == 1 and receiver.counters.symbols == 1
 
 
 def test_burst_is_not_queued_again_after_its_last_track():
@@ -399,10 +414,69 @@ def test_track_refused_before_its_payload_touches_no_slot():
                               [model.Context() for _ in range(63)])
     receiver.words = [0] * (5 * model.SYMBOL + 3072 + 512)
     receiver.run_tracking()
-    assert receiver.counters.admission_drops == 1 and not receiver.contexts[0].valid
+    assert receiver.counters.admission_drops == 1 and receiver.contexts[0].muted
+    assert receiver.contexts[0].next_symbol == 8 and receiver.counters.symbols == 0
     assert receiver.demodulator.slots == [model.Slot() for _ in range(model.SLOTS)]
     receiver.demodulator.check_slots(1000)
     assert receiver.demodulator.frames == []
+
+
+def test_copy_dropped_at_its_header_stays_masked():
+    # Two transmitters send copy 1 of tag 10. The later copy is dropped at its header, and its context is muted
+    # until the burst's last symbol. Its drift of 7 bins over the payload moves its bins out of any fixed mask.
+    generator = random.Random(31)
+    payload = [generator.getrandbits(1) for _ in range(32)]
+    bursts = [model.Burst(1, 121, 5, 1, 10, payload, 40.0, 0.8, 1.0, 0.3),
+              model.Burst(2, 343, 0, 1, 10, payload, 40.0, 0.7, 2.0, 1.2)]
+    blocks = 2 + 2 * model.BURST_SYMBOLS + 40
+    words, _ = model.compose(bursts, blocks * model.BLOCK, 1, model.NoiseSource(random.Random(32)), 1.0)
+    last_block = 2 + 2 * model.BURST_SYMBOLS - 1
+    results = {}
+    for order in ("TDS", "DTS"):
+        receiver = model.Receiver(model.Settings(drift_step=1, frame_timeout=30), order)
+        for block in range(blocks):
+            receiver.append(words[block * model.BLOCK:(block + 1) * model.BLOCK])
+            dropped = receiver.contexts[1]
+            if block == 21:
+                assert dropped.valid and dropped.muted and dropped.next_symbol == 10, order
+                assert receiver.tracked() == 1
+            if 21 <= block < last_block:
+                assert dropped.muted and model.current_bin(dropped.frequency) in receiver.engine_mask(), block
+        assert not any(context.valid for context in receiver.contexts) and not receiver.held
+        queued = [entry for entry in receiver.log if entry[0] == "queued"]
+        assert queued == [("queued", 1, 121), ("queued", 2, 343)], order
+        assert receiver.counters.searches == 2 and receiver.counters.symbols == 40 + 8
+        assert (receiver.demodulator.repeated_drops, receiver.demodulator.header_drops) == (1, 0)
+        assert [frame[0] for frame in receiver.demodulator.frames] == [10 << 26 | 1 << 23]
+        results[order] = (receiver.counters, sorted(receiver.log), receiver.demodulator.frames)
+    assert results["TDS"] == results["DTS"]
+    masked = [entry[2] for entry in results["TDS"][1] if entry[:2] == ("suppressed", last_block)]
+    assert any(abs(bin_number - 343) > 3 for bin_number in masked)
+
+
+def test_track_refused_in_its_payload_stays_masked():
+    # The engine is held off for seven blocks, so symbol 19 is refused and the context is muted while the burst
+    # goes on. It follows the burst to its last symbol without another search.
+    generator = random.Random(33)
+    payload = [generator.getrandbits(1) for _ in range(32)]
+    burst = model.Burst(1, 200, 1, 2, 12, payload, 40.0, 0.8, 1.0, 0.3)
+    blocks = 1 + 2 * model.BURST_SYMBOLS + 8
+    words, _ = model.compose([burst], blocks * model.BLOCK, 1, model.NoiseSource(random.Random(34)), 1.0)
+    results = {}
+    for order in ("TDS", "DTS"):
+        receiver = model.Receiver(model.Settings(drift_step=1, frame_timeout=4), order)
+        for block in range(blocks):
+            receiver.settings.engine_enable = not 40 <= block < 47
+            receiver.append(words[block * model.BLOCK:(block + 1) * model.BLOCK])
+            if block == 47:
+                context = receiver.contexts[0]
+                assert context.muted and context.next_symbol == 23 and receiver.tracked() == 0, order
+        assert not any(context.valid for context in receiver.contexts)
+        assert [entry for entry in receiver.log if entry[0] == "queued"] == [("queued", 1, 200)], order
+        assert receiver.counters.admission_drops == 1 and receiver.counters.symbols == 17
+        assert [frame[0] for frame in receiver.demodulator.frames] == [12 << 26 | 2 << 23]
+        results[order] = (receiver.counters, sorted(receiver.log), receiver.demodulator.frames)
+    assert results["TDS"] == results["DTS"]
 
 
 # CASES

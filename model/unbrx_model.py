@@ -322,12 +322,14 @@ class Context:
     phase: int = 0
     previous_decision: int = 0
     reference: tuple = (0, 0, 0, 0)
+    muted: bool = False
 
     def to_words(self):
         if not self.valid:
             return [0, 0, 0, 0]
         re0, im0, re1, im1 = self.reference
-        return [1 << 31 | self.bin << 21 | self.hypothesis << 18 | self.next_symbol << 12 | (self.start_block & 0xFFF),
+        return [1 << 31 | int(self.muted) << 30 | self.bin << 21 | self.hypothesis << 18 | self.next_symbol << 12
+                | (self.start_block & 0xFFF),
                 self.frequency << 8 | self.header,
                 self.previous_decision << 24 | self.phase,
                 (re0 & 0xFF) | (im0 & 0xFF) << 8 | (re1 & 0xFF) << 16 | (im1 & 0xFF) << 24]
@@ -339,7 +341,7 @@ class Context:
             return cls()
         return cls(True, (first >> 21) & 0x1FF, (first >> 18) & 7, (first >> 12) & 0x3F, first & 0xFFF,
                    second >> 8, second & 0xFF, third & 0xFFFFFF, (third >> 24) & 1,
-                   tuple(signed_byte(fourth >> (8 * byte)) for byte in range(4)))
+                   tuple(signed_byte(fourth >> (8 * byte)) for byte in range(4)), bool(first >> 30 & 1))
 
 
 # DEMODULATOR
@@ -694,6 +696,9 @@ class Receiver:
         assert self.written - first <= BUFFER_WORDS
         return self.words[first:first + length]
 
+    def tracked(self):
+        return sum(1 for context in self.contexts if context.valid and not context.muted)
+
     def engine_mask(self):
         mask = set()
         for context in self.contexts:
@@ -757,12 +762,33 @@ class Receiver:
             first = context.start_block * BLOCK + context.next_symbol * SYMBOL
             if self.written < first + SYMBOL:
                 continue
-            if not admitted(first, self.written, self.track_slack):
+            if not context.muted and not admitted(first, self.written, self.track_slack):
                 self.counters.admission_drops += 1
                 self.demodulator.end_copy(number)
-                self.release(number)
-                continue
-            self.track(number, context, first)
+                self.mute(number, context)
+            elif not context.muted:
+                self.track(number, context, first)
+            self.skip(number, context)
+
+    def mute(self, number, context):
+        # A context released before its burst's last symbol stays valid and masked, and only follows the burst's
+        # drift, until that symbol's window is written.
+        if context.next_symbol >= BURST_SYMBOLS - 1:
+            self.release(number)
+            return
+        context.muted = True
+        context.frequency = (context.frequency
+                             + SYMBOL * drift(context.hypothesis, self.settings.drift_step)) % (1 << 24)
+        context.next_symbol += 1
+
+    def skip(self, number, context):
+        # The engine moves a muted context on through every symbol whose window is written before it turns to
+        # the next context.
+        while context.muted and self.contexts[number] is context and number not in self.held:
+            first = context.start_block * BLOCK + context.next_symbol * SYMBOL
+            if self.written < first + SYMBOL:
+                return
+            self.mute(number, context)
 
     def release(self, number):
         # A context released before the detector has seen this block end keeps its bins masked until it has,
@@ -780,12 +806,13 @@ class Receiver:
         self.log.append(("symbol", number, context.next_symbol, soft))
         if context.next_symbol == 9:
             self.log.append(("header", number, context.header))
-        if release:
+        if release and context.next_symbol >= BURST_SYMBOLS - 1:
             self.release(number)
         else:
             context.phase = phase
             context.frequency = frequency
             context.next_symbol += 1
+            context.muted = release
 
     def run_queue(self):
         if not self.settings.engine_enable:

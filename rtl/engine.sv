@@ -200,8 +200,13 @@ module engine #(
   logic [63:0]          valid;
   logic                 tracking;
   logic                 aborting;      // the job hands a refused track to the demodulator
+  logic                 muting;        // the job advances a muted context without a datapath run
+  logic                 scan_muted;
+  logic                 finishing;     // the job's symbol is the burst's last
   logic                 allocating;
   logic                 write_free;
+  logic                 write_muted;
+  logic                 write_short;   // words 0 and 1 only
   logic                 rebuild_after;
   logic [2:0]           pass;
   queue_action_t        queue_action;
@@ -218,6 +223,9 @@ module engine #(
   logic [22:0]          job_block;     // first block of the job
   logic                 job_masked;
   logic [8:0]           bin_before;
+  logic [13:0]          symbol_drift;  // frequency change over one symbol, in units of 2^10
+  logic [23:0]          muted_frequency;
+  logic                 muted_moves;
   logic [2:0]           start_bank;
 
   logic [2:0]           best_hypothesis;
@@ -279,12 +287,14 @@ module engine #(
       sweep_slot1 <= '0;
       sweep_slot2 <= '0;
       scan_slot <= '0;
+      scan_muted <= 1'b0;
     end else begin
       sweep_read1 <= sweep_issue;
       sweep_read2 <= sweep_read1 && (state == SWEEP);
       sweep_slot1 <= sweep_index[5:0];
       sweep_slot2 <= sweep_slot1;
       scan_slot <= sweep_slot2;
+      scan_muted <= context_read_data[30];
     end
   end
 
@@ -320,8 +330,11 @@ module engine #(
       scan_request <= 1'b0;
       tracking <= 1'b0;
       aborting <= 1'b0;
+      muting <= 1'b0;
       allocating <= 1'b0;
       write_free <= 1'b0;
+      write_muted <= 1'b0;
+      write_short <= 1'b0;
       rebuild_after <= 1'b0;
       pass <= '0;
       queue_action <= QUEUE_WAIT;
@@ -372,11 +385,14 @@ module engine #(
             sweep_index <= sweep_index + 7'd1;
           end
           if (hit) begin
+            // A muted context reads no samples, so window admission does not apply to it.
             job_context <= scan_slot;
             step <= '0;
             tracking <= 1'b1;
-            aborting <= !admission_admitted;
-            if (!admission_admitted) begin
+            allocating <= 1'b0;
+            muting <= scan_muted;
+            aborting <= !admission_admitted && !scan_muted;
+            if (!admission_admitted && !scan_muted) begin
               dropped <= dropped + 16'd1;
             end
             state <= FETCH;
@@ -470,6 +486,8 @@ module engine #(
               job_context <= free_index;
               allocating <= 1'b1;
               write_free <= 1'b0;
+              write_muted <= 1'b0;
+              write_short <= 1'b0;
               rebuild_after <= 1'b1;
               state <= WRITE;
             end else begin
@@ -486,8 +504,16 @@ module engine #(
 
         FETCH: begin
           // A refused track still goes to the demodulator, without symbol values, so its copy ends in its slot.
+          // A muted context only moves on by one symbol, and is freed after the burst's last one.
           if (step == 8'd5) begin
-            if (aborting) begin
+            if (muting) begin
+              step <= '0;
+              write_free <= finishing;
+              write_muted <= 1'b1;
+              write_short <= 1'b1;
+              rebuild_after <= finishing || muted_moves;
+              state <= finishing ? RELEASE : WRITE;
+            end else if (aborting) begin
               symbol_valid <= 1'b1;
               state <= OFFER;
             end else begin
@@ -511,15 +537,20 @@ module engine #(
         end
 
         RESULT: begin
+          // A release before the burst's last symbol mutes the context, so its bins stay masked while the
+          // burst is still on the air.
           if (result_valid) begin
             if (!aborting) begin
               symbols <= symbols + 32'd1;
             end
             allocating <= 1'b0;
-            write_free <= release_context;
-            rebuild_after <= release_context || (bin_of(frequencies[0]) != bin_before);
+            write_free <= release_context && finishing;
+            write_muted <= release_context;
+            write_short <= aborting;
+            rebuild_after <= (release_context && finishing)
+                             || (aborting ? muted_moves : (bin_of(frequencies[0]) != bin_before));
             step <= '0;
-            state <= release_context ? RELEASE : WRITE;
+            state <= (release_context && finishing) ? RELEASE : WRITE;
           end
         end
 
@@ -533,7 +564,7 @@ module engine #(
         end
 
         default: begin                 // WRITE
-          if (write_free || step == 8'd3) begin
+          if (write_free || (write_short && step == 8'd1) || step == 8'd3) begin
             step <= '0;
             sweep_index <= '0;
             if (rebuild_after) begin
@@ -554,11 +585,14 @@ module engine #(
   assign mask_busy = (state == WRITE && rebuild_after) || (state == SWEEP && sweep_kind != SWEEP_SCAN);
 
   // VALID TABLE
+  // contexts_in_use counts the valid contexts that are not muted.
   logic allocate;
   logic release_track;
+  logic mute_track;
 
   assign allocate = (state == SEARCH_END) && (step != 8'd0) && threshold_met && free_any;
   assign release_track = (state == RELEASE) && !detector_analysing;
+  assign mute_track = (state == RESULT) && result_valid && release_context && !finishing;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -568,12 +602,16 @@ module engine #(
       contexts_in_use <= '0;
     end else if (state == SWEEP && sweep_kind == SWEEP_VALID && sweep_read2) begin
       valid[sweep_slot2] <= context_read_data[31];
-      contexts_in_use <= contexts_in_use + {6'd0, context_read_data[31]};
+      contexts_in_use <= contexts_in_use + {6'd0, context_read_data[31] && !context_read_data[30]};
     end else if (allocate) begin
       valid[free_index] <= 1'b1;
       contexts_in_use <= contexts_in_use + 7'd1;
     end else if (release_track) begin
       valid[job_context] <= 1'b0;
+      if (!muting) begin
+        contexts_in_use <= contexts_in_use - 7'd1;
+      end
+    end else if (mute_track) begin
       contexts_in_use <= contexts_in_use - 7'd1;
     end
   end
@@ -603,7 +641,12 @@ module engine #(
 
   // TRACKED CONTEXT
   // Words 0 to 3 of the context come back in FETCH steps 2 to 5. A refused track reads only words 0 and 1, since
-  // the demodulator takes no more than its index and header, and its context is then freed.
+  // the demodulator takes no more than its index and header, and so does a muted context.
+  logic signed [4:0] slope;            // 2h - 7
+
+  assign slope = signed'({1'b0, job_word[20:18], 1'b1}) - 5'sd8;
+  assign finishing = (job_word[17:12] >= 6'd41);
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       job_word <= '0;
@@ -611,6 +654,8 @@ module engine #(
       job_decision <= 1'b0;
       job_reference <= '0;
       bin_before <= '0;
+      symbol_drift <= '0;
+      muted_frequency <= '0;
     end else begin
       if (state == FETCH && step == 8'd2) begin
         job_word <= context_read_data[29:0];
@@ -618,12 +663,21 @@ module engine #(
       if (state == FETCH && step == 8'd3) begin
         job_header <= context_read_data[7:0];
         bin_before <= bin_of(context_read_data[31:8]);
+        symbol_drift <= 14'(slope * signed'({2'b00, drift_setting}));
       end
-      if (state == FETCH && step == 8'd4 && !aborting) begin
+
+      // Without a datapath run the frequency moves on by 1,024 drift steps, as the NCO would over the symbol.
+      if (state == FETCH && step == 8'd4) begin
+        muted_frequency <= {frequencies[0][23:10] + symbol_drift, frequencies[0][9:0]};
+      end
+      if (state == FETCH && step == 8'd4 && !aborting && !muting) begin
         job_decision <= context_read_data[24];
       end
-      if (state == FETCH && step == 8'd5 && !aborting) begin
+      if (state == FETCH && step == 8'd5 && !aborting && !muting) begin
         job_reference <= context_read_data;
+      end
+      if (state == FETCH && step == 8'd5 && muting) begin
+        job_word[17:12] <= job_word[17:12] + 6'd1;
       end
       if (state == RESULT && result_valid) begin
         job_word[17:12] <= job_word[17:12] + 6'd1;
@@ -636,6 +690,8 @@ module engine #(
       end
     end
   end
+
+  assign muted_moves = (bin_of(muted_frequency) != bin_before);
 
   assign symbol_abort = aborting;
   assign symbol_context = job_context;
@@ -650,7 +706,7 @@ module engine #(
 
   // DATAPATHS
   // A search runs every datapath over one pass; a track runs datapath 0 alone.
-  assign reader_start = (state == SEARCH_LOAD) || (state == FETCH && step == 8'd5 && !aborting);
+  assign reader_start = (state == SEARCH_LOAD) || (state == FETCH && step == 8'd5 && !aborting && !muting);
 
   engine_reader u_reader (
     .clock          (clock),
@@ -673,7 +729,8 @@ module engine #(
     logic [2:0] number;
 
     assign load_frequency = (state == SEARCH_LOAD) || (slot == 0 && state == FETCH && step == 8'd3);
-    assign load_phase = (state == SEARCH_LOAD) || (slot == 0 && state == FETCH && step == 8'd4 && !aborting);
+    assign load_phase = (state == SEARCH_LOAD)
+                        || (slot == 0 && state == FETCH && step == 8'd4 && !aborting && !muting);
     assign number = tracking ? job_word[20:18] : 3'(pass * 3'(HYPOTHESES) + 3'(slot));
 
     engine_datapath u_datapath (
@@ -779,13 +836,14 @@ module engine #(
 
   // CONTEXT MEMORY
   always_comb begin
-    engine_read = sweep_issue || (state == FETCH && step < (aborting ? 8'd2 : 8'd4));
+    engine_read = sweep_issue || (state == FETCH && step < ((aborting || muting) ? 8'd2 : 8'd4));
     engine_read_address = (state == FETCH) ? {job_context, step[1:0]} : {sweep_index[5:0], 1'b0, sweep_kind == SWEEP_MASK};
     engine_write = (state == WRITE);
     engine_write_address = {job_context, step[1:0]};
     case (step[1:0])
-      2'd0: engine_write_data = write_free ? 32'd0 : {2'b10, job_word};
-      2'd1: engine_write_data = {allocating ? best_frequency : frequencies[0], allocating ? 8'd0 : job_header};
+      2'd0: engine_write_data = write_free ? 32'd0 : {1'b1, write_muted, job_word};
+      2'd1: engine_write_data = {allocating ? best_frequency : write_short ? muted_frequency : frequencies[0],
+                                 allocating ? 8'd0 : job_header};
       2'd2: engine_write_data = {7'd0, !allocating && job_decision, allocating ? best_phase : phases[0]};
       default: engine_write_data = allocating ? best_reference : job_reference;
     endcase

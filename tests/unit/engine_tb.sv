@@ -386,6 +386,10 @@ module engine_tb;
     end
   endtask
 
+  function automatic int drift_over_symbol(int hypothesis);
+    return 1024 * (2 * hypothesis - 7) * int'(drift_step);
+  endfunction
+
   function automatic int current_bin(int frequency);
     return ((frequency + (1 << 14)) >> 15) % 512;
   endfunction
@@ -613,6 +617,7 @@ module engine_tb;
   int          values [8];
   int          end_phase;
   int          end_frequency;
+  int          muted_frequency;
 
   // One symbol at full load: 64 tracks and 32 x P searches become ready at one block end, and the cycles
   // until all are done are counted. Drift is off so that no track moves onto a searched bin.
@@ -760,8 +765,9 @@ module engine_tb;
     watch_mask = 1'b0;
 
     // Symbol 3 of context 0 is one word past its window when the engine is enabled again, and is dropped, as
-    // is the waiting queue head. The track goes to the demodulator as an aborted symbol, and its context is
-    // freed once the detector is idle.
+    // is the waiting queue head. The track goes to the demodulator as an aborted symbol. The burst is still on
+    // the air, so the context is muted without a wait for the detector, and it moves on through symbol 4, whose
+    // window is written, by the drift alone.
     engine_enable = 1'b0;
     advance_to(512 * 10 + 3 * 1024 + 3072 - 3 + 1);
     abort_context = 6'd0;
@@ -770,14 +776,16 @@ module engine_tb;
     detector_analysing = 1'b1;
     engine_enable = 1'b1;
     repeat (10) tick();
-    check_release_waits(2, 0, 1, neighbours(current_bin(end_frequency)), "refused track");
     wait_idle();
+    detector_analysing = 1'b0;
     check(dropped == 16'd4 && contexts_in_use == 7'd0, "stale track and queue head dropped");
     check(aborted == 1 && offered == 1 && symbols == 32'd1,
           $sformatf("refused track offered as an aborted symbol (%0d aborted, %0d symbols)", aborted, symbols));
-    words = '{32'd0, {24'(end_frequency), 8'hA5}, {8'd1, 24'(end_phase)}, 32'h1122_3344};
-    check_context(0, words, "dropped track");
-    check_mask('0, "after the dropped track");
+    muted_frequency = (end_frequency + 2 * drift_over_symbol(first.best)) & 32'hFF_FFFF;
+    words = '{{2'b11, 9'd100, 3'(first.best), 6'd5, 12'd10}, {24'(muted_frequency), 8'hA5}, {8'd1, 24'(end_phase)},
+              32'h1122_3344};
+    check_context(0, words, "muted track");
+    check_mask(neighbours(current_bin(muted_frequency)), "with the muted track");
 
     // Contexts loaded through the test port are picked up on the enable edge: burst 2 in context 9.
     advance_to(512 * 20 + 2048 + 5);
@@ -803,11 +811,15 @@ module engine_tb;
     answer_release = 1'b1;
     detector_analysing = 1'b1;
     engine_enable = 1'b1;
-    check_release_waits(3, 9, 1, neighbours(current_bin(second.frequency)), "released context");
+    repeat (10) tick();
     wait_idle();
+    detector_analysing = 1'b0;
     check(offered == 2 && symbols == 32'd2, "loaded context tracked");
-    check(contexts_in_use == 7'd0, "released context freed");
-    check_mask('0, "after the release");
+    check(contexts_in_use == 7'd0, "released context muted");
+    words = '{{2'b11, 9'd300, 3'(second.best), 6'd3, 12'd20}, {24'(end_frequency), 8'hA5}, {8'd1, 24'(end_phase)},
+              32'h1122_3344};
+    check_context(9, words, "context muted by its release at symbol 2");
+    check_mask(neighbours(current_bin(end_frequency)), "with the muted context");
 
     // With every context in use, a successful search is refused.
     engine_enable = 1'b0;
@@ -873,6 +885,29 @@ module engine_tb;
     wait_idle();
     check(dropped == 16'd1 && contexts_in_use == 7'd0, "track from before the reset dropped");
     check(offered == 2 && aborted == 2, "no symbol values offered for it, only an aborted symbol");
+
+    // Its context is muted and follows the drift to symbol 41 of a burst from block -1, without a symbol
+    // offered, counted or dropped. It is freed once symbol 41's window is written and the detector is idle.
+    watch_mask = 1'b1;
+    advance_to(512 * 83 - 1);
+    wait_idle();
+    muted_frequency = (41 * drift_over_symbol(0)) & 32'hFF_FFFF;
+    context_read(4 * 5, words[0]);
+    context_read(4 * 5 + 1, words[1]);
+    check(words[0] == {2'b11, 9'd7, 3'd0, 6'd41, 12'd4095} && words[1] == {24'(muted_frequency), answer_header},
+          $sformatf("muted context before its last symbol: %h %h", words[0], words[1]));
+    check(offered == 2 && aborted == 2 && symbols == 32'd0 && dropped == 16'd1 && contexts_in_use == 7'd0,
+          "no symbol offered, counted or dropped for a muted context");
+    check_mask(neighbours(current_bin(muted_frequency)), "with the muted context before its last symbol");
+    detector_analysing = 1'b1;
+    advance_to(512 * 83);
+    check_release_waits(4, 5, 0, neighbours(current_bin(muted_frequency)), "muted context at symbol 41");
+    wait_idle();
+    watch_mask = 1'b0;
+    context_read(4 * 5, words[0]);
+    check(words[0] == 32'd0 && contexts_in_use == 7'd0 && offered == 2 && aborted == 2,
+          "muted context freed after symbol 41 without a symbol");
+    check_mask('0, "after the muted context is freed");
   endtask
 
 endmodule
