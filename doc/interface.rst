@@ -335,7 +335,7 @@ Addresses are word addresses.
    * - 0x16
      - DETECT_QUEUE
      - read
-     - 6:0 entries in the queue
+     - 8:0 entries in the queue, at most 64 a hypothesis (64 P)
      - 0
    * - 0x20
      - DRIFT_STEP

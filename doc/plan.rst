@@ -153,10 +153,11 @@ The detector analyses each complete block b (samples 512b to 512b+511).
    suppressed. Otherwise it is queued as (k, b) and the detector's own pending mask gets bits k-1, k and k+1
    (modulo 512).
 
-The queue holds 64 entries. A detection that finds it full is lost and counted. A block that completes while the
-detector is still busy with another one is skipped and counted. The pending mask is rebuilt from the entries
-left in the queue after every pop. The detector drops bins that are set in the engine's mask or its own pending
-mask.
+The queue holds 64 P entries (64, 128 and 256 at P = 1, 2 and 4). An entry waits three blocks for its search
+window, so the queue must hold four blocks of the 16 P detections a block that P sustains. A detection that finds
+it full is lost and counted. A block that completes while the detector is still busy with another one is skipped
+and counted. The pending mask is rebuilt from the entries left in the queue after every pop. The detector drops
+bins that are set in the engine's mask or its own pending mask.
 
 Engine
 ~~~~~~

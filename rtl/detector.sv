@@ -1,5 +1,7 @@
 // Block detector with the FFT of both antennas, bin power flags and the detection queue.
-module detector (
+module detector #(
+  parameter int HYPOTHESES = 1
+) (
   input  logic         clock,
   input  logic         core_clock,            // ahead of the unit's clock gate
   input  logic         clock_enable,          // the unit's clock gate enable
@@ -35,7 +37,7 @@ module detector (
   output logic [31:0]  suppressed,
   output logic [15:0]  lost,
   output logic [15:0]  skipped,
-  output logic [6:0]   queue_count,
+  output logic [8:0]   queue_count,
 
   // TEST ACCESS
   input  logic         test_request,
@@ -438,7 +440,10 @@ module detector (
   end
 
   // QUEUE
-  detector_queue u_queue (
+  // An entry waits three blocks for its search window, so the queue holds four blocks of detections.
+  detector_queue #(
+    .DEPTH (64 * HYPOTHESES)
+  ) u_queue (
     .clock         (clock),
     .core_clock    (core_clock),
     .clock_enable  (clock_enable),

@@ -1,5 +1,7 @@
-// Detection queue of 64 entries that also tells whether a bin lies next to a queued one.
-module detector_queue (
+// Detection queue that also tells whether a bin lies next to a queued one.
+module detector_queue #(
+  parameter int DEPTH = 64
+) (
   input  logic        clock,
   input  logic        core_clock,
   input  logic        clock_enable,
@@ -14,21 +16,24 @@ module detector_queue (
   output logic        head_valid,
   output logic [8:0]  head_bin,
   output logic [22:0] head_block,
-  output logic [6:0]  count,
+  output logic [8:0]  count,
   output logic        full,
   output logic        occupied_next
 );
 
-  logic [8:0]  entry_bin   [64];
-  logic [22:0] entry_block [64];
-  logic [63:0] entry_valid;
-  logic [63:0] near;
-  logic [5:0]  head;
-  logic [5:0]  tail;
-  logic        accept_push;
-  logic        accept_pop;
-  logic [6:0]  count_next;
-  logic        storage_clock;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [8:0]            entry_bin   [DEPTH];
+  logic [22:0]           entry_block [DEPTH];
+  logic [DEPTH-1:0]      entry_valid;
+  logic [DEPTH-1:0]      near;
+  logic [INDEX_BITS-1:0] head;
+  logic [INDEX_BITS-1:0] tail;
+  logic                  accept_push;
+  logic                  accept_pop;
+  logic [INDEX_BITS:0]   entries;
+  logic [INDEX_BITS:0]   entries_next;
+  logic                  storage_clock;
 
   function automatic logic adjacent(input logic [8:0] bin, input logic [8:0] probe);
     logic [8:0] distance;
@@ -36,13 +41,14 @@ module detector_queue (
     return distance == 9'd0 || distance == 9'd1 || distance == 9'd511;
   endfunction
 
-  assign full        = count[6];
-  assign head_valid  = |count;
+  assign full        = entries[INDEX_BITS];
+  assign head_valid  = |entries;
   assign accept_push = push && !full;
   assign accept_pop  = pop && head_valid;
-  assign count_next  = count + 7'(accept_push) - 7'(accept_pop);
+  assign entries_next = entries + (INDEX_BITS + 1)'(accept_push) - (INDEX_BITS + 1)'(accept_pop);
+  assign count        = 9'(entries);
 
-  assign occupied_next = |count_next;
+  assign occupied_next = |entries_next;
   assign head_bin      = entry_bin[head];
   assign head_block    = entry_block[head];
 
@@ -68,24 +74,24 @@ module detector_queue (
     if (!reset_n) begin
       head        <= '0;
       tail        <= '0;
-      count       <= '0;
+      entries     <= '0;
       entry_valid <= '0;
     end else begin
       if (accept_pop) begin
-        head              <= head + 6'd1;
+        head              <= head + 1'b1;
         entry_valid[head] <= 1'b0;
       end
       if (accept_push) begin
-        tail              <= tail + 6'd1;
+        tail              <= tail + 1'b1;
         entry_valid[tail] <= 1'b1;
       end
-      count <= count_next;
+      entries <= entries_next;
     end
   end
 
   // PENDING BINS
   always_comb begin
-    for (int entry = 0; entry < 64; entry++) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
       near[entry] = adjacent(entry_bin[entry], probe_bin);
     end
   end

@@ -46,7 +46,7 @@ module reg_port #(
   input  logic [31:0] detector_suppressed,
   input  logic [15:0] detector_lost,
   input  logic [15:0] detector_skipped,
-  input  logic [6:0]  detector_queue_count,
+  input  logic [8:0]  detector_queue_count,
   input  logic [15:0] engine_dropped,
   input  logic [15:0] engine_no_context,
   input  logic [15:0] engine_searches,
@@ -176,7 +176,7 @@ module reg_port #(
       6'h13: register_value = detector_queued;
       6'h14: register_value = detector_suppressed;
       6'h15: register_value = {detector_skipped, detector_lost};
-      6'h16: register_value = {25'd0, detector_queue_count};
+      6'h16: register_value = {23'd0, detector_queue_count};
       6'h20: register_value = {24'd0, drift_step};
       6'h21: register_value = {16'd0, search_threshold};
       6'h22: register_value = {engine_no_context, engine_dropped};

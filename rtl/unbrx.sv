@@ -348,9 +348,11 @@ module unbrx #(
   logic [31:0]  detector_suppressed;
   logic [15:0]  detector_lost;
   logic [15:0]  detector_skipped;
-  logic [6:0]   detector_queue_count;
+  logic [8:0]   detector_queue_count;
 
-  detector u_detector (
+  detector #(
+    .HYPOTHESES (HYPOTHESES)
+  ) u_detector (
     .clock           (detector_clock),
     .core_clock      (core_clock),
     .clock_enable    (detector_wake),
