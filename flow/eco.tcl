@@ -50,9 +50,13 @@ set block [ord::get_db_block]
 set tree_groups {}
 foreach inst [$block getInsts] {
   if {![regexp {^clock_tap_[0-9]+(_[0-9]+)?$} [$inst getName]]} continue
+  # The antenna repair can hang a load cell with an open output on a tap net. It drives no register, so it is no
+  # leaf of the group.
   set leaves [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
-    $iterm getInst
+    set leaf [$iterm getInst]
+    if {[$leaf findITerm GCLK] eq "NULL" && [$leaf findITerm X] eq "NULL"} continue
+    set leaf
   }]
   if {[llength $leaves]} {
     lappend tree_groups [list $inst $leaves [$block findInst [$inst getName]_delay]]
