@@ -12,7 +12,8 @@ release 1.2 found one fault in the README (R3.1). The plan's 100 MHz speed grade
 requirements, the locked limits and the released project (F1 to F3), and a reading of release 1.3 found one gap
 in the run records (R4.1). The plan's spare cells and first metal-only ECO were reviewed against the requirements,
 the plan, the released project and the sign-off command's documentation (E1 to E5), and a reading of release 1.4
-found three more items (R5.1 to R5.3).
+found three more items (R5.1 to R5.3). A reading of the RTL of release 1.5 found four functional faults, each seen
+at the ports with legal input (R6.1 to R6.4); two of them were faults of the plan too.
 
 Bench runs are named by their plusargs (``test=align`` and so on, see tb/README.rst). Runs of the flow and of
 sign-off are named by their make target or sign-off check.
@@ -341,3 +342,32 @@ sign-off are named by their make target or sign-off check.
      - medium
      - See E4.
      - route-clocks of unbrx_fast at ss, tt and ff (runs/base15_spares_decap.rst)
+   * - R6.1
+     - A lane that loses one word shows its marker one sample early. The deskew took it as the block start and
+       judged the three healthy lanes slipped, so they read zero or lost a word, and the block before was 255
+       samples long.
+     - high
+     - The deskew counts the aligned samples since the block start. A block starts at 256, or earlier only where
+       every lane in the stream shows its marker; a marker at any other sample is a slip of that lane alone.
+     - ``lane_slip_tb +test=slip`` and ``+test=repeat`` (make top-tests), failing on the earlier RTL
+   * - R6.2
+     - ENGINE_STATUS bit 0 read idle for a cycle between two ready jobs, because busy was the state alone and the
+       engine passes through IDLE with a scan pending.
+     - medium
+     - A pending load or scan counts as busy.
+     - ``engine_busy_tb +test=busy`` (make top-tests), failing on the earlier RTL
+   * - R6.3
+     - The plan freed a context at every release while its burst could stay on the air for up to 32 more symbols.
+       The burst's later blocks were flagged again, searched over its payload, and a frame left for a tag that was
+       never sent.
+     - high
+     - A release before the burst's last symbol mutes the context: it stays valid with its bins masked, runs no
+       datapath, adds nothing to SOFT and is freed after the burst's last symbol.
+     - ``header_drop_tb`` (make top-tests), failing on the earlier RTL; engine unit bench and model tests
+   * - R6.4
+     - The plan gave the detection queue 64 entries at any P, enough for the 16 detections a block of P = 1 only.
+       At P = 4, 128 new detections a symbol lost several hundred to the full queue.
+     - high
+     - The queue holds 64 P entries, four blocks of detections.
+     - ``queue_depth_tb``, ``queue_depth_p2_tb`` and ``queue_depth_p1_tb`` with and without ``+hold_engine``
+       (make top-tests), failing at P = 4 and 2 on the earlier RTL
