@@ -84,3 +84,8 @@ signoff15f,fast,signoff,0.260,0.000,0.053,n/a,0,728634,58504,the same (configura
 ci15,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of 8a28226: 29 of 29 checks passed in 1195 s with four sign-off runs beside it (the ECO's model tests; unit benches; four-state bench and sign-off bench added)
 signoff15e,eco,signoff,0.662,0.000,0.074,n/a,0,723769,56272,metal-only ECO unbrx_eco1 in a clean checkout of 8a28226 (unbrx's base built first): SIGNOFF PASS (30 passed; frozen 7 of 7: cells added removed moved resized 0; nets rerouted 62); every own script passes (14 with the ECO's model tests; unit benches and 344-block overrun run); cell_power_mw 48.331
 ci15b,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of 3fe86e7: 29 of 29 checks passed in 840 s
+mend15u,rtl,signoff,0.794,0.000,0.069,n/a,n/a,731420,n/a,four RTL faults mended (R6.1 to R6.4); record run in a clean checkout of 063aa25 (configuration unbrx) with --only bench size placement routing power slack constrained exceptions sdc goals: all passed; cell_power_mw 49.391 (50.0); runs/signoff.csv recorded from these runs
+mend15c,rtl,signoff,0.463,0.000,0.083,n/a,n/a,726005,n/a,the same (configuration unbrx_compact) after the routed ECO stage was made to leave antenna load cells out of the clock groups: all passed; cell_power_mw 49.184
+mend15f,fast,signoff,0.178,0.000,0.071,n/a,n/a,740246,n/a,the same (configuration unbrx_fast): all passed; cell_power_mw 58.507 (60.0)
+mend15e,eco,signoff,0.793,0.000,0.069,n/a,n/a,731420,n/a,the same (configuration unbrx_eco1 on the new base; 62 nets rerouted; frozen 7 of 7) in two partial runs; cell_power_mw 49.397
+ci16,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of 063aa25: 30 of 30 checks passed in 1533 s with the four record runs beside it (top-tests 219 s added)
