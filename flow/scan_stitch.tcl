@@ -151,14 +151,22 @@ foreach flops $chain_flops {
 }
 
 # STITCHING
-# scan_in drives the first SCD, each Q the next SCD, and the last Q drives scan_out through a new buffer beside
-# the last flop, in place of the tie cell that held the port low.
+# scan_in drives the first SCD through a new buffer beside that flop, each Q the next SCD, and the last Q drives
+# scan_out through a new buffer beside the last flop, in place of the tie cell that held the port low. The RTL
+# reads no scan_in, so the port buffering before placement leaves those ports bare, and a first flop near its pin
+# would meet the port with no buffer between.
 set tie_net [$block findNet scan_data_tie_out]
 $tie_net setDoNotTouch 0
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set order [lindex $chains $chain]
-  set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+  set input_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  [$input_buffer findITerm A] connect [[$block findBTerm scan_in\[$chain\]] getNet]
+  set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$input_buffer findITerm X] connect $previous
+  set first_box [[lindex $order 0] getBBox]
+  $input_buffer setLocation [$first_box xMin] [$first_box yMin]
+  $input_buffer setPlacementStatus PLACED
   set position 0
   foreach inst $order {
     set scan_data [$inst findITerm SCD]
