@@ -22,16 +22,64 @@ set hold_before [worst_slack -min]
 utl::report [format "eco: routed setup %.3f ns, hold %.3f ns before repair" $setup_before $hold_before]
 
 # SNAPSHOT
-# Cells and pins as routed, to find the nets that the changes below touch.
+# Cells and pins as routed, to find the nets that the changes below touch. After the changes, every net whose
+# pins change, or whose cells move or change size, loses its wires and is routed again, with the rest of the
+# routing kept.
+proc eco_snapshot {} {
+  upvar #0 cell_before cell_before pins_before pins_before
+  set block [ord::get_db_block]
+  array unset cell_before
+  foreach inst [$block getInsts] {
+    set cell_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  array unset pins_before
+  foreach net [$block getNets] {
+    set pins_before([$net getName]) [lsort [lmap iterm [$net getITerms] { [$iterm getInst] getName }]]
+  }
+}
+
+proc eco_route_touched {} {
+  upvar #0 cell_before cell_before pins_before pins_before
+  set block [ord::get_db_block]
+  array set touched {}
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![info exists cell_before([$inst getName])] || $cell_before([$inst getName]) ne $now} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          set touched([[$iterm getNet] getName]) [$iterm getNet]
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set pins [lsort [lmap iterm [$net getITerms] { [$iterm getInst] getName }]]
+    if {![info exists pins_before([$net getName])] || $pins_before([$net getName]) ne $pins} {
+      set touched([$net getName]) $net
+    }
+  }
+  foreach {name net} [array get touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::report "eco: [array size touched] nets routed again"
+  global_route -end_incremental
+  if {[array size touched] == 0} {
+    return 0
+  }
+  detailed_route {*}$::all_args
+
+  # Rerouted nets can break the antenna rules again.
+  if {[repair_antennas]} {
+    detailed_route {*}$::all_args
+  }
+  return [array size touched]
+}
+
+global cell_before pins_before
 set block [ord::get_db_block]
-array unset cell_before
-foreach inst [$block getInsts] {
-  set cell_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-array unset pins_before
-foreach net [$block getNets] {
-  set pins_before([$net getName]) [lsort [lmap iterm [$net getITerms] { [$iterm getInst] getName }]]
-}
+eco_snapshot
 global_route -start_incremental
 
 # CLOCK BALANCE ON THE ROUTED WIRES
@@ -89,8 +137,7 @@ unset_case_analysis $scan_controls
 
 # REPAIR
 # Slew and capacitance are repaired first, on the extracted wires, where the SRAM read pins' own limits show.
-# Only ends that fail are repaired for timing. Every net whose pins change, or whose cells move or change size,
-# loses its wires and is routed again, with the rest of the routing kept.
+# Only ends that fail are repaired for timing.
 set setup_margin 0.05
 set hold_margin 0.05
 set slew_margin 10
@@ -146,34 +193,27 @@ if {[llength $clock_moved]} {
   }
 }
 
-array unset touched
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![info exists cell_before([$inst getName])] || $cell_before([$inst getName]) ne $now} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        set touched([[$iterm getNet] getName]) [$iterm getNet]
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  set pins [lsort [lmap iterm [$net getITerms] { [$iterm getInst] getName }]]
-  if {![info exists pins_before([$net getName])] || $pins_before([$net getName]) ne $pins} {
-    set touched([$net getName]) $net
-  }
-}
-foreach {name net} [array get touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::report "eco: [array size touched] nets routed again"
-global_route -end_incremental
-detailed_route {*}$::all_args
+eco_route_touched
 
-# Rerouted nets can break the antenna rules again.
-if {[repair_antennas]} {
-  detailed_route {*}$::all_args
+# SLEW ON THE NEW WIRES
+# The repair above sizes on the wires of the moment, and legalization in full rows can then move a new buffer far
+# from its place: in the compact outline a chain of two slew buffers reached 0.82 ns at ss against 0.75 ns once
+# routed. The routed wires are extracted again and repaired with the same 10% margin, and the touched nets are
+# routed again, until a pass changes nothing, twice at most.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::env(RESULTS_DIR)/5_2_route_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_$corner.spef
+  }
+  utl::report [format "eco: pass %d on the routed wires, %d slew and %d capacitance violations" $pass \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  eco_snapshot
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  detailed_placement
+  if {[eco_route_touched] == 0} break
 }
 global_connect
