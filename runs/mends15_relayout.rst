@@ -132,12 +132,35 @@ and signoff15e at ``8a28226``):
 The cells' power rose by about 1.1 mW in each build, mostly in the clock tree: in unbrx it takes 12.62 mW
 against 11.82 mW, with 151 tap drivers against 146, as the clock tree builder clusters the 50 new registers and
 the moved ones afresh. The engine (+0.09 mW) and the deskew (+0.04 mW) add little. The margin to the 50.0 mW goal
-is 0.61 mW in unbrx and 0.82 mW in unbrx_compact, the smallest of any target. No power work was made here,
-because the mends were to change nothing beyond what they need.
+is 0.61 mW in unbrx and 0.82 mW in unbrx_compact, against the plan's 1.0 mW (section Spare cells and metal-only
+changes, margins). One trial went after it in the logic: the tree's power recovery sized down paths with more than
+3% of the period of setup slack instead of 5% (trial pw3, unbrx, ``signoff run --only power``). The cells took
+49.41 mW against 49.39 mW, and the logic 10.79 mW against 10.78 mW, so the paths that the wider window reaches hold
+no power worth taking, and the setting stayed at 5%. The clock tree's growth was not worked on, so the margin
+stays open (README, What is closed and what is open).
 
 The setup slacks moved by up to 0.38 ns (unbrx_compact), as a new placement does; every one is positive at every
 corner and mode. The record check holds a later run to 2% of runs/signoff.csv, so the files were recorded again
 from these runs.
+
+First release run
+-----------------
+
+The first release run, from a clean checkout of commit ``dfe7bbe`` with the three base configurations side by
+side, was stopped once its checks had shown three faults. The passed own scripts and checks are not counted here.
+
+- unbrx and unbrx_compact, electrical: ``fail port_buffers: 1 ports meet logic with no buffer or pad between:
+  scan_in[0]``. The RTL reads no scan_in, so the port buffering before placement leaves those ports bare, and the
+  chain stitching after global placement connects each port to its first flop's SCD. A repair buffer on a long
+  net had always stood between them so far; in the new placements the first flop of chain 0 lies near its pin.
+  The stitching now puts a buffer beside each chain's first flop, as it does beside the last one for scan_out.
+- unbrx_compact, electrical: ``fail slew/func/ss_100C_1v60: 1 pins over; worst load_slew18026/A 0.7702 ns (at
+  most 0.75)``, which the flow's own routed report reads as 0.82 ns. The routed ECO stage repairs slew on the
+  extracted wires and then legalizes and routes again, and the two new slew buffers ended farther apart than
+  repaired. The stage now extracts the routed wires again, repairs slew and capacitance on them with the same 10%
+  margin and routes the touched nets again, until a pass touches nothing, twice at most.
+- unbrx, routing: ``error rules: openroad exited with -9``, the machine's memory limit, with three sign-off runs
+  and a power trial on the machine. The release run was made again with nothing else beside it.
 
 Not run here
 ------------

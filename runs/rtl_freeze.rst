@@ -72,3 +72,20 @@ Changes after the freeze
      - CAPABILITY bits 7:4 (METAL_REVISION) come from four tie cells behind a wrapper (rtl/revision_bit.sv), so
        that a metal-only change can set them; the base reads 0
      - design review R5.1 (no spare cells and no revision field, so no metal-only change is possible)
+   * - 1.5
+     - ``cf7598f``
+     - the deskew counts aligned samples since the block start and places it at 256; a lone lane's marker at any
+       other sample is that lane's slip
+     - design review R6.1; ``lane_slip_tb +test=slip`` failed on the earlier RTL
+   * - 1.5
+     - ``a5671c4``
+     - a pending load or scan counts as engine busy
+     - design review R6.2; ``engine_busy_tb`` failed on the earlier RTL
+   * - 1.5
+     - ``5dfef6e``
+     - a context released before its burst's symbol 41 is muted (CTX word 0 bit 30) and freed after symbol 41
+     - design review R6.3; ``header_drop_tb`` failed on the earlier RTL
+   * - 1.5
+     - ``8fdef6a``
+     - the detection queue holds 64 P entries; at P = 1 nothing changes
+     - design review R6.4; ``queue_depth_tb`` and ``queue_depth_p2_tb`` failed on the earlier RTL

@@ -89,3 +89,4 @@ mend15c,rtl,signoff,0.463,0.000,0.083,n/a,n/a,726005,n/a,the same (configuration
 mend15f,fast,signoff,0.178,0.000,0.071,n/a,n/a,740246,n/a,the same (configuration unbrx_fast): all passed; cell_power_mw 58.507 (60.0)
 mend15e,eco,signoff,0.793,0.000,0.069,n/a,n/a,731420,n/a,the same (configuration unbrx_eco1 on the new base; 62 nets rerouted; frozen 7 of 7) in two partial runs; cell_power_mw 49.397
 ci16,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of 063aa25: 30 of 30 checks passed in 1533 s with the four record runs beside it (top-tests 219 s added)
+pw3,rtl,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: power recovery after the tree at 3% of the period of setup slack instead of 5% (unbrx at dfe7bbe); signoff run --only power: cell_power_mw 49.407 against 49.391; logic 10.79 against 10.78 mW; not kept
