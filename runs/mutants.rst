@@ -208,3 +208,43 @@ the mask gate, mutant 28 holds the soft memory's write gate shut. Mutant 20 inve
 enable, which holds that gate open in functional mode, and the check proved it equivalent at the ports. A gate
 held open changes nothing at the ports, as for the unit gates; ``make group-gate-check`` is the test that catches
 it (runs/own_checks.rst).
+
+Release 1.5
+-----------
+
+The mends of release 1.5 changed the deskew and the engine, so the check drew its mutants again. In the release
+run (runs/release_1_5.rst) it caught 28 of 30 (93.3%) over all modules and 18 of 20 (90%) in the control logic,
+the same in all three base builds, with 31 mutants set aside by rule and mutants 5, 21 and 97 proved equivalent.
+Four survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what the bit does
+     - seen at the ports
+     - result
+   * - 0 (all)
+     - the demodulator's gate stays open once opened, as mutant 0 of r21
+     - no, power only
+     - caught by the gate check, which sign-off cannot run
+   * - 8 (all)
+     - bit 5 of the saturation value of LANE_ABSENT is inverted, so each lane's count stops at 223 instead of 255
+     - yes, after 224 absences of one lane
+     - caught by tests/unit/lane_absent_tb.sv, which sign-off does not run
+   * - 90 (control)
+     - as mutant 90 of r21
+     - no, equivalent
+     - survives
+   * - 98 (control)
+     - as mutant 97 of r21 (the bit of the SEARCH_END item in the case that forms ``free_index``)
+     - no, equivalent by reasoning, not proved
+     - survives
+
+Mutant 8 is a real fault at the registers: LANE_ABSENT saturates at 255 (doc/interface.rst, section Registers),
+and no run of the locked top-level bench makes one lane absent more than a few times. The unit bench
+``lane_absent_tb`` makes one lane absent 270 times, by reset and by stopped words in turn, and checks the count
+after each absence, the other lanes' counts and their alignment, and the clear at a core reset. On a copy of the
+RTL with the mutant it fails at the 224th absence (``absence 224 (words stopped), starved: lane 2 absent count
+223, expected 224``), and it passes on the RTL. It runs in CI with the unit benches. The sign-off check runs the
+locked bench only, so mutant 8 stays a survivor of its figure.
