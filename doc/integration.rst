@@ -14,11 +14,13 @@ release outline (section Speed grade). Every build carries spare cells for metal
 metal-only ECO, configuration unbrx_eco1, is revision 1 of unbrx (section Metal revisions). Release 1.3 is commit
 ``539e6fa``: its run release_1_3 passed the sign-off command's release bars for both outlines, with the release
 outline's layout unchanged from release 1.2, and built both sets of views (runs/release_1_3.rst). Release 1.4
-adds the 100 MHz grade with the 83.3 MHz layouts unchanged (runs/release_1_4.rst).
+adds the 100 MHz grade with the 83.3 MHz layouts unchanged (runs/release_1_4.rst). Release 1.5 is commit
+``6128404``: its run release_1_5 passed the release bars for all four configurations and built their views
+(runs/release_1_5.rst).
 
 The views below are built by ``make handoff`` from the routed database of the signed-off build. Release 1.5 lays
-every build out again with the spare cells and decap; its clock, hold and power figures are in the README's targets
-tables (runs signoff15u, signoff15c and signoff15f), and where a figure below differs, those tables hold. Figures
+every build out again with the spare cells, the decap and the RTL mends; its clock, hold and power figures are in
+the README's targets tables (run release_1_5), and where a figure below differs, those tables hold. Figures
 below are from run signoff12 (``make signoff`` from a clean checkout of commit ``f4dc416``,
 runs/signoff12_operating_load.rst), whose layout is release 1.1's, unless another run is named. Release 1.2 is
 commit ``e4ef159``: its run release_1_2 passed the sign-off command's release bars with the same layout and
@@ -124,18 +126,19 @@ names as the release outline's and its own manifest. Figures here are from run s
 - Pins stay on the same edges, in the same order and on the same layers, at the positions below. The lanes keep
   their pitch, the east pins stand 4.08 um apart (8.84 um in the release outline), and the south pins do not move.
 - Supplies: 68 VDD and 68 VSS met5 straps, x 10.12 to 2,983.10 um, at the release outline's pitch and offsets (VSS
-  at y 24.48 um and every 27.2 um above it, VDD 13.6 um above each). The block draws 87.35 mW at the operating
-  load, 48.76 mW in the standard cells and 38.59 mW for the SRAMs, and drops 0.40 mV fed at all 68 straps of a
-  rail. A strap is 8% shorter than in the release outline and carries 9% more current, so the hand estimates of
+  at y 24.48 um and every 27.2 um above it, VDD 13.6 um above each). The block draws 87.66 mW at the operating
+  load, 49.06 mW in the standard cells and 38.60 mW for the SRAMs, and drops 0.41 mV fed at all 68 straps of a
+  rail (run release_1_5). A strap is 8% shorter than in the release outline and carries 9% more current, so the hand estimates of
   the Supplies section stay about the same.
 - Constraints: the committed SDC serves both outlines unchanged, and the port budgets are the same. The written
   SDC of each outline resolves the budgets' reference pins on its own routed netlist.
-- Clocks: core_clk reaches the registers between 2.78 ns (earliest, with the early derate) and 3.52 ns (latest) at ss, mean 3.31 ns (release outline: 3.45 ns),
-  with 0.64 ns of skew at ss, 0.37 ns at tt and 0.26 ns at ff. The core port budgets count from that mean, so a
+- Clocks: core_clk reaches the registers between 2.80 ns (earliest, with the early derate) and 3.53 ns (latest)
+  at ss, mean 3.30 ns (release outline: 3.45 ns), with 0.62 ns of skew at ss, 0.35 ns at tt and 0.23 ns at ff
+  (run release_1_5). The core port budgets count from that mean, so a
   chip top that swaps outlines must move the packet processor's clock balance by the difference of the means, or
-  take it out of the port budgets. The lane clocks reach their registers in 1.24 to 1.56 ns at ss.
-- Hold at the ports: at least +0.071 ns at ff in every mode (reg_wdata[26] in shift), against +0.091 ns in the
-  release outline; both are above the +0.05 ns that a flat chip top needs.
+  take it out of the port budgets. The lane clocks reach their registers in 1.00 to 1.30 ns at ss.
+- Hold at the ports: at least +0.080 ns at ff in every mode (reg_wdata[12] in shift), against at least +0.107 ns
+  in the release outline; both are above the +0.05 ns that a flat chip top needs.
 
 .. list-table:: Compact outline pins
    :header-rows: 1
@@ -172,8 +175,7 @@ Speed grade
 The 100 MHz grade, configuration unbrx_fast, is the same function and RTL with core_clk at 10.0 ns, synthesized
 and laid out for that period in the release outline (UNBRX plan, section Speed grade). Its views come from
 ``make CONFIG=unbrx_fast handoff-config`` (or ``make handoff``) under build/fast/handoff, with the same file names
-and its own manifest. Figures here are from run signoff14f (runs/fast02_route_signoff.rst), which the release run
-release_1_4 repeats.
+and its own manifest. Figures here are from the release run release_1_5 (runs/release_1_5.rst).
 
 .. list-table:: Views by grade
    :header-rows: 1
@@ -199,17 +201,17 @@ release_1_4 repeats.
   positions, obstructions and supply pins. Their LEFs differ only in the pins' antenna figures, which follow each
   netlist's routing, so a chip top can swap the grades in place. It takes the netlist, SPEF, Liberty, SDC and GDS
   of one grade as a set.
-- Clocks: in release 1.5 core_clk reaches the registers between 2.98 and 3.71 ns at ss, mean 3.50 ns (unbrx:
-  3.40 ns), with 0.62 ns of skew at ss, 0.36 ns at tt and 0.25 ns at ff. The chip top balances the packet
-  processor's clock to that mean; the two grades' means differ by 0.10 ns, which a chip top that swaps them must
-  take into its balance or its port budgets. The lane clocks reach their registers in 1.17 to 1.70 ns at ss.
+- Clocks: core_clk reaches the registers between 2.93 and 3.71 ns at ss, mean 3.42 ns (unbrx: 3.45 ns), with
+  0.64 ns of skew at ss, 0.38 ns at tt and 0.26 ns at ff. The chip top balances the packet processor's clock to
+  that mean; the two grades' means differ by 0.03 ns, which a chip top that swaps them must take into its balance
+  or its port budgets. The lane clocks reach their registers in 1.13 to 1.72 ns at ss.
 - Constraints: the port budgets are the same ns as at 83.3 MHz, counted from the mean arrival, and the func and
   capture scan ports get half the period, 5.0 ns. The committed SDCs of the grade are constraints/unbrx_fast_*.sdc;
   the written copies in build/fast/handoff resolve the budgets' reference pins on the grade's routed netlist.
-- Hold at the ports: at least +0.053 ns at ff in every mode (reg_addr[1] in shift), above the +0.05 ns that a flat
-  chip top needs, with 3 ps to spare.
-- Power at the operating load: 96.35 mW, 57.28 mW in the standard cells (at most 60.0 mW) and 39.07 mW for the
-  SRAMs; IR drop 0.43 mV fed at the 74 straps of each rail (run signoff15f).
+- Hold at the ports: at least +0.074 ns at ff in every mode (reg_addr[12] in shift), above the +0.05 ns that a flat
+  chip top needs, with 24 ps to spare.
+- Power at the operating load: 96.98 mW, 57.91 mW in the standard cells (at most 60.0 mW) and 39.07 mW for the
+  SRAMs; IR drop 0.43 mV fed at the 74 straps of each rail.
 
 Metal revisions
 ---------------
@@ -258,8 +260,8 @@ them inside the block, and at the chip top VDD and VSS join the 1.8 V core suppl
 - sky130 has no layer above met5, so the chip top joins the straps on met5 itself, over their whole length or at
   their ends.
 
-The block draws 86.9 mW over the symbol at full load at tt with the four lanes streaming, as in operation (run
-signoff15u; 87.4 mW in signoff12): 48.3 mW in the standard cells and 38.6 mW for the SRAMs. Of the SRAMs' figure, 2.6 mW is what their
+The block draws 87.4 mW over the symbol at full load at tt with the four lanes streaming, as in operation (run
+release_1_5; 87.4 mW in signoff12): 48.8 mW in the standard cells and 38.6 mW for the SRAMs. Of the SRAMs' figure, 2.6 mW is what their
 views give on the workload, since each port's clock runs only with an access, and 36.0 mW is the 4 mW a macro
 that the sign-off configuration adds for the IR drop assumption. The views are typical only, so the SRAM part is
 an estimate. The lanes account for 10.1 mW of the cells' figure (runs/power_operating_load.rst). Release 1.1
@@ -279,7 +281,7 @@ Clocks
 Insertion is from the clock pin to the registers, on the extracted wires with the SDC's 5% derates
 (``make route-clocks``).
 
-.. list-table:: Clock insertion and skew (ns), release 1.5 (run signoff15u)
+.. list-table:: Clock insertion and skew (ns), release 1.5 (run release_1_5)
    :header-rows: 1
 
    * - clock
@@ -290,34 +292,34 @@ Insertion is from the clock pin to the registers, on the extracted wires with th
      - skew at ss, tt, ff
    * - core_clk
      - 12.0
-     - 2.95 to 3.60
-     - 1.64 to 2.02
-     - 1.11 to 1.38
-     - 0.54, 0.32, 0.23
+     - 3.03 to 3.66
+     - 1.68 to 2.04
+     - 1.14 to 1.39
+     - 0.53, 0.29, 0.21
    * - lane_clk0
      - 38.14
-     - 1.22 to 1.51
-     - 0.66 to 0.81
-     - 0.44 to 0.54
-     - 0.24, 0.12, 0.08
+     - 1.16 to 1.36
+     - 0.63 to 0.73
+     - 0.42 to 0.48
+     - 0.15, 0.08, 0.05
    * - lane_clk1
      - 38.14
-     - 1.19 to 1.38
-     - 0.64 to 0.75
-     - 0.43 to 0.50
-     - 0.14, 0.08, 0.05
+     - 1.08 to 1.32
+     - 0.58 to 0.72
+     - 0.38 to 0.48
+     - 0.20, 0.12, 0.08
    * - lane_clk2
      - 38.14
-     - 1.07 to 1.25
-     - 0.59 to 0.68
-     - 0.39 to 0.46
-     - 0.12, 0.07, 0.05
+     - 1.12 to 1.31
+     - 0.61 to 0.72
+     - 0.41 to 0.48
+     - 0.14, 0.08, 0.05
    * - lane_clk3
      - 38.14
-     - 1.54 to 1.88
-     - 0.84 to 1.03
-     - 0.56 to 0.68
-     - 0.25, 0.13, 0.09
+     - 1.54 to 1.79
+     - 0.84 to 0.98
+     - 0.56 to 0.65
+     - 0.15, 0.08, 0.05
    * - scan_clk
      - 50.0, shift only
      - about 3.9 to the core registers
@@ -340,8 +342,8 @@ Ports
 An input delay is the time after the reference edge at which the chip top delivers a signal at the pin, and an
 output delay is the time that the chip top needs after the pin. The block takes the rest of the period. A minimum
 of 0.0 means that the block meets hold against zero external delay. The flow repairs the port paths to a hold
-margin of 0.10 ns, and at sign-off every port has at least +0.074 ns of hold at ff in every mode (reg_req in
-shift, run signoff15u; +0.091 ns in release 1.4), which covers the few picoseconds that a chip top timing the
+margin of 0.10 ns, and at sign-off every port has at least +0.107 ns of hold at ff in every mode (the worst hold of
+any path, inside the demodulator, run release_1_5; +0.091 ns in release 1.4), which covers the few picoseconds that a chip top timing the
 block flat reads below the block alone.
 
 .. list-table:: Port budgets, functional mode

@@ -90,3 +90,9 @@ mend15f,fast,signoff,0.178,0.000,0.071,n/a,n/a,740246,n/a,the same (configuratio
 mend15e,eco,signoff,0.793,0.000,0.069,n/a,n/a,731420,n/a,the same (configuration unbrx_eco1 on the new base; 62 nets rerouted; frozen 7 of 7) in two partial runs; cell_power_mw 49.397
 ci16,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of 063aa25: 30 of 30 checks passed in 1533 s with the four record runs beside it (top-tests 219 s added)
 pw3,rtl,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: power recovery after the tree at 3% of the period of setup slack instead of 5% (unbrx at dfe7bbe); signoff run --only power: cell_power_mw 49.407 against 49.391; logic 10.79 against 10.78 mW; not kept
+pt1,rtl,place,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial: a lower area price for speed in placement (unbrx at 6128404); placement's buffers 10654 against 10508 in unbrx and timing-driven area +12.54% against +12.50%: the buffers serve the slew and load limits; power not measured; not kept
+release15u,rtl,signoff,0.697,0.000,0.107,n/a,0,730557,56688,release run release_1_5 in a clean checkout of 6128404 (configuration unbrx): SIGNOFF PASS with --release (30 passed); every own script passes; cell_power_mw 48.847
+release15c,rtl,signoff,0.452,0.000,0.080,n/a,0,725705,56203,release run release_1_5 (configuration unbrx_compact): SIGNOFF PASS with --release (30 passed); every own script passes; cell_power_mw 49.056 (0.94 mW under the goal; the plan's 1.0 mW margin missed by 0.06 mW)
+release15f,fast,signoff,0.061,0.000,0.074,n/a,0,742423,61422,release run release_1_5 (configuration unbrx_fast): SIGNOFF PASS with --release (30 passed); every own script passes at 10.0 ns; worst setup on scan_in[10] to its chain's first flop; cell_power_mw 57.907
+release15e,eco,signoff,0.694,0.000,0.107,n/a,0,730557,56688,release run release_1_5 (configuration unbrx_eco1 on the release base): SIGNOFF PASS with --release (31 passed; frozen 7 of 7; cells added removed moved resized 0; nets rerouted 61); every own script passes in a second run after pytest was installed; cell_power_mw 48.852
+ci17,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of 9a4f73f: 30 of 30 checks passed in 1151 s with the unbrx_eco1 release run beside it (top-tests 175 s; unit-tests with lane_absent_tb 3 s)
