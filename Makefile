@@ -54,7 +54,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 # The hooks source further scripts of flow/, so every layout script counts for both stages, but for the
 # reports, which run on the stage's result.
 REPORT_SCRIPTS := flow/report.tcl flow/image.tcl flow/check_floorplan.tcl flow/gray_buses.tcl flow/mode_sdc.tcl \
-  flow/slack_by_unit.tcl
+  flow/slack_by_unit.tcl flow/spare_reach.tcl
 TREE_SCRIPTS := flow/cts.tcl flow/clock_gates.tcl flow/clock_local.tcl flow/clock_fit.tcl flow/after_cts.tcl flow/clock_skew.tcl \
   flow/cts_report.tcl flow/check_placed.tcl
 STAGE_SCRIPTS := flow/before_global_route.tcl flow/after_global_route.tcl flow/before_detail_route.tcl \
@@ -335,6 +335,20 @@ slack-by-unit: flow/slack_by_unit.tcl
 	@sed -n '1,/^$$/p' $(SLACK_REPORT)
 
 .PHONY: slack-by-unit
+
+# SPARE CLUSTER REACH
+# A report: each register's distance to its nearest spare cluster on the routed database (or REACH_DB), with the
+# registers beyond the plan's 150 um.
+REACH_DB ?= $(FINAL_DB)
+REACH_REPORT ?= $(OUT)/reports/spare_reach.txt
+
+spare-reach: flow/spare_reach.tcl
+	@mkdir -p $(dir $(REACH_REPORT))
+	STAGE_DB=$(REACH_DB) REPORT=$(REACH_REPORT) $(PNR_COMMAND) flow/spare_reach.tcl > $(REACH_REPORT:.txt=.log) 2>&1 \
+	  || { tail -20 $(REACH_REPORT:.txt=.log); exit 1; }
+	@head -1 $(REACH_REPORT)
+
+.PHONY: spare-reach
 
 # ECO SOURCES
 # The metal-only ECO's RTL, model and bench are the released files with the patches of eco/unbrx_eco1 applied,
