@@ -91,6 +91,10 @@ to the layout scripts since those runs.
   engine changed, and caught 28 and 18 in each build. The survivors are 0, 8, 90 and 98; mutant 8 (LANE_ABSENT
   saturating at 223) is a fault that no bench run reached, and tests/unit/lane_absent_tb.sv, added after this
   commit, catches it (runs/mutants.rst).
+- Spare reach (``make spare-reach`` on each build's routed database): unbrx 3 registers beyond 150 um, the FFT
+  memory's write-mask flops at up to 488 um, every other within 143 um; unbrx_compact 45, up to 357 um (33 read
+  registers of the context memory, 12 of the engine's mask); unbrx_fast 4 read registers of the context memory,
+  up to 159 um. Before the mends the release outline had every register within 142 um.
 - Coverage is 98.58% of lines (1,801 of 1,827) and 95.81% of branches (914 of 954) in each base build, and 98.80%
   and 96.02% on unbrx_eco1's patched RTL.
 - unbrx_eco1: the ECO found the same structure on the release base as on the record run's: 22 spares from

@@ -226,7 +226,7 @@ last column ran in the same build.
 | DRC, LVS, antennas | clean | clean, with decap in the rows | sign-off drc, lvs, antenna |
 | RTL line and branch coverage | at least 90% | 98.6% (1,801 of 1,827) and 95.8% (914 of 954) | sign-off coverage |
 | mutants caught | 85% of all, 70% in control | 93.3% (28 of 30), 90% (18 of 20); survivors 0, 8, 90 and 98 (runs/mutants.rst) | sign-off mutants |
-| spare cells | clusters within about 150 um of every register | 108 clusters, 2,052 cells; farthest register 142 um on the placement before the mends, not measured again | flow/spares.tcl, runs/base15_spares_decap.rst |
+| spare cells | clusters within about 150 um of every register | 108 clusters, 2,052 cells; 3 registers lie farther, the FFT memory's write-mask flops at up to 488 um, and every other within 143 um (142 um for all on the placement before the mends) | flow/spares.tcl, `make spare-reach` |
 
 The power over the symbol at full load, at tt, by part. Releases 1.2 and 1.5 measure it with the four lanes
 streaming (615,155 and 615,120 core cycles of the workload run); releases 1.0 and 1.1 measured it with the lanes stopped (614,168
@@ -282,7 +282,7 @@ again in that run.
 | DRC, LVS, antennas | clean | clean, with decap in the rows | sign-off drc, lvs, antenna |
 | RTL line and branch coverage; mutants caught | 90%; 85% of all and 70% in control | 98.6% and 95.8%; 93.3% and 90%, survivors 0, 8, 90 and 98 as in unbrx | sign-off coverage, mutants |
 | scan shift, four-state bench, equivalence of the routed netlist, group gates, SRAM accesses, top-level benches | pass | pass, 12 chains restitched on the compact placement | own scripts |
-| spare cells | clusters within about 150 um of every register | 81 clusters, 1,539 cells; 38 registers lay farther, up to 296 um, on the placement before the mends (runs/base15_spares_decap.rst), not measured again | flow/spares.tcl |
+| spare cells | clusters within about 150 um of every register | 81 clusters, 1,539 cells; 45 registers lie farther, up to 357 um: 33 read registers of the context memory and 12 of the engine's mask (38, up to 296 um, before the mends) | flow/spares.tcl, `make spare-reach` |
 
 The compact outline's power by unit is in runs/power/power_release15c_compact.txt: 17.59 mW in flops, 8.38 mW in
 clock gates, 12.00 mW in clock buffers and 11.09 mW in logic, against 17.63, 8.26, 12.17 and 10.79 mW on the
@@ -319,7 +319,7 @@ and every own script ran at 10.0 ns.
 | DRC, LVS, antennas | clean | clean, with decap in the rows | sign-off drc, lvs, antenna |
 | RTL line and branch coverage; mutants caught | 90%; 85% of all and 70% in control | 98.6% and 95.8%; 93.3% and 90%, survivors 0, 8, 90 and 98 as at 83.3 MHz | sign-off coverage, mutants |
 | scan shift, four-state bench, equivalence of the routed netlist, unit and group gates, SRAM accesses, top-level benches | pass | pass at 10.0 ns | own scripts |
-| spare cells | clusters within about 150 um of every register | 108 clusters, 2,052 cells; 3 registers lay farther, up to 487 um, on the placement before the mends (runs/base15_spares_decap.rst), not measured again | flow/spares.tcl |
+| spare cells | clusters within about 150 um of every register | 108 clusters, 2,052 cells; 4 read registers of the context memory lie farther, up to 159 um (3 write-mask flops up to 487 um before the mends) | flow/spares.tcl, `make spare-reach` |
 
 The grade's power by unit is in runs/power/power_release15f_fast.txt: 20.43 mW in flops, 9.87 mW in clock gates,
 14.33 mW in clock buffers and 13.29 mW in logic, against 17.63, 8.26, 12.17 and 10.79 mW at 83.3 MHz.
@@ -429,10 +429,12 @@ Open:
   flop, +0.061 ns at ss: the port's half-period input budget and a long wire to the buffer beside that flop. The
   path carries data in shift mode only, where it has 22 ns; the worst path between registers has +0.674 ns. Its
   worst port hold is +0.074 ns (reg_addr[12] in shift at ff), 24 ps above the +0.05 ns that a flat chip top needs.
-- The spare clusters' reach was measured on the placement before the mends only (runs/base15_spares_decap.rst):
-  every register within 150 um in the release outline, three write-mask flops of the FFT memory up to 487 um away
-  in unbrx_fast and 38 registers up to 296 um in unbrx_compact. The release 1.5 placements were not measured
-  again.
+- The spare clusters do not reach every register within the plan's 150 um in any release 1.5 build (`make
+  spare-reach` on the release_1_5 builds): in unbrx the FFT memory's three write-mask flops lie up to 488 um away,
+  in the strip between that memory and the core's south edge where no cluster fits; in unbrx_compact 45 registers
+  up to 357 um (33 read registers of the context memory in its capture region and 12 of the engine's mask); in
+  unbrx_fast 4 read registers of the context memory up to 159 um. A metal-only change that needs one of them
+  takes a longer wire from a farther cluster.
 - When a lane loses its marker word itself, the deskew waits up to 8 words for it before the block goes on
   without it, so the aligned samples pause: a probe of the mended RTL measured 180 to 345 ns from the marker to
   the aligned sample in that case, beyond the 174.4 ns that the alignment target allows after a start. The wait
@@ -535,6 +537,7 @@ alone).
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, the func, shift and capture SDC and a MANIFEST, for each configuration of `CONFIGS` (all four by default) in build/handoff, build/compact/handoff, build/fast/handoff and build/eco1/handoff; the ECO's LEF is checked against unbrx's |
 | `make signoff` | everything above from the committed files, the project's own scripts, then `signoff run` in every mode and corner, for each configuration of `CONFIGS` in turn |
 | `make slack-by-unit` | functional setup endpoints under a margin, grouped by unit, on any stage's database (`SLACK_DB`, `SLACK_MARGIN`) |
+| `make spare-reach` | each register's distance to its nearest spare cluster on the routed database (`REACH_DB` for another), with those beyond 150 um (a report) |
 | `make own-checks` | the project's own scripts on the routed database: clocks, Gray buses, marker latency, the align criterion over 64 seeds and 8 directed cases, the unit and group clock gate checks, the SRAM access count, scan shift, four-state bench, the benches of tests/top, floorplan targets, equivalence |
 | `make top-tests` | the benches of tests/top in Verilator at the grade's period, each holding one unbrx (tb/README.rst, section Benches of their own) |
 | `make group-gate-check`, `make sram-access` | every register group and macro port gate against its open condition; each macro's reads and writes over the full-load symbol |
