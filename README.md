@@ -420,11 +420,11 @@ Open:
 
 - The standard cells of unbrx_compact take 49.06 mW at the operating load: the 50.0 mW goal holds, but the plan's
   margin of at least 1.0 mW (doc/plan.rst, section Spare cells and metal-only changes) is missed by 0.06 mW. The
-  mends of release 1.5 added 0.9 mW there; the compact build's logic takes 0.30 mW more than unbrx's, in the
-  buffers that placement adds for the slew, load and fanout limits, spread over some 5,000 nets with no single
-  cause. Trial pw3 (recovery at 3% of the period) found no power to take, and trial pt1 (a lower area price for
-  speed in placement) left those buffers in place (runs/release_1_5.rst, runs/mends15_relayout.rst). unbrx keeps 1.15 mW and unbrx_fast 2.09
-  mW.
+  cells took 48.16 mW in the base run before the mends and their new placement. The compact build's logic takes
+  0.30 mW more than unbrx's, in the buffers that placement adds for the slew, load and fanout limits, spread over
+  some 5,000 nets with no single cause. Trial pw3 (recovery at 3% of the period) found no power to take, and
+  trial pt1 (a lower area price for speed in placement) left those buffers in place (runs/release_1_5.rst,
+  runs/mends15_relayout.rst). unbrx keeps 1.15 mW and unbrx_fast 2.09 mW.
 - The 100 MHz grade's worst setup path in func and capture is scan_in[10] to the scan input of its chain's first
   flop, +0.061 ns at ss: the port's half-period input budget and a long wire to the buffer beside that flop. The
   path carries data in shift mode only, where it has 22 ns; the worst path between registers has +0.674 ns. Its
@@ -447,8 +447,8 @@ Open:
   broke the slew limit. The skipped-block count reaches 65,535 only in the detector's unit bench, and the
   lost-detection count only in the own script `make eco-overrun` (344 blocks), not in the sign-off bench runs.
 - Against the RTL itself, the sign-off command's rtl check leaves 32 of 35,627 compare points (bits of the
-  detector's multiplier; 31 in unbrx_fast) on 20,000 random cycles, not proved; the project's own equivalence run on the routed
-  netlist (eqcheck-final) merges the leaf gate copies after a structural check.
+  detector's multiplier; 31 in unbrx_fast) on 20,000 random cycles, not proved; the project's own equivalence run
+  on the routed netlist (eqcheck-final) merges the leaf gate copies after a structural check.
 - Four mutants survive the sign-off mutant check (0, 8, 90, 98). Mutant 0 is a power fault that `make gate-check`
   catches, but the sign-off command flattens the netlist for its mutants and cannot run that bench. Mutant 8 makes
   LANE_ABSENT saturate at 223: no run of the locked bench makes a lane absent that often, and the unit bench
