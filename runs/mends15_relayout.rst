@@ -160,7 +160,8 @@ side, was stopped once its checks had shown three faults. The passed own scripts
   repaired. The stage now extracts the routed wires again, repairs slew and capacitance on them with the same 10%
   margin and routes the touched nets again, until a pass touches nothing, twice at most.
 - unbrx, routing: ``error rules: openroad exited with -9``, the machine's memory limit, with three sign-off runs
-  and a power trial on the machine. The release run was made again with nothing else beside it.
+  and a power trial on the machine. The release run was made again with the three base configurations side by
+  side and no other sign-off run beside them, and its routing checks passed (runs/release_1_5.rst).
 
 Not run here
 ------------
