@@ -169,4 +169,5 @@ Not run here
 The record runs ran the checks that give the recorded figures (bench, size, placement, routing, power, slack,
 constrained, exceptions, sdc and goals, and frozen for unbrx_eco1), not the full set. The release run in
 runs/release_1_5.rst runs every check. The distance from each register to its nearest spare cluster was not
-measured again on the new placement; the figures of runs/base15_spares_decap.rst are of the earlier one.
+measured on these record runs' placements; the release run's placements were measured with ``make spare-reach``
+(runs/release_1_5.rst).
