@@ -14,3 +14,7 @@ FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
 # NET LAYERS
 # The layout hooks source this file for the command that holds named nets to a range of layers.
 export NET_LAYERS_TCL := $(CURDIR)/tools/net_layers.tcl
+
+# SIMULATION
+# The four-state runs of the testbench (make sim-four-state) take this simulator in tools/bench.sh.
+FOUR_STATE_SIMULATOR := poppy
