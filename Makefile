@@ -251,7 +251,7 @@ sim:
 	BENCH_BUILD=$(OUT)/bench bash tools/bench.sh
 
 sim-four-state:
-	SIMULATOR=poppy BENCH_BUILD=$(OUT)/bench4 bash tools/bench.sh
+	SIMULATOR=$(FOUR_STATE_SIMULATOR) BENCH_BUILD=$(OUT)/bench4 bash tools/bench.sh
 
 .PHONY: sim sim-four-state
 

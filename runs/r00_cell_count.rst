@@ -81,5 +81,5 @@ two mixers per hypothesis (about 1,450 cells each) and the 512-bit mask with its
 conditioner holds 1,152 flops of FIR history, which keeps the FIR exactly as the plan defines it after a block cut
 short.
 
-The counts come from gatesyn 0.19.0 with tools/synth.tcl's settings and ``set_keep_hierarchy`` on the nine units.
+The counts come from synthesis (tools/README.rst gives the tool and its version) with tools/synth.tcl's settings and ``set_keep_hierarchy`` on the nine units.
 Layout runs up to r12 used P = 2, before this count was taken on the finished RTL.
