@@ -131,8 +131,8 @@ words. The aligned samples then carry zero in the absent lane's field and keep t
 buffer keeps its time base. An absent lane that delivers words again rejoins at its first marker. To let a late
 lane join, the present lanes stop at their next marker and wait until the returning lane's marker is at the head
 of its buffer, for at most 8 words. The backlog then drains at the rate that the conditioner accepts, one aligned
-sample every two core cycles. A returning lane whose marker does not arrive within the 8 words stays absent and
-sets its skew error, and the present lanes go on.
+sample every two core cycles. A returning lane whose marker does not arrive within the 8 words stays out of the
+aligned samples (present but not aligned) and sets its skew error, and the present lanes go on.
 
 A lane buffer that overflows drops the incoming word, sets the lane's sticky overflow error and realigns that lane
 alone: it becomes absent and rejoins at its next marker. The lane side flags each dropped word to the core through
@@ -141,9 +141,11 @@ a synchronizer of its own, because the fill level that the core sees can stay be
 A present lane has slipped when its word at a block start is not a marker, or when it shows its marker at any other
 sample. A lane that lost or repeated a word therefore cannot move the block start. The slipped lane leaves the
 aligned samples with a skew error, reads zero and is counted in LANE_ABSENT, while the other lanes go on without a
-gap. It rejoins at its next marker that is in time for a block start. An early marker is kept at the head of the
-lane's buffer until the block start, unless it waits past the 8-word window, so a lane that lost a word normally
-misses only the samples up to the next block start. When no lane shows its marker 256 samples after the previous
+gap. It rejoins at its next marker that is in time for a block start. A lane that repeated a word shows its marker a
+word after the block start that caught it; it rejoins at that block start, once its marker arrives, or at the next
+block start; which of the two is free. An early marker is kept at the head of the lane's buffer until the block
+start, unless it waits past the 8-word window, so a lane that lost a word normally misses only the samples up to the
+next block start. When no lane shows its marker 256 samples after the previous
 block start, every lane leaves in this way and the lanes align again as after reset. A lane whose first word after
 reset comes just after its own marker cannot be told from a late lane, so it is waited for and may set its skew
 error. Software clears LANE_STATUS once the lanes are aligned. A marker that arrives more than 8 words after the
@@ -152,9 +154,9 @@ others sets the lane's sticky skew error.
 Frame stream
 ------------
 
-A frame is nine 32-bit beats with valid/ready flow control. A beat is transferred on a rising edge of core_clk
-with frame_valid and frame_ready both high. While frame_valid is high and frame_ready is low, frame_data,
-frame_last and frame_valid hold. frame_last is high on the ninth beat.
+A frame is nine 32-bit beats with valid/ready flow control. A beat is transferred on a rising edge of core_clk with
+frame_valid and frame_ready both high. frame_valid rises without waiting for frame_ready. While frame_valid is high
+and frame_ready is low, frame_data, frame_last and frame_valid hold. frame_last is high on the ninth beat.
 
 .. list-table:: Frame beats
    :header-rows: 1
@@ -230,6 +232,14 @@ valid for a read, and keeps reg_ack high until reg_req falls. reg_req may rise a
 reg_rdata is zero while reg_ack is low. A write to a read-only address, or to an address that holds nothing, is
 ignored and acknowledged, and a read of such an address returns zero.
 
+Counted in rising edges of core_clk from the first one that sees reg_req high, reg_ack rises on the 3rd for a
+register, on the 5th for a window write or a write to BUFFER_APPEND, on the 6th for a CTX or SOFT read and on the
+8th for a sample buffer or FFT read, while nothing else uses that memory. A buffer write waits behind a
+conditioner write or raw capture (section Where requests meet). While its unit runs, an FFT access waits for a
+cycle in which the detector does not use the memory: the detector reads it on every cycle of an antenna's
+transform, so the wait reaches about 4,600 cycles. A CTX access waits at most about 70 cycles, for a sweep of the
+64 contexts and a job's fetch, and a SOFT access a few cycles, for the demodulator's own reads and writes.
+
 Addresses are word addresses.
 
 .. list-table:: Address map
@@ -280,7 +290,8 @@ Addresses are word addresses.
    * - 0x04
      - LANE_STATUS
      - read, write 1 to clear
-     - 3:0 present, 7:4 overflow (sticky), 11:8 skew error (sticky), 15:12 aligned
+     - 3:0 present (out of reset and delivering words), 7:4 overflow (sticky), 11:8 skew error (sticky), 15:12
+       aligned (in the aligned samples)
      - 0
    * - 0x05
      - LANE_ABSENT
@@ -355,7 +366,8 @@ Addresses are word addresses.
    * - 0x23
      - ENGINE_SEARCHES
      - read
-     - 15:0 searches done, 31:16 searches failed
+     - 15:0 searches done, 31:16 searches failed (below the threshold); a search that meets the threshold but
+       finds no free context counts as done, not failed, and in ENGINE_DROPPED bits 31:16
      - 0
    * - 0x24
      - ENGINE_TRACKED
@@ -370,7 +382,7 @@ Addresses are word addresses.
    * - 0x26
      - ENGINE_STATUS
      - read
-     - 0 busy (a job running or ready, or the engine looking for one), 1 queue entry pending
+     - 0 busy (a job running or ready, or the engine looking for one), 1 the detection queue holds an entry
      - 0
    * - 0x30
      - SOFT_SHIFT
@@ -393,6 +405,8 @@ Addresses are word addresses.
      - 15:0 copies dropped on a busy or repeated slot, 31:16 bad headers
      - 0
 
+Bits not listed read 0, and a read of BUFFER_APPEND returns 0.
+
 ENGINE_STATUS bit 0 rises with CONTROL bit 2 and stays 1 until the engine has done every ready job and found no
 other. A job is ready once its window has been written, so a queue head that waits for its window is no ready job
 and sets bit 1 alone. The bit is also 1 while the engine looks for a job after a block end or a new queue entry,
@@ -401,7 +415,10 @@ which takes under 100 cycles, and while a disabled engine finishes its job.
 Counters wrap at their width unless saturation is stated. The reset value of CAPABILITY carries HYPOTHESES in bits
 3:0 and the metal revision in bits 7:4, which reads 0 in the base layout. Each metal-only change of the layout
 raises it by one and is listed below. Writes to CONTROL bits 1 and 2 take effect between jobs: a unit that is
-disabled finishes its current block or job and then takes no new one.
+disabled finishes its current block or job and then takes no new one. A block that completes while the detector
+is disabled is neither analysed nor counted. A write to DRIFT_STEP, SEARCH_THRESHOLD, SOFT_SHIFT, DETECT_FACTOR,
+DETECT_FLOOR or FRAME_TIMEOUT while the unit that reads it is at work gives the work under way the old value, the
+new one or a mix of the two.
 
 Memory access
 -------------

@@ -104,15 +104,15 @@ most, because each of its two integrator chains serves two channels.
 
 The filters run whenever aligned samples arrive; CONTROL bit 0 gates only the buffer writes, so the filter
 state stays continuous. A block start resets j, and a block cut short by an early block start gives no word,
-although its CIC outputs stay in the FIR history. A block's word is written about 100 to 135 core cycles after its
-last sample. DC removal and the shift are taken per channel while the word is formed, so they are changed only
-between words.
+although its CIC outputs stay in the FIR history. A block's word is written 119 to 141 core cycles after the last of
+the present lanes delivers the block's last sample word at its pins. DC removal and the shift are taken per channel
+while the word is formed, so they are changed only between words.
 
 Raw capture, once armed, writes aligned samples whole from the next block start on: sample m goes to buffer
 addresses 2m (``{lane1, lane0}``) and 2m+1 (``{lane3, lane2}``), for the programmed number of samples. It does not
 move the write pointer. A conditioner word that completes while raw capture runs is dropped, so the write pointer
 does not move for those blocks. An arm while a capture runs is ignored, and arming clears the done flag and the
-word count.
+word count. A count written while a capture runs applies to that capture.
 
 Sample buffer
 ~~~~~~~~~~~~~
@@ -155,9 +155,9 @@ The detector analyses each complete block b (samples 512b to 512b+511).
 
 The queue holds 64 P entries (64, 128 and 256 at P = 1, 2 and 4). An entry waits three blocks for its search
 window, so the queue must hold four blocks of the 16 P detections a block that P sustains. A detection that finds
-it full is lost and counted. A block that completes while the detector is still busy with another one is skipped
-and counted. The pending mask is rebuilt from the entries left in the queue after every pop. The detector drops
-bins that are set in the engine's mask or its own pending mask.
+it full is lost and counted, and sets no pending bits. A block that completes while the detector is still busy with
+another one is skipped and counted. The pending mask is rebuilt from the entries left in the queue after every pop.
+The detector drops bins that are set in the engine's mask or its own pending mask.
 
 Engine
 ~~~~~~
@@ -170,7 +170,8 @@ tracking and 22, 12 and 7 for a search at P = 1, 2 and 4. A ready job that fails
 A dropped track is still handed to the demodulator as an aborted symbol (symbol_abort, no symbol values and no
 datapath run), so that a copy in its payload ends in its slot, and its context is then muted or freed as below.
 Tracking jobs go first, lowest context first, then the queue head. When the engine takes the queue head it checks
-the bin against its mask again, and drops and counts a masked one as suppressed.
+the bin against its mask again, and drops and counts a masked one as suppressed. A queue head that is both
+masked and past its slack is refused by admission (ENGINE_DROPPED bits 15:0), not suppressed.
 
 NCO, mixer and integrator, for one hypothesis h:
 
