@@ -97,3 +97,4 @@ release15f,fast,signoff,0.061,0.000,0.074,n/a,0,742423,61422,release run release
 release15e,eco,signoff,0.694,0.000,0.107,n/a,0,730557,56688,release run release_1_5 (configuration unbrx_eco1 on the release base): SIGNOFF PASS with --release (31 passed; frozen 7 of 7; cells added removed moved resized 0; nets rerouted 61); every own script passes in a second run after pytest was installed; cell_power_mw 48.852
 ci17,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of 9a4f73f: 30 of 30 checks passed in 1151 s with the unbrx_eco1 release run beside it (top-tests 175 s; unit-tests with lane_absent_tb 3 s)
 ci18,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of 6bfa987: 30 of 30 checks passed in 1224 s alone on the machine
+ci19,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of afe9f19: 30 of 30 checks passed in 1177 s alone on the machine

@@ -519,8 +519,8 @@ failed checks. The 83.3 MHz netlist's synthesis period is
 checked too. CI leaves the clock tree, routing and sign-off of the four configurations to `make signoff`, which
 takes about 40 minutes each, the fast grade's own checks at 10.0 ns to `make CONFIG=unbrx_fast own-checks`, and
 the ECO's layout and its 344-block overrun run to `make CONFIG=unbrx_eco1 signoff-config`, since CI keeps to about
-20 minutes. A run of `.ci/run` with an empty HOME in a fresh clone of commit `6bfa987` passed all 30 checks in
-20 minutes 24 seconds alone on the machine (run ci18). At `9a4f73f`, beside the unbrx_eco1 release run, they took
+20 minutes. A run of `.ci/run` with an empty HOME in a fresh clone of commit `afe9f19` passed all 30 checks in
+19 minutes 37 seconds alone on the machine (run ci19; 20 minutes 24 seconds at `6bfa987`, run ci18). At `9a4f73f`, beside the unbrx_eco1 release run, they took
 19 minutes 11 seconds, 2 minutes 55 seconds of it in the benches of tests/top (run ci17); at `3fe86e7`, before
 those benches were added, 29 checks took 14 minutes 0 seconds alone.
 
