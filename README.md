@@ -562,7 +562,7 @@ tools/README.rst, which also gives their versions and the step that each runs.
 | rtl/ | the RTL, one module per file |
 | tb/ | the top-level testbench |
 | model/ | the bit-exact reference model and the case generator |
-| tests/ | generated test cases (tests/cases, locked, and tests/cases_extra), unit benches, the top-level benches of tests/top, the scan shift bench |
+| tests/ | generated test cases (tests/cases, locked, and tests/cases_extra), unit benches, the top-level benches of tests/top, the scan shift bench, and measurement benches in tests/probe that no check runs |
 | constraints/ | the SDC by mode and grade, with the shared mode bodies |
 | flow/ | floorplan, grid, clock, scan, routing, ECO, extraction and check scripts; flow/outline/ holds each outline's figures |
 | signoff/ | the sign-off configurations of the four configurations, their shared part and the locked limits |
