@@ -106,8 +106,8 @@ The filters run whenever aligned samples arrive; CONTROL bit 0 gates only the bu
 state stays continuous. A block start resets j, and a block cut short by an early block start gives no word,
 although its CIC outputs stay in the FIR history. A block's word is written 107 to 136 core cycles after the last of
 the present lanes delivers the block's last sample word at its pins, at any lane skew up to 6 words and at either
-speed grade. DC removal and the shift are taken per channel while the word is formed, so they are changed only
-between words.
+speed grade (runs lat1 and lat1f). DC removal and the shift are taken per channel while the word is formed, so
+they are changed only between words.
 
 Raw capture, once armed, writes aligned samples whole from the next block start on: sample m goes to buffer
 addresses 2m (``{lane1, lane0}``) and 2m+1 (``{lane3, lane2}``), for the programmed number of samples. It does not
