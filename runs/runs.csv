@@ -100,3 +100,4 @@ ci18,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh cl
 ci19,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of afe9f19: 30 of 30 checks passed in 1177 s alone on the machine
 lat1,n/a,probe,n/a,n/a,n/a,n/a,n/a,n/a,n/a,conditioner word latency on the RTL of 8fdef6a at 12.0 ns (tests/probe/conditioner_latency.sh 480 32): 16152 words from 480 seeds with lane skew spreads 0 to 6 words and lane clocks within +-100 ppm; 107.19 to 135.18 core cycles from the last lane's edge taking the block's last sample; every word inside its register port bracket (runs/conditioner_latency.rst)
 lat1f,n/a,probe,n/a,n/a,n/a,n/a,n/a,n/a,n/a,the same at 10.0 ns (DESIGN_FILE=design_fast.json): 15840 words from 480 seeds; 107.82 to 135.81 core cycles; every word inside its register port bracket
+ci20,n/a,ci,n/a,n/a,n/a,n/a,n/a,n/a,n/a,.ci/run with an empty HOME in a fresh clone of e48de6c: 30 of 30 checks passed in 1369 s
